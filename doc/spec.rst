@@ -1,0 +1,357 @@
+Kenema-GRE specification
+========================
+
+Kenema-GRE evaluates candidate user groups for the scheduler of a 64T64R massive-MIMO
+baseband. You load one subband of channel estimates for 64 users by 32 beams. The block then
+forms the regularized Gram matrix of all 64 users once, and every candidate group of eight
+users that you send gets its MMSE sum rate from one of ``NUM_TILES`` evaluator tiles. The
+block runs on a core clock of 1.06 GHz and has an AHB-Lite register slave on a separate
+fabric clock.
+
+The reference model in ``model/`` fixes every format, rounding and saturation given below,
+and the RTL and every netlist must match it bit for bit.
+
+Levels and parameters
+---------------------
+
+=============== ===========================================================================
+Name            Contents
+=============== ===========================================================================
+``kgre_top``    Channel store, correlation builder, Gram banks, dispatch, result collection,
+                AHB-Lite registers, six SRAMs, and the tiles as placed macros
+``kgre_tile``   Evaluator tile, hardened once and placed ``NUM_TILES`` times
+=============== ===========================================================================
+
+``NUM_TILES`` is the size parameter of ``kgre_top``. The design is planned at 16, and 12 to
+16 are accepted. At ``NUM_TILES`` tiles the block sustains one group every ``288 /
+NUM_TILES`` cycles.
+
+Clocks, modes and resets
+------------------------
+
+============ ========= ======================================================================
+Clock        Period    Use
+============ ========= ======================================================================
+core_clk     943 ps    Everything except the AHB-Lite slave, at SS 0.63 V 100 C
+fab_clk      2.5 ns    AHB-Lite slave and its side of the crossings, asynchronous to core_clk
+============ ========= ======================================================================
+
+The functional mode ``func`` runs both clocks at speed. The scan shift mode ``shift`` runs
+both clocks at 10 ns with ``scan_en`` and ``test_mode`` high. Setup uncertainty is 28 ps and
+hold uncertainty 8 ps in both modes.
+
+Every flop has a synchronous reset. ``core_rst_n`` and ``fab_rst_n`` are active low and may
+change at any time. Each passes a two-stage reset synchronizer of its own clock, so the
+logic behind it enters and leaves reset on its own clock edges. Every clock gate is enabled
+while its domain is in reset, so every gated flop sees its reset.
+
+================ ==================================== ==========================================
+Reset            Minimum assertion                    What it clears
+================ ==================================== ==========================================
+core_rst_n       16 cycles of core_clk, with both     Channel store control, builder, Gram-valid
+                 clocks running                       flag, diagonal array, dispatch, result
+                                                      collection, every tile, error flags,
+                                                      result counter, core side of the crossings
+fab_rst_n        4 cycles of fab_clk, with both       AHB-Lite registers and the fabric side of
+                 clocks running                       the crossings
+================ ==================================== ==========================================
+
+The core minimum covers the synchronizer (2 cycles), the reset pipeline to the tiles
+(3 cycles), one edge with every gate open, and the three fab_clk edges that the fabric side
+needs to see the core reset (7.5 ns, or 8 core cycles). The fabric minimum covers its
+synchronizer, one open edge and the two core_clk edges that the core side needs.
+
+A core reset alone leaves the AHB-Lite registers as they are. When the core leaves reset it
+holds the reset values of the configuration registers until the fabric side, which sees the
+core reset through a synchronized flag, sends the current register values again. The Gram is
+invalid after every core reset, so you must load a subband before groups are accepted.
+
+A fabric reset alone returns the AHB-Lite registers to their reset values and clears the
+error flags. The new values reach the core through the configuration transfer, while work
+in the core goes on. A transfer that is in flight when the fabric reset arrives is completed
+first, with its held data unchanged.
+
+While a domain is in reset (from the first synchronized reset cycle until the synchronizer
+releases) its ports accept nothing: ``chan_tready`` and ``grp_tready`` are low during a core
+reset, ``res_tvalid`` is low, and ``ahb_hreadyout`` is low during a fabric reset. The first
+cycle after release may carry a transfer.
+
+Ports of kgre_top
+-----------------
+
+================= ===== ====== =========== ===================================================
+Port              Width Dir    Edge        Use
+================= ===== ====== =========== ===================================================
+core_clk          1     in     South       Core clock
+core_rst_n        1     in     South       Core reset, active low
+fab_clk           1     in     South       Fabric clock
+fab_rst_n         1     in     South       Fabric reset, active low
+chan_tvalid       1     in     West        Channel stream valid
+chan_tready       1     out    West        Channel stream ready (registered)
+chan_tdata        128   in     West        Four channel entries
+chan_tlast        1     in     West        Last beat of a subband
+grp_tvalid        1     in     West        Group stream valid
+grp_tready        1     out    West        Group stream ready (registered)
+grp_tdata         64    in     West        Eight user indices and a tag
+res_tvalid        1     out    East        Result stream valid (registered)
+res_tready        1     in     East        Result stream ready
+res_tdata         32    out    East        Tag and sum rate (registered)
+ahb_hsel          1     in     South       AHB-Lite select
+ahb_haddr         12    in     South       Byte address
+ahb_htrans        2     in     South       Transfer type
+ahb_hwrite        1     in     South       Write
+ahb_hsize         3     in     South       Transfer size
+ahb_hwdata        32    in     South       Write data
+ahb_hready        1     in     South       Bus ready
+ahb_hreadyout     1     out    South       Slave ready (registered)
+ahb_hrdata        32    out    South       Read data (registered)
+ahb_hresp         1     out    South       Response, always OKAY (0)
+scan_en           1     in     South       Scan enable
+test_mode         1     in     South       Test mode, opens every clock gate
+scan_in           17    in     South       Scan chain inputs
+scan_out          17    out    South       Scan chain outputs
+================= ===== ====== =========== ===================================================
+
+Every output is driven from a flop. In the RTL the scan outputs are tied low and the scan
+inputs feed only the tiles' scan inputs, and the chains are stitched after placement.
+
+Number formats
+--------------
+
+All values are two's complement integers. "Round" always means round half up,
+``round(x, s) = floor((x + 2^(s-1)) / 2^s)`` for ``s > 0`` and ``x`` for ``s = 0``.
+"Saturate to n bits" always means the symmetric range ``[-(2^(n-1) - 1), 2^(n-1) - 1]``, so
+that negating a saturated value is exact. A complex value is rounded and saturated in its real
+and imaginary parts alike. The scale column gives the weight of the least significant bit.
+
+============== ===================== ========= =======================================
+Quantity       Width                 LSB       Range or rule
+============== ===================== ========= =======================================
+Channel h      16 + 16 (I, Q)        1         any 16-bit value
+Builder sum    38 + 38               1         exact, never saturates
+Gram G         16 + 16               1         saturated to 16 bits
+Noise N        15, unsigned          1         64 to 16,384
+Tile slot      18 + 18               2^-2      A times 4, then S, then L
+Accumulator    36 + 36               varies    saturated to 36 bits
+S              18 + 18               2^-2      partial pivot column
+D              17, unsigned          2^-2      pivot, clamped to [4N, 2^17 - 1]
+R              17, unsigned          2^-20     reciprocal square root, [1, 2^17 - 1]
+R squared      34, unsigned          2^-40     R times R, exact
+L              18 + 18               2^-9      factor
+T              18 + 18               2^-12     inverse partial sum
+W              18 + 18               2^-20     inverse of the factor
+Q              36, unsigned          2^-40     inverse diagonal
+Layer rate     16, unsigned          2^-9      Q7.9, clamped to [0, cap]
+Rate cap       15, unsigned          2^-9      Q7.9
+Sum rate       16, unsigned          2^-9      Q7.9, saturated to 32,767
+============== ===================== ========= =======================================
+
+Channel store
+-------------
+
+A channel beat carries four complex entries of one user, entry k in bits ``32k+31:32k`` with
+I in the low half. Beats arrive user by user, beams in order, eight beats a user and 512 a
+subband, with ``chan_tlast`` on the 512th. Beat n holds user ``n / 8`` and beams
+``4 (n mod 8)`` to ``4 (n mod 8) + 3``. Beams 0 to 15 are written to SRAM A and 16 to 31 to
+SRAM B, at address ``4 user + (beam / 4) mod 4``.
+
+A subband is complete when exactly 512 beats have been accepted and ``chan_tlast`` is on the
+512th. The beat count restarts after every ``chan_tlast`` and at every core reset. A
+``chan_tlast`` on any other beat, or a 512th beat without it, discards the subband and sets
+``ERROR.CHAN_FRAME``. Beats after a missing ``chan_tlast`` are discarded up to and including
+the next ``chan_tlast``, and the count then restarts. A discarded subband starts no build,
+leaves the Gram and the Gram-valid flag as they are, and leaves ``chan_tready`` high, so the
+next subband is accepted from beat 0.
+
+``chan_tready`` drops in the cycle after the ``chan_tlast`` of a complete subband is
+accepted, and rises again in the cycle after the builder's last channel-store read. The next
+subband therefore never overwrites one that is being read.
+
+Correlation builder
+-------------------
+
+For every pair of users ``i < j`` (user indices, not classes) the builder forms
+
+``P[i][j] = sum over b of conj(h_i[b]) h_j[b]``
+
+over the 32 beams, exactly, in 38 bits. The user with the lower index is always the
+conjugated one. The stored entry is ``G[i][j] = sat16(round(P[i][j], scale))``, and the other
+copy is its exact conjugate, ``G[j][i] = conj(G[i][j])``. For a diagonal entry the noise
+term is added to the real part before the single saturation,
+``G[i][i] = sat16(round(P[i][i], scale) + N)``, and the imaginary part is zero. ``scale``
+is 0 to 31.
+
+The builder samples ``SCALE`` and ``NOISE`` when a build starts and keeps that noise with the
+Gram. It computes one beam a cycle, 2,080 pairs of 32 beams, so a build takes 66,560 cycles
+plus its pipeline.
+
+Gram banks
+----------
+
+Four SRAM banks of 256 words hold the full Hermitian 64 by 64 matrix. Word (row ``i``,
+class ``m``), with ``m`` from 0 to 15, holds ``G[i][m + 16q]`` in bits ``32q+31:32q`` for
+``q`` from 0 to 3, I in the low half. It lies in bank ``(i + m / 4) mod 4`` at address
+``4 i + m mod 4``. The 64 diagonal values (real parts, noise included) are also kept in a
+flop array beside the banks, together with the noise term of the build.
+
+The Gram-valid flag is cleared by a core reset and by the start of a build, and set by the
+build's last bank write. ``grp_tready`` is low while it is clear.
+
+Group stream and dispatch
+-------------------------
+
+A group beat holds eight 6-bit user indices in bits 47:0, user k in bits ``6k+5:6k``, and a
+16-bit tag in bits 63:48. Position k of the group is layer k. Groups enter a FIFO of eight.
+
+The gather reads the group's matrix ``A[a][b] = G[u_a][u_b]``. Diagonals come from the flop
+array. For each of the 28 pairs ``a > b`` the class of a user is ``u mod 16``, and the row
+read is chosen by the classes alone. Where the classes differ by an odd number the row of the
+user with the lower class is read. Otherwise the row of the user with the higher class is
+read, and for equal classes the row of the user with the higher index. The entry read from
+row ``r`` for column user ``c`` is ``G[r][c]`` in word (``r``, ``c mod 16``), lane ``c / 16``.
+Where that row belongs to ``u_b``, the entry is conjugated, which is exact. Reads of the same
+word are merged, and each bank reads one word a cycle. The model searches every multiset of
+eight classes with at most four users in a class (477,258 of them), and the worst gather
+takes 16 cycles. The limit is 18.
+
+A group whose eight indices are not all different is evaluated as given (a repeated pair
+reads the stored diagonal, noise included), and sets ``ERROR.REPEATED_USER``.
+
+Each group's gather also samples the Gram's noise term and ``RATE_CAP`` and stores them with
+the gathered entries in a double-buffered staging buffer. The header is formed from that
+copy, so a later build or register write never changes a group once it is gathered.
+
+A staged group is sent to the lowest-numbered tile whose shadow buffer is free, as one header
+beat and nine data beats on a 128-bit broadcast bus with a valid line for each tile.
+
+============ ==================================================================================
+Beat         Contents
+============ ==================================================================================
+Header       Tag in bits 15:0, noise N in bits 30:16, rate cap in bits 46:32, zero above
+Data 0 to 8  Entries ``4k`` to ``4k + 3`` of the entry order, entry e in bits ``32(e mod 4)+31:32(e mod 4)``
+============ ==================================================================================
+
+The entry order is the eight diagonals ``A[0][0]`` to ``A[7][7]`` (real part in the low
+half, zero imaginary part), then the lower triangle column by column, ``A[1][0]`` to
+``A[7][0]``, ``A[2][1]`` to ``A[7][1]`` and so on to ``A[7][6]``.
+
+Subband change
+--------------
+
+When the ``chan_tlast`` of a complete subband is accepted, ``grp_tready`` drops in the next
+cycle. A group accepted in the same cycle as that ``chan_tlast``, or earlier, uses the old
+Gram. The build starts only when all those groups have been gathered (group FIFO, input
+register and gather engine empty), however long ``res_tready`` stalls. Gathered groups
+waiting in the staging buffer or the tiles carry their own copy of the old noise term. Groups
+are accepted again once the new Gram is valid.
+
+Tile
+----
+
+A tile loads its group's matrix into its slots as ``A[a][b]`` times 4 (18 bits, LSB
+``2^-2``), and computes in the order below. One complex 18 by 18 cell does every step marked
+"cell", one operation a cycle, with a 36-bit saturating accumulator. Every product is exact
+(37 bits) and is added to or subtracted from the accumulator, which then saturates to 36 bits.
+Terms are taken in the order given, because saturation makes the order matter.
+Extraction ``X = sat18(round(acc, s))`` turns an accumulator into an 18-bit operand.
+
+Factor, for column ``j`` from 0 to 7:
+
+1. ``acc = slot[i][j] * 2^16``, then ``acc -= L[i][k] conj(L[j][k])`` for ``k = 0 .. j-1``,
+   for each ``i >= j`` (cell, ``j`` terms; none for ``j = 0``).
+2. Pivot ``D_j = clamp(round(Re acc, 16), 4N, 2^17 - 1)``. For ``j = 0`` it is
+   ``clamp(slot[0][0], 4N, 2^17 - 1)``. A pivot that was below ``4N`` sets the tile's clamp
+   flag. ``R_j = rsqrt(D_j)``.
+3. ``S[i][j] = sat18(round(acc, 16))`` for ``i > j`` (for ``j = 0`` the slot itself), then
+   ``L[i][j] = sat18(round(S[i][j] R_j, 13))`` (cell, one term).
+
+Inverse ``W = L^-1`` of the unit-scaled factor, for each ``i > k``:
+
+4. ``acc = 0``, then ``acc -= L[i][m] W[m][k]`` for ``m = k .. i-1``, where ``W[k][k] = R_k``
+   (cell, ``i - k`` terms). ``T[i][k] = sat18(round(acc, 17))``.
+5. ``W[i][k] = sat18(round(T[i][k] R_i, 12))`` (cell, one term).
+
+Inverse diagonal, for each ``k``:
+
+6. ``acc = R_k^2``, then ``acc += W[i][k] conj(W[i][k])`` for ``i = k+1 .. 7`` (cell,
+   ``7 - k`` terms). ``Q_k = max(Re acc, 0)``.
+
+The cell does 84 + 28 operations for the factor, 84 + 28 for the inverse and 28 for the
+inverse diagonal, 252 in all. The factor is held in the slots, over the loaded matrix, and W
+in flops of its own.
+
+The reciprocal square root of ``D`` (17 bits, ``256 <= D < 2^17``) is:
+
+1. Take ``k`` from 0 to 4 so that ``M = D * 4^k`` lies in ``[2^16, 2^18)``.
+2. Seed ``y0 = SEED[M >> 12]``, ``SEED[x] = round(1024 / sqrt((x + 0.5) / 16))``
+   for ``x`` from 16 to 63.
+3. ``t = floor(M y0^2 / 2^20)``, ``u = 3 * 2^16 - t``.
+4. ``R = clamp(round(y0 u, 14 - k), 1, 2^17 - 1)``, and ``R^2`` exactly.
+
+The rate of layer ``k`` is ``-log2(N Q_k 2^-40)``, from a table:
+
+1. ``P = N Q_k`` (50 bits). If ``P = 0`` the layer rate is the cap.
+2. Otherwise ``e`` is the position of the leading one of ``P``, and ``x`` is the seven bits
+   below it (zero-filled below bit 0). ``rate = (40 - e) * 512 - LOG[x]``, where
+   ``LOG[x] = round(512 log2(1 + (x + 0.5) / 128))``.
+3. The layer rate is ``rate`` clamped to ``[0, cap]``.
+
+The sum rate is the sum of the eight layer rates, saturated to 32,767 (Q7.9).
+
+A tile takes a new group when its shadow input buffer is empty, and returns a credit to the
+dispatcher when the shadow buffer moves into the working slots. Its initiation interval, from
+the first cell operation of one group to that of the next, is at most 270 cycles. A tile
+whose output register still holds an unread result stops before it writes the next one. The
+result carries the tag, the sum rate and the clamp flag.
+
+Result stream
+-------------
+
+Tiles take the same number of cycles for every group, so results are collected in dispatch
+order through a FIFO of eight onto the result stream. A result beat holds the tag in bits
+31:16 and the sum rate in bits 15:0. A stalled ``res_tready`` holds results in the tiles and
+then stops dispatch and ``grp_tready``. ``RESULT_COUNT`` counts beats accepted on the result
+stream.
+
+Registers
+---------
+
+The AHB-Lite slave is on ``fab_clk``, with zero wait states and an OKAY response for every
+transfer. Only word transfers (``ahb_hsize`` 2) write. A read returns the word at
+``ahb_haddr[11:2]``, and unmapped addresses read as zero and ignore writes.
+
+======== ============ ====== ============ ===================================================
+Offset   Name         Access Reset        Fields
+======== ============ ====== ============ ===================================================
+0x000    ID           RO     0x4B475245   Block identifier
+0x004    CTRL         RW     0x00000001   Bit 0 GRP_EN: groups are accepted only while set
+0x008    SCALE        RW     0x0000000F   Bits 4:0, the builder's right shift
+0x00C    NOISE        RW     0x00000100   Bits 14:0, noise term N; a write is clamped to
+                                          64 to 16,384
+0x010    RATE_CAP     RW     0x00000F00   Bits 14:0, rate cap in Q7.9
+0x014    STATUS       RO     0x00000000   Bit 0 GRAM_VALID, bit 1 BUILD_BUSY, bit 2
+                                          CORE_RESET, bit 3 CFG_BUSY
+0x018    ERROR        W1C    0x00000000   Bit 0 CHAN_FRAME, bit 1 REPEATED_USER, bit 2
+                                          PIVOT_CLAMP
+0x01C    RESULT_COUNT RO     0x00000000   Results accepted since the last core reset
+0x020    TILES        RO     NUM_TILES    Number of tiles
+======== ============ ====== ============ ===================================================
+
+The noise floor of 64 bounds ``R`` and ``|W|`` below ``2^-3``, ``T`` below 23 and ``Q``
+below ``2^-6``, which fixes their formats. The ceiling of 16,384 keeps a diagonal from
+saturating on the noise alone.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+CTRL, SCALE, NOISE and RATE_CAP, together with a mask of error bits to clear, cross to the
+core by a four-phase handshake on held data. The fabric side loads the held data only while
+no request is pending and the synchronized acknowledge is low, reset included. It starts a
+transfer after a write to any of these registers or to ERROR, after a fabric reset, and after
+the core leaves reset. Writes that arrive during a transfer are sent by the next one.
+STATUS.CFG_BUSY is set from the first write until the core has the data.
+
+The error flags are kept in the core domain. ERROR shows them through synchronizers, so a
+flag set by an event reads as set a few fab_clk cycles later, and a write of one clears it
+once the transfer reaches the core. An event in the same cycle as its clear sets the flag.
+RESULT_COUNT is kept in the core as a Gray count and crosses through synchronizers.
