@@ -1,0 +1,1 @@
+# Kenema-GRE reference model

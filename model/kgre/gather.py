@@ -1,0 +1,83 @@
+# Gram gather
+
+from .fixed import c_conj
+
+CLASSES = 16
+BANKS = 4
+GROUP_SIZE = 8
+
+
+def user_class(user):
+    return user % CLASSES
+
+
+def read_row(user_a, user_b, equal_class_row="higher"):
+    """Return the user whose Gram row is read for the pair (user_a, user_b).
+
+    equal_class_row "lower" is the other tie choice, kept for the search.
+    """
+    class_a = user_class(user_a)
+    class_b = user_class(user_b)
+    if (class_a - class_b) % 2:
+        return user_a if class_a < class_b else user_b
+    if class_a != class_b:
+        return user_a if class_a > class_b else user_b
+    if equal_class_row == "higher":
+        return max(user_a, user_b)
+    return min(user_a, user_b)
+
+
+def word_bank(row, column_class):
+    return (row + column_class // 4) % BANKS
+
+
+def word_address(row, column_class):
+    return 4 * row + column_class % 4
+
+
+def pairs():
+    return [(a, b) for b in range(GROUP_SIZE) for a in range(b + 1, GROUP_SIZE)]
+
+
+def group_words(users, equal_class_row="higher"):
+    # List the distinct bank words that the 28 pairs read
+    words = set()
+    for a, b in pairs():
+        row = read_row(users[a], users[b], equal_class_row)
+        column = users[b] if row == users[a] else users[a]
+        words.add((row, user_class(column)))
+    return words
+
+
+def bank_read_counts(users, equal_class_row="higher"):
+    counts = [0] * BANKS
+    for row, column_class in group_words(users, equal_class_row):
+        counts[word_bank(row, column_class)] += 1
+    return counts
+
+
+def gather_cycles(users, equal_class_row="higher"):
+    return max(bank_read_counts(users, equal_class_row))
+
+
+def is_repeated(users):
+    return len(set(users)) != len(users)
+
+
+def gather_matrix(gram, users):
+    """Return the group matrix A[a][b] for a >= b as (real, imaginary) pairs.
+
+    Each off-diagonal entry is read from the row that the class rule picks and
+    conjugated when that row belongs to the column user u_b.
+    """
+    matrix = [[None] * GROUP_SIZE for _ in range(GROUP_SIZE)]
+    for a in range(GROUP_SIZE):
+        matrix[a][a] = (int(gram[users[a], users[a], 0]), 0)
+    for a, b in pairs():
+        row = read_row(users[a], users[b])
+        column = users[b] if row == users[a] else users[a]
+        entry = (int(gram[row, column, 0]), int(gram[row, column, 1]))
+        if row != users[a]:
+            entry = c_conj(entry)
+        matrix[a][b] = entry
+    return matrix
