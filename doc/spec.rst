@@ -214,8 +214,10 @@ word are merged, and each bank reads one word a cycle. The model searches every 
 eight classes with at most four users in a class (477,258 of them), and the worst gather
 takes 16 cycles. The limit is 18.
 
-A group whose eight indices are not all different is evaluated as given (a repeated pair
-reads the stored diagonal, noise included), and sets ``ERROR.REPEATED_USER``.
+A group whose eight indices are not all different is evaluated as given, and sets
+``ERROR.REPEATED_USER``. The entry of a repeated pair equals the stored diagonal, noise
+included, whether the gather takes it from the diagonal array or from the bank word that
+also holds it, so its pivot is near zero and is clamped.
 
 Each group's gather also samples the Gram's noise term and ``RATE_CAP`` and stores them with
 the gathered entries in a double-buffered staging buffer. The header is formed from that
