@@ -1,0 +1,61 @@
+# Evaluator tile layout settings
+
+export DESIGN_NAME = kgre_tile
+export PLATFORM = asap7
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(TILE_FLOW)/../..)
+
+# Netlist and constraints
+# The netlist comes from the project's own synthesis step, so the RTL is named
+# here only for the flow's records.
+export VERILOG_FILES = $(PROJECT)/rtl/kgre_tile.sv
+export SDC_FILE = $(PROJECT)/constraints/kgre_tile.flow.sdc
+export TILE_SDC_FILE = $(SDC_FILE)
+
+# Cells at the slow and fast corners, in three thresholds
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Keep DFFHQx4 and the full adder out of repair as in synthesis
+# The platform sets this list with a plain assignment, so it is overridden.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* FAx1_ASAP7*
+
+# Outline
+# Trial synthesis gave 3,648 um2 of cells with 5,170 flops; their scan twins
+# add 0.0729 um2 each, 4,025 um2 in all. At 58% that needs 6,939 um2 of core,
+# which at about 2:1 is 2,183 sites of 0.054 um by 218 rows of 0.27 um
+# (117.882 by 58.86 um). The die adds 1.08 um on the west, east and north
+# sides and 1.62 um on the south side, where the pins are.
+TILE_CORE_WIDTH ?= 117.882
+TILE_CORE_HEIGHT ?= 58.86
+TILE_MARGIN_SOUTH = 1.62
+TILE_MARGIN = 1.08
+export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN_SOUTH) \
+  $(shell echo "$(TILE_MARGIN) + $(TILE_CORE_WIDTH)" | bc) \
+  $(shell echo "$(TILE_MARGIN_SOUTH) + $(TILE_CORE_HEIGHT)" | bc)
+export DIE_AREA = 0 0 \
+  $(shell echo "2 * $(TILE_MARGIN) + $(TILE_CORE_WIDTH)" | bc) \
+  $(shell echo "$(TILE_MARGIN) + $(TILE_MARGIN_SOUTH) + $(TILE_CORE_HEIGHT)" | bc)
+
+# Floorplan scripts
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.66
+
+# Clock tree
+# Port budgets follow the tree, so timing repair after the tree runs from the
+# hook with the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
