@@ -44,8 +44,10 @@ foreach inst [$block getInsts] {
 }
 
 # Refuse flops that have no twin
+# Macros and clock gates hold state of their own and are no flops.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} continue
   if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
     error "scan: [$inst getName] ([$master getName]) has no scan twin"
   }

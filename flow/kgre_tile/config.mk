@@ -10,7 +10,7 @@ PROJECT := $(abspath $(TILE_FLOW)/../..)
 # here only for the flow's records.
 export VERILOG_FILES = $(PROJECT)/rtl/kgre_tile.sv
 export SDC_FILE = $(PROJECT)/constraints/kgre_tile.flow.sdc
-export TILE_SDC_FILE = $(SDC_FILE)
+export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # Cells at the slow and fast corners, in three thresholds
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -26,10 +26,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASA
 # Outline
 # Trial synthesis gave 3,648 um2 of cells with 5,170 flops; their scan twins
 # add 0.0729 um2 each, 4,025 um2 in all. At 58% that needs 6,939 um2 of core,
-# which at about 2:1 is 2,183 sites of 0.054 um by 218 rows of 0.27 um
-# (117.882 by 58.86 um). The die adds 1.08 um on the west, east and north
-# sides and 1.62 um on the south side, where the pins are.
-TILE_CORE_WIDTH ?= 117.882
+# which at about 2:1 is 2,184 sites of 0.054 um by 218 rows of 0.27 um
+# (117.936 by 58.86 um). The die adds 1.08 um on the west, east and north
+# sides and 1.62 um on the south side, where the pins are; its width of
+# 120.096 um is a whole number of 0.432 um steps, so that the top can place it
+# on both its site grid and its M5 tracks.
+TILE_CORE_WIDTH ?= 117.936
 TILE_CORE_HEIGHT ?= 58.86
 TILE_MARGIN_SOUTH = 1.62
 TILE_MARGIN = 1.08
@@ -55,6 +57,7 @@ export PLACE_DENSITY = 0.66
 # Clock tree
 # Port budgets follow the tree, so timing repair after the tree runs from the
 # hook with the constraints read again.
+export PRE_CTS_TCL = $(PROJECT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

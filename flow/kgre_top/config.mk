@@ -1,0 +1,77 @@
+# Kenema-GRE top layout settings
+
+export DESIGN_NAME = kgre_top
+export PLATFORM = asap7
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(TOP_FLOW)/../..)
+TILE_VIEWS := $(PROJECT)/build/kgre_tile/abstract
+
+# Netlist and constraints
+# The netlist comes from the project's own synthesis step, so the RTL is named
+# here only for the flow's records.
+export VERILOG_FILES = $(PROJECT)/rtl/kgre_top.sv
+export SDC_FILE = $(PROJECT)/constraints/kgre_top.flow.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# Cells, SRAMs and the tile's views at the slow and fast corners
+# The SRAMs have a typical view only, which both corners read.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/kgre_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/kgre_tile_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/kgre_tile.lef
+
+# Keep DFFHQx4 and the full adder out of repair as in synthesis
+# The platform sets this list with a plain assignment, so it is overridden.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* FAx1_ASAP7*
+
+# Slot grid
+# Five columns by four rows of slots, each the tile's outline, with channels
+# just under 12 um and 10.8 um edge margins. Every step is a whole number of
+# 0.432 um across (sites and M5 tracks) and of 0.27 um rows up. The hub column
+# holds the top's cells and six SRAMs at 52%: trial synthesis gave
+# HUB_CELL_AREA um2 of cells with their scan twins, and the SRAMs take
+# 8,427 um2, over the hub's 208.44 um height (three rows and two channels).
+export TILE_WIDTH = 120.096
+export TILE_HEIGHT = 61.56
+export CHANNEL_X = 11.664
+export CHANNEL_Y = 11.88
+export EDGE_MARGIN = 10.8
+export HUB_WIDTH ?= 120.096
+export KEEP_OUT = 60
+DIE_WIDTH = $(shell echo "2 * $(EDGE_MARGIN) + 4 * $(TILE_WIDTH) + $(HUB_WIDTH) + 4 * $(CHANNEL_X)" | bc)
+DIE_HEIGHT = $(shell echo "2 * $(EDGE_MARGIN) + 4 * $(TILE_HEIGHT) + 3 * $(CHANNEL_Y)" | bc)
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+
+# Core
+# Rows cover the die but for a 1.08 um rim, so the channels and the hub get
+# cells; rows are cut round the macros and out of the keep-out.
+CORE_RIM = 1.08
+export CORE_AREA = $(CORE_RIM) $(CORE_RIM) \
+  $(shell echo "$(DIE_WIDTH) - $(CORE_RIM)" | bc) $(shell echo "$(DIE_HEIGHT) - $(CORE_RIM)" | bc)
+
+# Floorplan scripts
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export HUB_BOX_FILE = $(PROJECT)/build/kgre_top/hub_box.txt
+
+# Routing layers
+# Signals run on M2 to M7, M7 over the tiles; M8 and M9 carry power.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Clock tree
+# Port budgets follow the tree, so timing repair after the tree runs from the
+# hook with the constraints read again.
+export PRE_CTS_TCL = $(PROJECT)/flow/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15

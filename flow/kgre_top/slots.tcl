@@ -1,0 +1,66 @@
+# Top slot grid
+
+# Read the grid's sizes
+set tile_width $::env(TILE_WIDTH)
+set tile_height $::env(TILE_HEIGHT)
+set channel_x $::env(CHANNEL_X)
+set channel_y $::env(CHANNEL_Y)
+set margin $::env(EDGE_MARGIN)
+set hub_width $::env(HUB_WIDTH)
+set keep_out $::env(KEEP_OUT)
+
+# Place the five columns from west to east and the four rows from south up
+# Column 3 is the hub's, which also holds a tile in row 1.
+if {$hub_width < $tile_width} {
+  error "slots: the hub ($hub_width um) is narrower than a tile ($tile_width um)"
+}
+set column_width [list $tile_width $tile_width $hub_width $tile_width $tile_width]
+set column_x {}
+set x $margin
+foreach width $column_width {
+  lappend column_x $x
+  set x [expr {$x + $width + $channel_x}]
+}
+set row_y {}
+set y $margin
+foreach row {4 3 2 1} {
+  set row_y [linsert $row_y 0 $y]
+  set y [expr {$y + $tile_height + $channel_y}]
+}
+
+# Hub: column 3, rows 2 to 4 with the channels between them
+set hub_box [list [lindex $column_x 2] [lindex $row_y 3] \
+  [expr {[lindex $column_x 2] + [lindex $column_width 2]}] [expr {[lindex $row_y 1] + $tile_height}]]
+
+# Slots for tiles, each {column row x y orientation}
+# Rows 1 and 3 face the bus channel below them (R0, pins south); rows 2 and 4
+# face the one above them (MX, pins north). Column 3 row 1 holds a tile over
+# the hub, and column 5 row 1 is the keep-out.
+set tile_slots {}
+foreach column {1 2 3 4 5} {
+  foreach row {1 2 3 4} {
+    if {$column == 3 && $row > 1} continue
+    if {$column == 5 && $row == 1} continue
+    set x [lindex $column_x [expr {$column - 1}]]
+    if {$column == 3} {
+      set x [expr {$x + 0.432 * round(($hub_width - $tile_width) / 2 / 0.432)}]
+    }
+    set orientation [expr {$row % 2 ? "R0" : "MX"}]
+    lappend tile_slots [list $column $row $x [lindex $row_y [expr {$row - 1}]] $orientation]
+  }
+}
+
+# Rank the slots by the distance of their pin edge from the hub's centre
+# Tile 0 takes the nearest slot, and a build with fewer tiles leaves the
+# farthest slots empty.
+proc slot_distance {slot hub_box tile_width tile_height} {
+  lassign $slot column row x y orientation
+  lassign $hub_box x1 y1 x2 y2
+  set pin_y [expr {$orientation eq "R0" ? $y : $y + $tile_height}]
+  expr {abs($x + $tile_width / 2 - ($x1 + $x2) / 2) + abs($pin_y - ($y1 + $y2) / 2)}
+}
+set ranked {}
+foreach slot $tile_slots {
+  lappend ranked [list [slot_distance $slot $hub_box $tile_width $tile_height] $slot]
+}
+set tile_slots [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
