@@ -21,11 +21,12 @@ set_timing_derate -late 1.05 -net_delay
 
 # Every tile input is launched and every output is captured by a register stage
 # of the top's bus channel beside the tile. Of the 915 ps that the 943 ps cycle
-# leaves after 28 ps of uncertainty, the outside needs about 170 ps (the stage's
-# clock to output, up to 120 um of buffered channel wire and 30 ps of skew
-# between the stage and the tile's registers) and the inside about 100 ps (port
-# buffer, fan-out and setup). Each side gets half, 450 ps, so both keep more
-# than twice what they need.
+# leaves after 28 ps of uncertainty, the outside needs about 190 ps (76 ps from
+# the stage's clock to its output at the slow corner, an inverter, up to 120 um
+# of buffered channel wire and 30 ps of skew between the stage and the tile's
+# registers) and the inside about 125 ps (a port buffer and the fan-out to the
+# first flop, or a flop's output through a port buffer). Each side gets half,
+# 450 ps, so both keep more than twice what they need.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
