@@ -20,6 +20,7 @@ module kgre_cmac (
   input  logic signed [17:0] b_im,
   input  logic signed [35:0] init_re,
   input  logic signed [35:0] init_im,
+  input  logic [14:0]        noise,
   output logic               write_valid,
   output logic               write_to_w,
   output logic [4:0]         write_index,
@@ -28,6 +29,7 @@ module kgre_cmac (
   output logic               pivot_valid,
   output logic [2:0]         pivot_index,
   output logic signed [20:0] pivot_value,
+  output logic               pivot_low,
   output logic               layer_valid,
   output logic               layer_inject,
   output logic               layer_first,
@@ -49,7 +51,6 @@ module kgre_cmac (
   logic       m1_valid;
   logic       m1_negate_real;
   logic       m1_negate_imag;
-  logic       m1_negate_cross;
   logic       m1_first;
   logic       m1_last;
   logic [2:0] m1_kind;
@@ -59,7 +60,6 @@ module kgre_cmac (
   logic       m2_valid;
   logic       m2_negate_real;
   logic       m2_negate_imag;
-  logic       m2_negate_cross;
   logic       m2_first;
   logic       m2_last;
   logic [2:0] m2_kind;
@@ -79,23 +79,21 @@ module kgre_cmac (
   logic [4:0] ex_dest;
   logic [2:0] ex_rate;
 
-  // Sign of each product term
-  // A product a * b adds re(a) re(b) - im(a) im(b) and re(a) im(b) + im(a) re(b); a conjugated b
-  // flips the im(b) terms, and a subtraction flips every term.
+  // Negate b for a subtraction and conjugate it on request
+  // The cell forms a * (s b) with s = -1 for a subtraction, which keeps the signs of the product sum
+  // fixed. Each negated part of b is taken as its one's complement here, and the missing a is added
+  // back in the product sum.
   logic negate_real;
   logic negate_imag;
-  logic negate_cross;
 
   assign negate_real = issue_subtract;
-  assign negate_imag = issue_subtract ^ ~issue_conj;
-  assign negate_cross = issue_subtract ^ issue_conj;
+  assign negate_imag = issue_subtract ^ issue_conj;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       m1_valid <= 1'b0;
       m1_negate_real <= 1'b0;
       m1_negate_imag <= 1'b0;
-      m1_negate_cross <= 1'b0;
       m1_first <= 1'b0;
       m1_last <= 1'b0;
       m1_kind <= '0;
@@ -104,7 +102,6 @@ module kgre_cmac (
       m2_valid <= 1'b0;
       m2_negate_real <= 1'b0;
       m2_negate_imag <= 1'b0;
-      m2_negate_cross <= 1'b0;
       m2_first <= 1'b0;
       m2_last <= 1'b0;
       m2_kind <= '0;
@@ -125,7 +122,6 @@ module kgre_cmac (
       m1_valid <= issue_valid;
       m1_negate_real <= negate_real;
       m1_negate_imag <= negate_imag;
-      m1_negate_cross <= negate_cross;
       m1_first <= issue_first;
       m1_last <= issue_last;
       m1_kind <= issue_kind;
@@ -134,7 +130,6 @@ module kgre_cmac (
       m2_valid <= m1_valid;
       m2_negate_real <= m1_negate_real;
       m2_negate_imag <= m1_negate_imag;
-      m2_negate_cross <= m1_negate_cross;
       m2_first <= m1_first;
       m2_last <= m1_last;
       m2_kind <= m1_kind;
@@ -154,24 +149,29 @@ module kgre_cmac (
     end
   end
 
-  // Form partial products on each half of the b operand
-  logic signed [26:0] rr_low;
-  logic signed [26:0] rr_high;
-  logic signed [26:0] ii_low;
-  logic signed [26:0] ii_high;
-  logic signed [26:0] ri_low;
-  logic signed [26:0] ri_high;
-  logic signed [26:0] ir_low;
-  logic signed [26:0] ir_high;
+  logic signed [17:0] flip_re;
+  logic signed [17:0] flip_im;
 
-  assign rr_low = a_re * $signed({1'b0, b_re[8:0]});
-  assign rr_high = a_re * $signed(b_re[17:9]);
-  assign ii_low = a_im * $signed({1'b0, b_im[8:0]});
-  assign ii_high = a_im * $signed(b_im[17:9]);
-  assign ri_low = a_re * $signed({1'b0, b_im[8:0]});
-  assign ri_high = a_re * $signed(b_im[17:9]);
-  assign ir_low = a_im * $signed({1'b0, b_re[8:0]});
-  assign ir_high = a_im * $signed(b_re[17:9]);
+  assign flip_re = b_re ^ {18{m1_negate_real}};
+  assign flip_im = b_im ^ {18{m1_negate_imag}};
+
+  // Form partial products on three 6-bit pieces of b
+  logic signed [23:0] rr [3];
+  logic signed [23:0] ii [3];
+  logic signed [23:0] ri [3];
+  logic signed [23:0] ir [3];
+
+  for (genvar k = 0; k < 2; k++) begin : g_low_piece
+    assign rr[k] = a_re * $signed({1'b0, flip_re[6 * k +: 6]});
+    assign ii[k] = a_im * $signed({1'b0, flip_im[6 * k +: 6]});
+    assign ri[k] = a_re * $signed({1'b0, flip_im[6 * k +: 6]});
+    assign ir[k] = a_im * $signed({1'b0, flip_re[6 * k +: 6]});
+  end
+
+  assign rr[2] = a_re * $signed(flip_re[17:12]);
+  assign ii[2] = a_im * $signed(flip_im[17:12]);
+  assign ri[2] = a_re * $signed(flip_im[17:12]);
+  assign ir[2] = a_im * $signed(flip_re[17:12]);
 
   logic gated_partial_clk;
 
@@ -183,52 +183,56 @@ module kgre_cmac (
     .gated_clk (gated_partial_clk)
   );
 
-  logic signed [26:0] m2_rr_low;
-  logic signed [26:0] m2_rr_high;
-  logic signed [26:0] m2_ii_low;
-  logic signed [26:0] m2_ii_high;
-  logic signed [26:0] m2_ri_low;
-  logic signed [26:0] m2_ri_high;
-  logic signed [26:0] m2_ir_low;
-  logic signed [26:0] m2_ir_high;
+  logic signed [23:0] m2_rr [3];
+  logic signed [23:0] m2_ii [3];
+  logic signed [23:0] m2_ri [3];
+  logic signed [23:0] m2_ir [3];
+  logic signed [17:0] m2_a_re;
+  logic signed [17:0] m2_a_im;
 
   always_ff @(posedge gated_partial_clk) begin
     if (core_rst) begin
-      m2_rr_low <= '0;
-      m2_rr_high <= '0;
-      m2_ii_low <= '0;
-      m2_ii_high <= '0;
-      m2_ri_low <= '0;
-      m2_ri_high <= '0;
-      m2_ir_low <= '0;
-      m2_ir_high <= '0;
+      m2_a_re <= '0;
+      m2_a_im <= '0;
     end else begin
-      m2_rr_low <= rr_low;
-      m2_rr_high <= rr_high;
-      m2_ii_low <= ii_low;
-      m2_ii_high <= ii_high;
-      m2_ri_low <= ri_low;
-      m2_ri_high <= ri_high;
-      m2_ir_low <= ir_low;
-      m2_ir_high <= ir_high;
+      m2_a_re <= a_re;
+      m2_a_im <= a_im;
     end
   end
 
-  // Sum the partial products with their signs
-  logic signed [1:0] sign_real;
-  logic signed [1:0] sign_imag;
-  logic signed [1:0] sign_cross;
+  for (genvar k = 0; k < 3; k++) begin : g_partial
+    always_ff @(posedge gated_partial_clk) begin
+      if (core_rst) begin
+        m2_rr[k] <= '0;
+        m2_ii[k] <= '0;
+        m2_ri[k] <= '0;
+        m2_ir[k] <= '0;
+      end else begin
+        m2_rr[k] <= rr[k];
+        m2_ii[k] <= ii[k];
+        m2_ri[k] <= ri[k];
+        m2_ir[k] <= ir[k];
+      end
+    end
+  end
+
+  // Sum the partial products and the one's complement corrections
   logic signed [36:0] product_re;
   logic signed [36:0] product_im;
+  logic signed [17:0] fix_re_re;
+  logic signed [17:0] fix_im_im;
+  logic signed [17:0] fix_re_im;
+  logic signed [17:0] fix_im_re;
 
-  assign sign_real = m2_negate_real ? -2'sd1 : 2'sd1;
-  assign sign_imag = m2_negate_imag ? -2'sd1 : 2'sd1;
-  assign sign_cross = m2_negate_cross ? -2'sd1 : 2'sd1;
+  assign fix_re_re = m2_negate_real ? m2_a_re : 18'sd0;
+  assign fix_im_im = m2_negate_imag ? m2_a_im : 18'sd0;
+  assign fix_re_im = m2_negate_imag ? m2_a_re : 18'sd0;
+  assign fix_im_re = m2_negate_real ? m2_a_im : 18'sd0;
 
-  assign product_re = (m2_rr_high * sign_real) * 37'sd512 + m2_rr_low * sign_real
-                    + (m2_ii_high * sign_imag) * 37'sd512 + m2_ii_low * sign_imag;
-  assign product_im = (m2_ir_high * sign_real) * 37'sd512 + m2_ir_low * sign_real
-                    + (m2_ri_high * sign_cross) * 37'sd512 + m2_ri_low * sign_cross;
+  assign product_re = 37'(m2_rr[2]) * 37'sd4096 + 37'(m2_rr[1]) * 37'sd64 + 37'(m2_rr[0]) + 37'(fix_re_re)
+                    - 37'(m2_ii[2]) * 37'sd4096 - 37'(m2_ii[1]) * 37'sd64 - 37'(m2_ii[0]) - 37'(fix_im_im);
+  assign product_im = 37'(m2_ri[2]) * 37'sd4096 + 37'(m2_ri[1]) * 37'sd64 + 37'(m2_ri[0]) + 37'(fix_re_im)
+                    + 37'(m2_ir[2]) * 37'sd4096 + 37'(m2_ir[1]) * 37'sd64 + 37'(m2_ir[0]) + 37'(fix_im_re);
 
   logic gated_product_clk;
 
@@ -254,36 +258,34 @@ module kgre_cmac (
   end
 
   // Accumulate with symmetric saturation
+  // The first term of a run adds its product to the start value in an adder of its own, so the
+  // choice between the two sums sits after the carry chains and off the accumulator's loop.
   logic signed [35:0] acc_re;
   logic signed [35:0] acc_im;
-  logic signed [35:0] base_re;
-  logic signed [35:0] base_im;
   logic signed [37:0] sum_re;
   logic signed [37:0] sum_im;
+  logic signed [37:0] start_re;
+  logic signed [37:0] start_im;
   logic signed [35:0] next_re;
   logic signed [35:0] next_im;
 
-  assign base_re = ac_first ? init_re : acc_re;
-  assign base_im = ac_first ? init_im : acc_im;
-  assign sum_re = 38'(base_re) + 38'(ac_product_re);
-  assign sum_im = 38'(base_im) + 38'(ac_product_im);
+  assign sum_re = 38'(acc_re) + 38'(ac_product_re);
+  assign sum_im = 38'(acc_im) + 38'(ac_product_im);
+  assign start_re = 38'(init_re) + 38'(ac_product_re);
+  assign start_im = 38'(init_im) + 38'(ac_product_im);
 
-  always_comb begin
-    if (sum_re > ACC_MAX) begin
-      next_re = ACC_MAX[35:0];
-    end else if (sum_re < -ACC_MAX) begin
-      next_re = -ACC_MAX[35:0];
+  function automatic logic signed [35:0] saturate(input logic signed [37:0] value);
+    if (value > ACC_MAX) begin
+      saturate = ACC_MAX[35:0];
+    end else if (value < -ACC_MAX) begin
+      saturate = -ACC_MAX[35:0];
     end else begin
-      next_re = sum_re[35:0];
+      saturate = value[35:0];
     end
-    if (sum_im > ACC_MAX) begin
-      next_im = ACC_MAX[35:0];
-    end else if (sum_im < -ACC_MAX) begin
-      next_im = -ACC_MAX[35:0];
-    end else begin
-      next_im = sum_im[35:0];
-    end
-  end
+  endfunction
+
+  assign next_re = ac_first ? saturate(start_re) : saturate(sum_re);
+  assign next_im = ac_first ? saturate(start_im) : saturate(sum_im);
 
   logic gated_acc_clk;
 
@@ -357,6 +359,11 @@ module kgre_cmac (
     end
   end
 
+  // Compare the pivot with its floor 4N
+  logic below_floor;
+
+  assign below_floor = rounded_re < $signed({9'd0, noise, 2'b00});
+
   // Register the extracted results
   logic extract_write;
   logic extract_pivot;
@@ -366,7 +373,10 @@ module kgre_cmac (
   assign extract_pivot = ex_valid & ex_last & (ex_kind == KIND_PIVOT);
   assign extract_layer = ex_valid & ex_last & (ex_kind == KIND_Q);
 
-  logic gated_extract_clk;
+  logic        gated_extract_clk;
+  logic [34:0] layer_held;
+
+  assign layer_value = {1'b0, layer_held};
 
   kgre_clock_gate u_extract_gate (
     .clk       (core_clk),
@@ -381,12 +391,14 @@ module kgre_cmac (
       write_re <= '0;
       write_im <= '0;
       pivot_value <= '0;
-      layer_value <= '0;
+      pivot_low <= 1'b0;
+      layer_held <= '0;
     end else begin
       write_re <= operand_re;
       write_im <= operand_im;
       pivot_value <= rounded_re[20:0];
-      layer_value <= acc_re[35] ? 36'd0 : acc_re;
+      pivot_low <= below_floor;
+      layer_held <= acc_re[35] ? 35'd0 : acc_re[34:0];
     end
   end
 
