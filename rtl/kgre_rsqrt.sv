@@ -7,9 +7,11 @@ module kgre_rsqrt (
   input  logic               cell_valid,
   input  logic [2:0]         cell_index,
   input  logic signed [20:0] cell_pivot,
+  input  logic               cell_low,
   input  logic [14:0]        cell_noise,
   input  logic               next_request,
   input  logic signed [20:0] next_pivot,
+  input  logic               next_low,
   input  logic [14:0]        next_noise,
   output logic               next_taken,
   output logic               clamp_valid,
@@ -42,12 +44,11 @@ module kgre_rsqrt (
   assign dest = {take_next, cell_index};
 
   // Clamp the pivot to [4N, 2^17 - 1]
-  logic signed [20:0] pivot_floor;
-  logic               pivot_low;
-  logic [16:0]        clamped;
+  // Each source compares its pivot with 4N a cycle ahead and sends the outcome along.
+  logic        pivot_low;
+  logic [16:0] clamped;
 
-  assign pivot_floor = $signed({4'd0, noise, 2'b00});
-  assign pivot_low = pivot < pivot_floor;
+  assign pivot_low = cell_valid ? cell_low : next_low;
 
   always_comb begin
     if (pivot_low) begin
@@ -278,10 +279,10 @@ module kgre_rsqrt (
     end
   end
 
-  // Multiply the seed by the Newton factor
+  // Multiply the seed by the Newton factor and add the rounding bit of 14 - k
   logic [27:0] refined;
 
-  assign refined = s3_seed * s3_newton;
+  assign refined = s3_seed * s3_newton + (28'd1 << (5'd13 - {2'b00, s3_shift}));
 
   logic        s4_valid;
   logic [3:0]  s4_dest;
@@ -318,14 +319,10 @@ module kgre_rsqrt (
     end
   end
 
-  // Round by 14 - k and clamp to [1, 2^17 - 1]
-  logic [27:0] rounding;
-  logic [27:0] rounded_sum;
+  // Shift by 14 - k and clamp to [1, 2^17 - 1]
   logic [27:0] rounded;
 
-  assign rounding = 28'd1 << (5'd13 - {2'b00, s4_shift});
-  assign rounded_sum = s4_refined + rounding;
-  assign rounded = rounded_sum >> (5'd14 - {2'b00, s4_shift});
+  assign rounded = s4_refined >> (5'd14 - {2'b00, s4_shift});
 
   always_comb begin
     if (rounded > {11'd0, ROOT_MAX}) begin

@@ -102,6 +102,7 @@ module kgre_tile (
 
   // Slots, inverse and shadow buffer
   logic signed [20:0] next_pivot;
+  logic               next_low;
   logic [14:0]        next_noise;
   logic               clamp_valid;
   logic               clamp_next;
@@ -137,6 +138,7 @@ module kgre_tile (
     .shadow_full  (shadow_full),
     .swap         (swap),
     .next_pivot   (next_pivot),
+    .next_low     (next_low),
     .next_noise   (next_noise),
     .clamp_valid  (clamp_valid),
     .clamp_next   (clamp_next),
@@ -179,6 +181,7 @@ module kgre_tile (
   logic               pivot_valid;
   logic [2:0]         pivot_index;
   logic signed [20:0] pivot_value;
+  logic               pivot_low;
   logic               layer_valid;
   logic               layer_inject;
   logic               layer_first;
@@ -205,6 +208,7 @@ module kgre_tile (
     .b_im              (b_im),
     .init_re           (init_re),
     .init_im           (init_im),
+    .noise             (group_noise),
     .write_valid       (write_valid),
     .write_to_w        (write_to_w),
     .write_index       (write_index),
@@ -213,6 +217,7 @@ module kgre_tile (
     .pivot_valid       (pivot_valid),
     .pivot_index       (pivot_index),
     .pivot_value       (pivot_value),
+    .pivot_low         (pivot_low),
     .layer_valid       (layer_valid),
     .layer_inject      (layer_inject),
     .layer_first       (layer_first),
@@ -228,9 +233,11 @@ module kgre_tile (
     .cell_valid   (pivot_valid),
     .cell_index   (pivot_index),
     .cell_pivot   (pivot_value),
+    .cell_low     (pivot_low),
     .cell_noise   (group_noise),
     .next_request (next_request),
     .next_pivot   (next_pivot),
+    .next_low     (next_low),
     .next_noise   (next_noise),
     .next_taken   (next_taken),
     .clamp_valid  (clamp_valid),

@@ -10,6 +10,7 @@ module kgre_tile_regs (
   output logic               shadow_full,
   input  logic               swap,
   output logic signed [20:0] next_pivot,
+  output logic               next_low,
   output logic [14:0]        next_noise,
   input  logic               clamp_valid,
   input  logic               clamp_next,
@@ -188,9 +189,17 @@ module kgre_tile_regs (
     end
   end
 
-  // Offer the next group's first pivot to the rsqrt unit
+  // Offer the next group's first pivot to the rsqrt unit, compared with its floor 4N
   assign next_pivot = 21'($signed({shadow_diag[0], 2'b00}));
   assign next_noise = shadow_noise;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      next_low <= 1'b0;
+    end else begin
+      next_low <= $signed(shadow_diag[0]) < $signed({1'b0, shadow_noise});
+    end
+  end
 
   // Keep the next group's first root and its clamp flag
   logic [16:0] next_root;
