@@ -55,14 +55,47 @@ module kgre_rate (
     end
   end
 
+  // Register the layer
+  logic        p0_valid;
+  logic        p0_first;
+  logic        p0_last;
+  logic        gated_p0_clk;
+  logic [35:0] p0_value;
+
+  kgre_clock_gate u_p0_gate (
+    .clk       (core_clk),
+    .enable    (layer_valid),
+    .reset     (core_rst),
+    .test_mode (test_mode),
+    .gated_clk (gated_p0_clk)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      p0_valid <= 1'b0;
+      p0_first <= 1'b0;
+      p0_last <= 1'b0;
+    end else begin
+      p0_valid <= layer_valid;
+      p0_first <= layer_first;
+      p0_last <= layer_last;
+    end
+  end
+
+  always_ff @(posedge gated_p0_clk) begin
+    if (core_rst) begin
+      p0_value <= '0;
+    end else begin
+      p0_value <= layer_value;
+    end
+  end
+
   // Multiply N by Q in two halves
-  logic [14:0] noise;
   logic [32:0] noise_low;
   logic [32:0] noise_high;
 
-  assign noise = layer_first ? group_noise : kept_noise;
-  assign noise_low = noise * layer_value[17:0];
-  assign noise_high = noise * layer_value[35:18];
+  assign noise_low = kept_noise * p0_value[17:0];
+  assign noise_high = kept_noise * p0_value[35:18];
 
   logic        p1_valid;
   logic        p1_first;
@@ -73,7 +106,7 @@ module kgre_rate (
 
   kgre_clock_gate u_p1_gate (
     .clk       (core_clk),
-    .enable    (layer_valid),
+    .enable    (p0_valid),
     .reset     (core_rst),
     .test_mode (test_mode),
     .gated_clk (gated_p1_clk)
@@ -85,9 +118,9 @@ module kgre_rate (
       p1_first <= 1'b0;
       p1_last <= 1'b0;
     end else begin
-      p1_valid <= layer_valid;
-      p1_first <= layer_first;
-      p1_last <= layer_last;
+      p1_valid <= p0_valid;
+      p1_first <= p0_first;
+      p1_last <= p0_last;
     end
   end
 
@@ -376,29 +409,17 @@ module kgre_rate (
     endcase
   end
 
-  // Form (40 - e) 512 - LOG[x] and clamp it to [0, cap]
+  // Form (40 - e) 512 - LOG[x]
   logic signed [16:0] raw_rate;
-  logic [14:0]        layer_rate;
 
   assign raw_rate = $signed({11'd0, 6'd40} - {11'd0, p4_lead}) * 17'sd512 - $signed({8'd0, log_value});
 
-  always_comb begin
-    if (p4_zero) begin
-      layer_rate = kept_cap;
-    end else if (raw_rate < 17'sd0) begin
-      layer_rate = 15'd0;
-    end else if (raw_rate > $signed({2'd0, kept_cap})) begin
-      layer_rate = kept_cap;
-    end else begin
-      layer_rate = raw_rate[14:0];
-    end
-  end
-
-  logic        p5_valid;
-  logic        p5_first;
-  logic        p5_last;
-  logic        gated_p5_clk;
-  logic [14:0] p5_rate;
+  logic               p5_valid;
+  logic               p5_first;
+  logic               p5_last;
+  logic               gated_p5_clk;
+  logic signed [16:0] p5_raw;
+  logic               p5_zero;
 
   kgre_clock_gate u_p5_gate (
     .clk       (core_clk),
@@ -422,9 +443,60 @@ module kgre_rate (
 
   always_ff @(posedge gated_p5_clk) begin
     if (core_rst) begin
-      p5_rate <= '0;
+      p5_raw <= '0;
+      p5_zero <= 1'b0;
     end else begin
-      p5_rate <= layer_rate;
+      p5_raw <= raw_rate;
+      p5_zero <= p4_zero;
+    end
+  end
+
+  // Clamp the layer rate to [0, cap]
+  logic [14:0] layer_rate;
+
+  always_comb begin
+    if (p5_zero) begin
+      layer_rate = kept_cap;
+    end else if (p5_raw < 17'sd0) begin
+      layer_rate = 15'd0;
+    end else if (p5_raw > $signed({2'd0, kept_cap})) begin
+      layer_rate = kept_cap;
+    end else begin
+      layer_rate = p5_raw[14:0];
+    end
+  end
+
+  logic        p6_valid;
+  logic        p6_first;
+  logic        p6_last;
+  logic        gated_p6_clk;
+  logic [14:0] p6_rate;
+
+  kgre_clock_gate u_p6_gate (
+    .clk       (core_clk),
+    .enable    (p5_valid),
+    .reset     (core_rst),
+    .test_mode (test_mode),
+    .gated_clk (gated_p6_clk)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      p6_valid <= 1'b0;
+      p6_first <= 1'b0;
+      p6_last <= 1'b0;
+    end else begin
+      p6_valid <= p5_valid;
+      p6_first <= p5_first;
+      p6_last <= p5_last;
+    end
+  end
+
+  always_ff @(posedge gated_p6_clk) begin
+    if (core_rst) begin
+      p6_rate <= '0;
+    end else begin
+      p6_rate <= layer_rate;
     end
   end
 
@@ -434,7 +506,7 @@ module kgre_rate (
 
   kgre_clock_gate u_sum_gate (
     .clk       (core_clk),
-    .enable    (p5_valid),
+    .enable    (p6_valid),
     .reset     (core_rst),
     .test_mode (test_mode),
     .gated_clk (gated_sum_clk)
@@ -443,10 +515,10 @@ module kgre_rate (
   always_ff @(posedge gated_sum_clk) begin
     if (core_rst) begin
       sum <= '0;
-    end else if (p5_first) begin
-      sum <= {3'd0, p5_rate};
+    end else if (p6_first) begin
+      sum <= {3'd0, p6_rate};
     end else begin
-      sum <= sum + {3'd0, p5_rate};
+      sum <= sum + {3'd0, p6_rate};
     end
   end
 
@@ -456,13 +528,13 @@ module kgre_rate (
   logic move;
 
   assign move = done & ~full;
-  assign result_finished = p5_valid & p5_last;
+  assign result_finished = p6_valid & p6_last;
   assign result_held = {1'b0, done} + {1'b0, full};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       done <= 1'b0;
-    end else if (p5_valid & p5_last) begin
+    end else if (p6_valid & p6_last) begin
       done <= 1'b1;
     end else if (move) begin
       done <= 1'b0;
