@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from kgre import fixed, rate, rsqrt, tile  # noqa: E402
 
-# Cell latencies in cycles after an operation's issue, as built in rtl/
+# Cell latencies in cycles after an operation's issue, as built in the RTL
+ACCUMULATE = 3
 INIT_READ = 2
 EXTRACT = 4
 WRITE = 5
@@ -85,10 +86,6 @@ class Run:
     @property
     def last(self):
         return self.start + len(self.terms) - 1
-
-
-def slot_value(i, j):
-    return ("L", i, j)
 
 
 def build_runs():
@@ -437,7 +434,7 @@ def run_groups(words, steps, groups):
                 entry["init"] = (machine.r2[index], 0)
 
         # Accumulate
-        entry = flight.get(cycle - 3)
+        entry = flight.get(cycle - ACCUMULATE)
         if entry and entry["word"].get("op_valid"):
             base = entry["init"] if entry["word"]["first"] else acc
             acc = tile.accumulate(base, entry["product"], subtract=bool(entry["word"]["subtract"]))
@@ -583,6 +580,8 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
 
+    print(f"rsqrt loop: {RSQRT_READY} cycles from the last term's issue, "
+          f"{RSQRT_READY - ACCUMULATE} from its accumulate, to R at the operand input")
     print(f"FIGURE tile_rsqrt_loop_cycles {RSQRT_READY}")
     print(f"FIGURE tile_initiation_interval {steps}")
     if steps > INTERVAL_LIMIT:
