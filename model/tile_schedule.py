@@ -52,7 +52,6 @@ FIELDS = [
     ("extract_kind", 3),
     ("dest_index", 5),
     ("rate_inject", 1),
-    ("rate_first", 1),
     ("rate_last", 1),
 ]
 WORD_BITS = sum(width for _, width in FIELDS)
@@ -280,7 +279,6 @@ def control_words(runs, steps, inject):
                 word["dest_index"] = run.dest
     words[inject]["rate_inject"] = 1
     layers = sorted([run.last for run in runs if run.extract == EXTRACT_Q] + [inject])
-    words[layers[0]]["rate_first"] = 1
     words[layers[-1]]["rate_last"] = 1
     return words
 
@@ -340,6 +338,8 @@ def check_dependencies(runs, steps, inject):
                 failures.append(f"{run.name} writes W after the next group writes it")
     layers = sorted([run.last for run in runs if run.extract == EXTRACT_Q] + [inject])
     pivots = [run.last for run in runs if run.extract == EXTRACT_PIVOT]
+    if layers[0] != inject:
+        failures.append("layer 7 is not the first layer to reach the rate unit")
     if layers[0] + RATE_READ > steps - 1:
         failures.append("the rate unit takes the group's header after the next group is loaded")
     if layers[0] + RATE_READ < max(pivots) + CLAMP_READY:
@@ -447,9 +447,8 @@ def run_groups(words, steps, groups):
 
         # Feed the rate unit
         entry = flight.pop(cycle - RATE_READ, None)
-        if entry and entry["word"].get("rate_first"):
-            results[entry["group"]]["clamp"] = machine.clamp
         if entry and entry["word"].get("rate_inject"):
+            results[entry["group"]]["clamp"] = machine.clamp
             results[entry["group"]][f"layer {SIZE - 1}"] = machine.r2[SIZE - 1]
     return results
 

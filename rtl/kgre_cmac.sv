@@ -12,14 +12,13 @@ module kgre_cmac (
   input  logic [2:0]         issue_kind,
   input  logic [4:0]         issue_dest,
   input  logic               issue_rate_inject,
-  input  logic               issue_rate_first,
   input  logic               issue_rate_last,
   input  logic signed [17:0] a_re,
   input  logic signed [17:0] a_im,
   input  logic signed [17:0] b_re,
   input  logic signed [17:0] b_im,
-  input  logic signed [35:0] init_re,
-  input  logic signed [35:0] init_im,
+  input  logic signed [34:0] init_re,
+  input  logic signed [17:0] init_im,
   input  logic [14:0]        noise,
   output logic               write_valid,
   output logic               write_to_w,
@@ -27,14 +26,12 @@ module kgre_cmac (
   output logic signed [17:0] write_re,
   output logic signed [17:0] write_im,
   output logic               pivot_valid,
-  output logic [2:0]         pivot_index,
   output logic signed [20:0] pivot_value,
   output logic               pivot_low,
   output logic               layer_valid,
   output logic               layer_inject,
-  output logic               layer_first,
   output logic               layer_last,
-  output logic [35:0]        layer_value
+  output logic [34:0]        layer_value
 );
 
   localparam logic [2:0] KIND_S = 3'd1;
@@ -55,7 +52,7 @@ module kgre_cmac (
   logic       m1_last;
   logic [2:0] m1_kind;
   logic [4:0] m1_dest;
-  logic [2:0] m1_rate;
+  logic [1:0] m1_rate;
 
   logic       m2_valid;
   logic       m2_negate_real;
@@ -64,20 +61,20 @@ module kgre_cmac (
   logic       m2_last;
   logic [2:0] m2_kind;
   logic [4:0] m2_dest;
-  logic [2:0] m2_rate;
+  logic [1:0] m2_rate;
 
   logic       ac_valid;
   logic       ac_first;
   logic       ac_last;
   logic [2:0] ac_kind;
   logic [4:0] ac_dest;
-  logic [2:0] ac_rate;
+  logic [1:0] ac_rate;
 
   logic       ex_valid;
   logic       ex_last;
   logic [2:0] ex_kind;
   logic [4:0] ex_dest;
-  logic [2:0] ex_rate;
+  logic [1:0] ex_rate;
 
   // Negate b for a subtraction and conjugate it on request
   // The cell forms a * (s b) with s = -1 for a subtraction, which keeps the signs of the product sum
@@ -126,7 +123,7 @@ module kgre_cmac (
       m1_last <= issue_last;
       m1_kind <= issue_kind;
       m1_dest <= issue_dest;
-      m1_rate <= {issue_rate_last, issue_rate_first, issue_rate_inject};
+      m1_rate <= {issue_rate_last, issue_rate_inject};
       m2_valid <= m1_valid;
       m2_negate_real <= m1_negate_real;
       m2_negate_imag <= m1_negate_imag;
@@ -272,7 +269,7 @@ module kgre_cmac (
   assign sum_re = 38'(acc_re) + 38'(ac_product_re);
   assign sum_im = 38'(acc_im) + 38'(ac_product_im);
   assign start_re = 38'(init_re) + 38'(ac_product_re);
-  assign start_im = 38'(init_im) + 38'(ac_product_im);
+  assign start_im = 38'($signed({init_im, 16'd0})) + 38'(ac_product_im);
 
   function automatic logic signed [35:0] saturate(input logic signed [37:0] value);
     if (value > ACC_MAX) begin
@@ -373,10 +370,7 @@ module kgre_cmac (
   assign extract_pivot = ex_valid & ex_last & (ex_kind == KIND_PIVOT);
   assign extract_layer = ex_valid & ex_last & (ex_kind == KIND_Q);
 
-  logic        gated_extract_clk;
-  logic [34:0] layer_held;
-
-  assign layer_value = {1'b0, layer_held};
+  logic gated_extract_clk;
 
   kgre_clock_gate u_extract_gate (
     .clk       (core_clk),
@@ -392,13 +386,13 @@ module kgre_cmac (
       write_im <= '0;
       pivot_value <= '0;
       pivot_low <= 1'b0;
-      layer_held <= '0;
+      layer_value <= '0;
     end else begin
       write_re <= operand_re;
       write_im <= operand_im;
       pivot_value <= rounded_re[20:0];
       pivot_low <= below_floor;
-      layer_held <= acc_re[35] ? 35'd0 : acc_re[34:0];
+      layer_value <= acc_re[35] ? 35'd0 : acc_re[34:0];
     end
   end
 
@@ -408,21 +402,17 @@ module kgre_cmac (
       write_to_w <= 1'b0;
       write_index <= '0;
       pivot_valid <= 1'b0;
-      pivot_index <= '0;
       layer_valid <= 1'b0;
       layer_inject <= 1'b0;
-      layer_first <= 1'b0;
       layer_last <= 1'b0;
     end else begin
       write_valid <= extract_write;
       write_to_w <= (ex_kind == KIND_T) | (ex_kind == KIND_W);
       write_index <= ex_dest;
       pivot_valid <= extract_pivot;
-      pivot_index <= ex_dest[2:0];
       layer_valid <= extract_layer | ex_rate[0];
       layer_inject <= ex_rate[0];
-      layer_first <= ex_rate[1];
-      layer_last <= ex_rate[2];
+      layer_last <= ex_rate[1];
     end
   end
 

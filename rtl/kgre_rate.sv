@@ -7,7 +7,7 @@ module kgre_rate (
   input  logic        layer_valid,
   input  logic        layer_first,
   input  logic        layer_last,
-  input  logic [35:0] layer_value,
+  input  logic [34:0] layer_value,
   input  logic [15:0] group_tag,
   input  logic [14:0] group_noise,
   input  logic [14:0] group_cap,
@@ -60,7 +60,7 @@ module kgre_rate (
   logic        p0_first;
   logic        p0_last;
   logic        gated_p0_clk;
-  logic [35:0] p0_value;
+  logic [34:0] p0_value;
 
   kgre_clock_gate u_p0_gate (
     .clk       (core_clk),
@@ -92,17 +92,17 @@ module kgre_rate (
 
   // Multiply N by Q in two halves
   logic [32:0] noise_low;
-  logic [32:0] noise_high;
+  logic [31:0] noise_high;
 
   assign noise_low = kept_noise * p0_value[17:0];
-  assign noise_high = kept_noise * p0_value[35:18];
+  assign noise_high = kept_noise * p0_value[34:18];
 
   logic        p1_valid;
   logic        p1_first;
   logic        p1_last;
   logic        gated_p1_clk;
   logic [32:0] p1_low;
-  logic [32:0] p1_high;
+  logic [31:0] p1_high;
 
   kgre_clock_gate u_p1_gate (
     .clk       (core_clk),
@@ -409,16 +409,16 @@ module kgre_rate (
     endcase
   end
 
-  // Form (40 - e) 512 - LOG[x]
-  logic signed [16:0] raw_rate;
+  // Form (40 - e) 512 - LOG[x], which lies in [-5119, 20477]
+  logic signed [15:0] raw_rate;
 
-  assign raw_rate = $signed({11'd0, 6'd40} - {11'd0, p4_lead}) * 17'sd512 - $signed({8'd0, log_value});
+  assign raw_rate = 16'($signed({1'b0, 6'd40} - {1'b0, p4_lead}) * 16'sd512 - $signed({7'd0, log_value}));
 
   logic               p5_valid;
   logic               p5_first;
   logic               p5_last;
   logic               gated_p5_clk;
-  logic signed [16:0] p5_raw;
+  logic signed [15:0] p5_raw;
   logic               p5_zero;
 
   kgre_clock_gate u_p5_gate (
@@ -457,9 +457,9 @@ module kgre_rate (
   always_comb begin
     if (p5_zero) begin
       layer_rate = kept_cap;
-    end else if (p5_raw < 17'sd0) begin
+    end else if (p5_raw < 16'sd0) begin
       layer_rate = 15'd0;
-    end else if (p5_raw > $signed({2'd0, kept_cap})) begin
+    end else if (p5_raw > $signed({1'b0, kept_cap})) begin
       layer_rate = kept_cap;
     end else begin
       layer_rate = p5_raw[14:0];
@@ -552,7 +552,11 @@ module kgre_rate (
   end
 
   // Write the output register
-  logic gated_result_clk;
+  // The sum saturates to 32,767, so the top bit of the rate is always zero.
+  logic        gated_result_clk;
+  logic [14:0] rate_held;
+
+  assign res_rate = {1'b0, rate_held};
 
   kgre_clock_gate u_result_gate (
     .clk       (core_clk),
@@ -566,12 +570,12 @@ module kgre_rate (
     if (core_rst) begin
       res_toggle <= 1'b0;
       res_tag <= '0;
-      res_rate <= '0;
+      rate_held <= '0;
       res_clamp <= 1'b0;
     end else begin
       res_toggle <= ~res_toggle;
       res_tag <= kept_tag;
-      res_rate <= (sum > SUM_MAX) ? SUM_MAX[15:0] : sum[15:0];
+      rate_held <= (sum > SUM_MAX) ? SUM_MAX[14:0] : sum[14:0];
       res_clamp <= kept_clamp;
     end
   end

@@ -187,18 +187,20 @@ module kgre_rsqrt (
   assign {seed, seed_square} = table_entry;
 
   // Multiply the mantissa by the squared seed in two halves
+  // The low half's bottom 10 bits never reach t, and M times the upper half stays below 2^27 over
+  // the whole seed table, so neither is kept.
   logic [27:0] square_low;
-  logic [27:0] square_high;
+  logic [26:0] square_high;
 
   assign square_low = s1_mantissa * seed_square[9:0];
-  assign square_high = s1_mantissa * seed_square[19:10];
+  assign square_high = 27'(s1_mantissa * seed_square[19:10]);
 
   logic        s2_valid;
   logic [3:0]  s2_dest;
   logic [2:0]  s2_shift;
   logic [9:0]  s2_seed;
-  logic [27:0] s2_low;
-  logic [27:0] s2_high;
+  logic [17:0] s2_low;
+  logic [26:0] s2_high;
 
   logic gated_s2_clk;
 
@@ -229,17 +231,17 @@ module kgre_rsqrt (
     end else begin
       s2_shift <= s1_shift;
       s2_seed <= seed;
-      s2_low <= square_low;
+      s2_low <= square_low[27:10];
       s2_high <= square_high;
     end
   end
 
   // Form the Newton factor u = 3 * 2^16 - floor(M y0^2 / 2^20)
-  logic [37:0] scaled_square;
+  logic [27:0] scaled_square;
   logic [17:0] newton;
 
-  assign scaled_square = {s2_high, 10'd0} + {10'd0, s2_low};
-  assign newton = NEWTON_THREE - scaled_square[37:20];
+  assign scaled_square = {1'b0, s2_high} + {10'd0, s2_low};
+  assign newton = NEWTON_THREE - scaled_square[27:10];
 
   logic        s3_valid;
   logic [3:0]  s3_dest;
@@ -371,6 +373,7 @@ module kgre_rsqrt (
   end
 
   // Square the root in two halves
+  // Bit 1 of a square is always zero, so the low half is kept without it.
   logic [25:0] root_low;
   logic [24:0] root_high;
 
@@ -379,7 +382,7 @@ module kgre_rsqrt (
 
   logic        s6_valid;
   logic [3:0]  s6_dest;
-  logic [25:0] s6_low;
+  logic [24:0] s6_low;
   logic [24:0] s6_high;
 
   logic gated_s6_clk;
@@ -407,12 +410,12 @@ module kgre_rsqrt (
       s6_low <= '0;
       s6_high <= '0;
     end else begin
-      s6_low <= root_low;
+      s6_low <= {root_low[25:2], root_low[0]};
       s6_high <= root_high;
     end
   end
 
-  assign square_value = {s6_high, 9'd0} + {8'd0, s6_low};
+  assign square_value = {s6_high, 9'd0} + {8'd0, s6_low[24:1], 1'b0, s6_low[0]};
   assign square_valid = s6_valid;
   assign square_next = s6_dest[3];
   assign square_index = s6_dest[2:0];

@@ -62,7 +62,6 @@ module kgre_tile (
   logic [2:0] extract_kind;
   logic [4:0] dest_index;
   logic       rate_inject;
-  logic       rate_first;
   logic       rate_last;
 
   logic        square_valid;
@@ -96,7 +95,6 @@ module kgre_tile (
     .extract_kind    (extract_kind),
     .dest_index      (dest_index),
     .rate_inject     (rate_inject),
-    .rate_first      (rate_first),
     .rate_last       (rate_last)
   );
 
@@ -120,8 +118,8 @@ module kgre_tile (
   logic signed [17:0] a_im;
   logic signed [17:0] b_re;
   logic signed [17:0] b_im;
-  logic signed [35:0] init_re;
-  logic signed [35:0] init_im;
+  logic signed [34:0] init_re;
+  logic signed [17:0] init_im;
   logic               write_valid;
   logic               write_to_w;
   logic [4:0]         write_index;
@@ -179,14 +177,12 @@ module kgre_tile (
 
   // Multiply-accumulate cell
   logic               pivot_valid;
-  logic [2:0]         pivot_index;
   logic signed [20:0] pivot_value;
   logic               pivot_low;
   logic               layer_valid;
   logic               layer_inject;
-  logic               layer_first;
   logic               layer_last;
-  logic [35:0]        layer_value;
+  logic [34:0]        layer_value;
 
   kgre_cmac u_cmac (
     .core_clk          (core_clk),
@@ -200,7 +196,6 @@ module kgre_tile (
     .issue_kind        (extract_kind),
     .issue_dest        (dest_index),
     .issue_rate_inject (rate_inject),
-    .issue_rate_first  (rate_first),
     .issue_rate_last   (rate_last),
     .a_re              (a_re),
     .a_im              (a_im),
@@ -215,12 +210,10 @@ module kgre_tile (
     .write_re          (write_re),
     .write_im          (write_im),
     .pivot_valid       (pivot_valid),
-    .pivot_index       (pivot_index),
     .pivot_value       (pivot_value),
     .pivot_low         (pivot_low),
     .layer_valid       (layer_valid),
     .layer_inject      (layer_inject),
-    .layer_first       (layer_first),
     .layer_last        (layer_last),
     .layer_value       (layer_value)
   );
@@ -231,7 +224,7 @@ module kgre_tile (
     .core_rst     (reset),
     .test_mode    (test_mode),
     .cell_valid   (pivot_valid),
-    .cell_index   (pivot_index),
+    .cell_index   (write_index[2:0]),
     .cell_pivot   (pivot_value),
     .cell_low     (pivot_low),
     .cell_noise   (group_noise),
@@ -254,16 +247,18 @@ module kgre_tile (
   );
 
   // Rate unit and output register
-  logic [35:0] rate_value;
+  // Layer 7 comes straight from R7^2 and is always the group's first layer, which the schedule
+  // generator checks, so the rate unit takes the group's header with it.
+  logic [34:0] rate_value;
 
-  assign rate_value = layer_inject ? {2'b00, last_square} : layer_value;
+  assign rate_value = layer_inject ? {1'b0, last_square} : layer_value;
 
   kgre_rate u_rate (
     .core_clk        (core_clk),
     .core_rst        (reset),
     .test_mode       (test_mode),
     .layer_valid     (layer_valid),
-    .layer_first     (layer_first),
+    .layer_first     (layer_inject),
     .layer_last      (layer_last),
     .layer_value     (rate_value),
     .group_tag       (group_tag),

@@ -40,8 +40,8 @@ module kgre_tile_regs (
   output logic signed [17:0] a_im,
   output logic signed [17:0] b_re,
   output logic signed [17:0] b_im,
-  output logic signed [35:0] init_re,
-  output logic signed [35:0] init_im,
+  output logic signed [34:0] init_re,
+  output logic signed [17:0] init_im,
   input  logic               write_valid,
   input  logic               write_to_w,
   input  logic [4:0]         write_index,
@@ -203,7 +203,7 @@ module kgre_tile_regs (
 
   // Keep the next group's first root and its clamp flag
   logic [16:0] next_root;
-  logic [33:0] next_square;
+  logic [32:0] next_square;
   logic        next_clamp;
   logic        gated_next_root_clk;
   logic        gated_next_square_clk;
@@ -242,7 +242,7 @@ module kgre_tile_regs (
     if (core_rst) begin
       next_square <= '0;
     end else begin
-      next_square <= square_value;
+      next_square <= {square_value[33:2], square_value[0]};
     end
   end
 
@@ -280,17 +280,17 @@ module kgre_tile_regs (
     end
   end
 
-  // Hold the diagonal slots, loaded as A times 4
-  logic signed [17:0] diag [SIZE];
+  // Hold the diagonal slots as A, read as A times 4
+  logic signed [15:0] diag [SIZE];
 
   for (genvar i = 0; i < SIZE; i++) begin : g_diag
-    logic signed [17:0] value;
+    logic signed [15:0] value;
 
     always_ff @(posedge gated_group_clk) begin
       if (core_rst) begin
         value <= '0;
       end else begin
-        value <= {shadow_diag[i], 2'b00};
+        value <= shadow_diag[i];
       end
     end
 
@@ -379,8 +379,9 @@ module kgre_tile_regs (
   end
 
   // Hold R and R^2 of each pivot, the first taken from the next group's at the swap
+  // Bit 1 of a square is always zero, so R^2 is held without it.
   logic [16:0] root [SIZE];
-  logic [33:0] square [SIZE];
+  logic [32:0] square [SIZE];
 
   for (genvar j = 0; j < SIZE; j++) begin : g_root
     logic gated_root_clk;
@@ -413,7 +414,7 @@ module kgre_tile_regs (
     );
 
     logic [16:0] root_held;
-    logic [33:0] square_held;
+    logic [32:0] square_held;
 
     always_ff @(posedge gated_root_clk) begin
       if (core_rst) begin
@@ -431,7 +432,7 @@ module kgre_tile_regs (
       end else if (j == 0) begin
         square_held <= next_square;
       end else begin
-        square_held <= square_value;
+        square_held <= {square_value[33:2], square_value[0]};
       end
     end
 
@@ -439,7 +440,7 @@ module kgre_tile_regs (
     assign square[j] = square_held;
   end
 
-  assign last_square = square[SIZE - 1];
+  assign last_square = {square[SIZE - 1][32:1], 1'b0, square[SIZE - 1][0]};
 
   // Select the operands
   logic signed [17:0] select_a_re;
@@ -528,8 +529,9 @@ module kgre_tile_regs (
     end
   end
 
-  logic signed [35:0] select_init_re;
-  logic signed [35:0] select_init_im;
+  // The imaginary start value is a slot's imaginary part times 2^16, so only the slot is kept
+  logic signed [34:0] select_init_re;
+  logic signed [17:0] select_init_im;
 
   always_comb begin
     select_init_re = '0;
@@ -538,22 +540,22 @@ module kgre_tile_regs (
       INIT_SLOT: begin
         for (int e = 0; e < OFF_COUNT; e++) begin
           if (init_index_delay[1] == 5'(e)) begin
-            select_init_re = 36'($signed({off_re[e], 16'd0}));
-            select_init_im = 36'($signed({off_im[e], 16'd0}));
+            select_init_re = 35'($signed({off_re[e], 16'd0}));
+            select_init_im = off_im[e];
           end
         end
       end
       INIT_DIAG: begin
         for (int i = 0; i < SIZE; i++) begin
           if (init_index_delay[1] == 5'(i)) begin
-            select_init_re = 36'($signed({diag[i], 16'd0}));
+            select_init_re = 35'($signed({diag[i], 18'd0}));
           end
         end
       end
       INIT_SQUARE: begin
         for (int i = 0; i < SIZE; i++) begin
           if (init_index_delay[1] == 5'(i)) begin
-            select_init_re = {2'b00, square[i]};
+            select_init_re = {1'b0, square[i][32:1], 1'b0, square[i][0]};
           end
         end
       end
@@ -573,14 +575,19 @@ module kgre_tile_regs (
     .gated_clk (gated_init_clk)
   );
 
+  // Bit 1 of every start value is zero, since slots come times 2^16 and squares have it clear
+  logic [33:0] init_held;
+
   always_ff @(posedge gated_init_clk) begin
     if (core_rst) begin
-      init_re <= '0;
+      init_held <= '0;
       init_im <= '0;
     end else begin
-      init_re <= select_init_re;
+      init_held <= {select_init_re[34:2], select_init_re[0]};
       init_im <= select_init_im;
     end
   end
+
+  assign init_re = {init_held[33:1], 1'b0, init_held[0]};
 
 endmodule

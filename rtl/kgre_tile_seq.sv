@@ -26,7 +26,6 @@ module kgre_tile_seq (
   output logic [2:0] extract_kind,
   output logic [4:0] dest_index,
   output logic       rate_inject,
-  output logic       rate_first,
   output logic       rate_last
 );
 
@@ -114,7 +113,6 @@ module kgre_tile_seq (
   logic [2:0] table_extract_kind;
   logic [4:0] table_dest_index;
   logic       table_rate_inject;
-  logic       table_rate_first;
   logic       table_rate_last;
 
   kgre_tile_schedule u_schedule (
@@ -134,7 +132,6 @@ module kgre_tile_seq (
     .extract_kind (table_extract_kind),
     .dest_index   (table_dest_index),
     .rate_inject  (table_rate_inject),
-    .rate_first   (table_rate_first),
     .rate_last    (table_rate_last)
   );
 
@@ -154,7 +151,6 @@ module kgre_tile_seq (
       extract_kind <= '0;
       dest_index <= '0;
       rate_inject <= 1'b0;
-      rate_first <= 1'b0;
       rate_last <= 1'b0;
     end else begin
       op_valid <= table_op_valid;
@@ -171,7 +167,6 @@ module kgre_tile_seq (
       extract_kind <= table_extract_kind;
       dest_index <= table_dest_index;
       rate_inject <= table_rate_inject;
-      rate_first <= table_rate_first;
       rate_last <= table_rate_last;
     end
   end
