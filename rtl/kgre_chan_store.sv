@@ -36,25 +36,40 @@ module kgre_chan_store (
   assign subband_complete = accept & chan_tlast & last_beat;
 
   // Count beats and track the frame
-  always_ff @(posedge core_clk) begin
+  logic count_clk;
+
+  kgre_clock_gate u_count_gate (
+    .clk       (core_clk),
+    .enable    (accept),
+    .reset     (core_rst),
+    .test_mode (test_mode),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (core_rst) begin
       beat_count <= '0;
       discarding <= 1'b0;
+    end else begin
+      if (discarding | chan_tlast | last_beat) begin
+        beat_count <= '0;
+      end else begin
+        beat_count <= beat_count + 9'd1;
+      end
+      if (discarding) begin
+        discarding <= ~chan_tlast;
+      end else begin
+        discarding <= last_beat & ~chan_tlast;
+      end
+    end
+  end
+
+  // Flag a discarded subband
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
       frame_error <= 1'b0;
     end else begin
       frame_error <= capture & (chan_tlast ^ last_beat);
-      if (accept) begin
-        if (discarding | chan_tlast | last_beat) begin
-          beat_count <= '0;
-        end else begin
-          beat_count <= beat_count + 9'd1;
-        end
-        if (discarding) begin
-          discarding <= ~chan_tlast;
-        end else begin
-          discarding <= last_beat & ~chan_tlast;
-        end
-      end
     end
   end
 

@@ -240,43 +240,29 @@ module kgre_corr_builder (
   // Select one beam a cycle
   // The conjugated lane is selected one cycle early and delayed, because its word arrives
   // one cycle before the other user's word from the same SRAM.
-  logic        operand_clk;
+  logic        early_clk;
   logic [1:0]  early_beat;
   logic [31:0] conj_early;
-  logic [31:0] conj_operand;
-  logic [31:0] plain_operand;
-  logic        first_operand;
-  logic        last_operand;
+  logic        first_select;
+  logic        last_select;
 
   assign early_beat = beat + 2'd1;
+  assign first_select = mac_active & mac_first_group & (beat == 2'd0);
+  assign last_select = mac_active & mac_last_group & (beat == 2'd3);
 
-  kgre_clock_gate u_operand_gate (
+  kgre_clock_gate u_early_gate (
     .clk       (core_clk),
     .enable    (build_busy),
     .reset     (core_rst),
     .test_mode (test_mode),
-    .gated_clk (operand_clk)
+    .gated_clk (early_clk)
   );
 
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge early_clk) begin
     if (core_rst) begin
       conj_early <= '0;
-      conj_operand <= '0;
-      plain_operand <= '0;
     end else begin
       conj_early <= conj_word[32*early_beat +: 32];
-      conj_operand <= conj_early;
-      plain_operand <= plain_word[32*beat +: 32];
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      first_operand <= 1'b0;
-      last_operand <= 1'b0;
-    end else begin
-      first_operand <= mac_active & mac_first_group & (beat == 2'd0);
-      last_operand <= mac_active & mac_last_group & (beat == 2'd3);
     end
   end
 
@@ -285,30 +271,30 @@ module kgre_corr_builder (
   logic signed [37:0] sum_imag;
 
   kgre_corr_mac u_mac (
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .test_mode     (test_mode),
-    .enable        (build_busy),
-    .conj_operand  (conj_operand),
-    .plain_operand (plain_operand),
-    .first         (first_operand),
-    .sum_real      (sum_real),
-    .sum_imag      (sum_imag)
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .test_mode   (test_mode),
+    .enable      (build_busy),
+    .conj_entry  (conj_early),
+    .plain_entry (plain_word[32*beat +: 32]),
+    .first       (first_select),
+    .sum_real    (sum_real),
+    .sum_imag    (sum_imag)
   );
 
   // Delay the pair end to the finished sum
-  logic [2:0] last_delay;
+  logic [3:0] last_delay;
   logic       sum_ready;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       last_delay <= '0;
     end else begin
-      last_delay <= {last_delay[1:0], last_operand};
+      last_delay <= {last_delay[2:0], last_select};
     end
   end
 
-  assign sum_ready = last_delay[2];
+  assign sum_ready = last_delay[3];
 
   // Hold the pair that is being finished
   // The pair is taken when its last group is read, and stays until the next pair's last

@@ -5,8 +5,8 @@ module kgre_corr_mac (
   input  logic                core_rst,
   input  logic                test_mode,
   input  logic                enable,
-  input  logic [31:0]         conj_operand,
-  input  logic [31:0]         plain_operand,
+  input  logic [31:0]         conj_entry,
+  input  logic [31:0]         plain_entry,
   input  logic                first,
   output logic signed [37:0]  sum_real,
   output logic signed [37:0]  sum_imag
@@ -21,6 +21,23 @@ module kgre_corr_mac (
     .test_mode (test_mode),
     .gated_clk (mac_clk)
   );
+
+  // Register the beam's entries
+  logic [31:0] conj_operand;
+  logic [31:0] plain_operand;
+  logic        first_operand;
+
+  always_ff @(posedge mac_clk) begin
+    if (core_rst) begin
+      conj_operand <= '0;
+      plain_operand <= '0;
+      first_operand <= 1'b0;
+    end else begin
+      conj_operand <= conj_entry;
+      plain_operand <= plain_entry;
+      first_operand <= first;
+    end
+  end
 
   // Split the operands
   // The plain operand is cut into a signed high byte and an unsigned low byte, so that each
@@ -70,7 +87,7 @@ module kgre_corr_mac (
       ri_low <= conj_real * plain_imag_low;
       ir_high <= conj_imag * plain_real_high;
       ir_low <= conj_imag * plain_real_low;
-      first_partial <= first;
+      first_partial <= first_operand;
     end
   end
 
