@@ -35,7 +35,7 @@ module kgre_chan_store (
   // Flag a complete subband
   assign subband_complete = accept & chan_tlast & last_beat;
 
-  // Count beats and track the frame
+  // Count beats
   logic count_clk;
 
   kgre_clock_gate u_count_gate (
@@ -73,7 +73,7 @@ module kgre_chan_store (
     end
   end
 
-  // Hold the stream while the builder reads
+  // Hold the stream during reads
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       ready <= 1'b1;
@@ -84,7 +84,7 @@ module kgre_chan_store (
     end
   end
 
-  // Register each beat before the SRAM write
+  // Register each beat
   logic         beat_clk;
   logic         write_pending;
   logic         write_select;
@@ -119,7 +119,7 @@ module kgre_chan_store (
     end
   end
 
-  // Share each SRAM port between stream writes and builder reads
+  // Share the SRAM ports
   logic         enable_a;
   logic         enable_b;
   logic [7:0]   address;
@@ -149,7 +149,7 @@ module kgre_chan_store (
     .read_data    (data_b)
   );
 
-  // Return the word of the SRAM read in the last cycle
+  // Return the read word
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       read_select <= 1'b0;

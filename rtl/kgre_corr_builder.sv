@@ -80,8 +80,8 @@ module kgre_corr_builder (
   end
 
   // Step through blocks, pairs and beam groups
-  // A block is a pair of classes (class_low <= class_high) and holds the users of class_low
-  // (lane a) against those of class_high (lane b). A diagonal block takes only b >= a.
+  // A diagonal block, where both classes are equal, starts lane b at lane a, so that each
+  // pair of users is taken once.
   logic       sequence_clk;
   logic       advance;
   logic [3:0] class_low;
@@ -147,8 +147,7 @@ module kgre_corr_builder (
     end
   end
 
-  // Read the two users' words of a beam group
-  // The lower user index is conjugated, and its word is read first into the earlier lane.
+  // Read both users' words
   logic [5:0] user_a;
   logic [5:0] user_b;
   logic       swap;
@@ -219,8 +218,7 @@ module kgre_corr_builder (
     end
   end
 
-  // Mark the beam groups in the multiply window
-  // The group read in one window of four cycles is multiplied in the next.
+  // Mark the multiply window
   logic mac_active;
   logic mac_first_group;
   logic mac_last_group;
@@ -282,7 +280,7 @@ module kgre_corr_builder (
     .sum_imag    (sum_imag)
   );
 
-  // Delay the pair end to the finished sum
+  // Delay the pair end
   logic [3:0] last_delay;
   logic       sum_ready;
 
@@ -296,9 +294,9 @@ module kgre_corr_builder (
 
   assign sum_ready = last_delay[3];
 
-  // Hold the pair that is being finished
-  // The pair is taken when its last group is read, and stays until the next pair's last
-  // group is read 32 cycles later, well after its words are written.
+  // Hold the finishing pair
+  // The pair is taken when its last group is read and holds for 32 cycles, which covers
+  // its 13-cycle tail through rounding and both word writes.
   logic       pair_clk;
   logic [3:0] pair_class_low;
   logic [3:0] pair_class_high;
@@ -340,9 +338,9 @@ module kgre_corr_builder (
   assign pair_column_word = ~pair_diagonal_block & (pair_a == 2'd3);
   assign pair_last = pair_row_word & (pair_a == 2'd3) & (pair_class_low == 4'd15) & pair_diagonal_block;
 
-  // Shift by the scale with one guard bit
+  // Shift with a guard bit
   // Shifting {sum, 0} right by the scale leaves the bit below the rounding point, so that
-  // round half up is the shifted value without that bit, plus that bit.
+  // round half up is the shifted value without that bit, plus that bit, at every scale.
   logic               shift_clk;
   logic               shift_valid;
   logic signed [38:0] shifted_real;
@@ -366,7 +364,7 @@ module kgre_corr_builder (
     end
   end
 
-  // Round half up, add the noise on the diagonal and saturate
+  // Round, add the noise, saturate
   logic               round_clk;
   logic               round_valid;
   logic [14:0]        noise_term;
@@ -407,8 +405,7 @@ module kgre_corr_builder (
     end
   end
 
-  // Form both stored copies of the entry
-  // The row copy goes to the word of user a, the column copy to the word of user b.
+  // Form both stored copies
   logic [15:0] negated_imag;
   logic [31:0] row_entry;
   logic [31:0] column_entry;
@@ -417,8 +414,7 @@ module kgre_corr_builder (
   assign row_entry = {(pair_swap ? negated_imag : entry_imag), entry_real};
   assign column_entry = {(pair_swap ? entry_imag : negated_imag), entry_real};
 
-  // Collect the words of the block
-  // Row word a fills lane b from the current row, column word b fills lane a over the rows.
+  // Collect the block's words
   logic [31:0] row_buffer [4];
   logic [31:0] column_buffer [4][4];
 
@@ -492,8 +488,6 @@ module kgre_corr_builder (
   end
 
   // Sequence the word writes
-  // A row word goes out in the first cycle after the buffers take the entry and a column word
-  // in the second, both long before the next pair's entry arrives.
   logic entry_written;
   logic row_turn;
   logic column_turn;

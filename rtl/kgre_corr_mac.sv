@@ -108,7 +108,7 @@ module kgre_corr_mac (
     end
   end
 
-  // Accumulate over the beams of a pair
+  // Accumulate over the pair
   logic signed [37:0] base_real;
   logic signed [37:0] base_imag;
 
