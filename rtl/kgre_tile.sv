@@ -72,6 +72,7 @@ module kgre_tile (
   kgre_tile_seq u_seq (
     .core_clk        (core_clk),
     .core_rst        (reset),
+    .port_rst        (core_rst),
     .shadow_full     (shadow_full),
     .result_finished (result_finished),
     .result_held     (result_held),
@@ -129,6 +130,7 @@ module kgre_tile (
   kgre_tile_regs u_regs (
     .core_clk     (core_clk),
     .core_rst     (reset),
+    .bus_rst      (core_rst),
     .test_mode    (test_mode),
     .in_valid     (in_valid),
     .in_head      (in_head),

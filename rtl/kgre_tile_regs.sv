@@ -3,6 +3,7 @@
 module kgre_tile_regs (
   input  logic               core_clk,
   input  logic               core_rst,
+  input  logic               bus_rst,
   input  logic               test_mode,
   input  logic               in_valid,
   input  logic               in_head,
@@ -60,13 +61,15 @@ module kgre_tile_regs (
   localparam logic [1:0] INIT_SQUARE = 2'd3;
 
   // Register the bus beat
+  // The bus stage leaves reset with the tile's reset port, a cycle before the registered reset
+  // that the rest of the tile uses, so a beat in the first cycle after a reset is taken.
   logic         beat_valid;
   logic         beat_head;
   logic [127:0] beat_data;
   logic         gated_beat_clk;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (bus_rst) begin
       beat_valid <= 1'b0;
       beat_head <= 1'b0;
     end else begin
@@ -78,13 +81,13 @@ module kgre_tile_regs (
   kgre_clock_gate u_beat_gate (
     .clk       (core_clk),
     .enable    (in_valid),
-    .reset     (core_rst),
+    .reset     (bus_rst),
     .test_mode (test_mode),
     .gated_clk (gated_beat_clk)
   );
 
   always_ff @(posedge gated_beat_clk) begin
-    if (core_rst) begin
+    if (bus_rst) begin
       beat_data <= '0;
     end else begin
       beat_data <= in_data;

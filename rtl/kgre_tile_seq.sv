@@ -3,6 +3,7 @@
 module kgre_tile_seq (
   input  logic       core_clk,
   input  logic       core_rst,
+  input  logic       port_rst,
   input  logic       shadow_full,
   input  logic       result_finished,
   input  logic [1:0] result_held,
@@ -83,10 +84,8 @@ module kgre_tile_seq (
       step <= '0;
       running <= 1'b0;
       swap <= 1'b0;
-      in_credit <= 1'b0;
     end else begin
       swap <= go;
-      in_credit <= swap;
       if (go) begin
         step <= '0;
         running <= 1'b1;
@@ -95,6 +94,17 @@ module kgre_tile_seq (
       end else if (running) begin
         step <= step + 9'd1;
       end
+    end
+  end
+
+  // Return the credit once the shadow buffer is free
+  // The credit also clears on the reset port, a cycle before the registered reset, so it never
+  // shows in a cycle of a reset.
+  always_ff @(posedge core_clk) begin
+    if (core_rst | port_rst) begin
+      in_credit <= 1'b0;
+    end else begin
+      in_credit <= swap;
     end
   end
 
