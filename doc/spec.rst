@@ -45,21 +45,26 @@ change at any time. Each passes a two-stage reset synchronizer of its own clock,
 logic behind it enters and leaves reset on its own clock edges. Every clock gate is enabled
 while its domain is in reset, so every gated flop sees its reset.
 
-================ ==================================== ==========================================
-Reset            Minimum assertion                    What it clears
-================ ==================================== ==========================================
-core_rst_n       16 cycles of core_clk, with both     Channel store control, builder, Gram-valid
-                 clocks running                       flag, diagonal array, dispatch, result
-                                                      collection, every tile, error flags,
-                                                      result counter, core side of the crossings
-fab_rst_n        4 cycles of fab_clk, with both       AHB-Lite registers and the fabric side of
-                 clocks running                       the crossings
-================ ==================================== ==========================================
+================ ======================================= =======================================
+Reset            Minimum assertion                       What it clears
+================ ======================================= =======================================
+core_rst_n       16 core_clk cycles, and at least 4      Channel store control, builder,
+                 fab_clk cycles plus 4 core_clk cycles,  Gram-valid flag, diagonal array,
+                 with both clocks running                dispatch, result collection, every
+                                                         tile, error flags, result counter,
+                                                         core side of the crossings
+fab_rst_n        4 fab_clk cycles, with fab_clk running  AHB-Lite registers and the fabric
+                                                         side of the crossings
+================ ======================================= =======================================
 
-The core minimum covers the synchronizer (2 cycles), the reset pipeline to the tiles
-(3 cycles), one edge with every gate open, and the three fab_clk edges that the fabric side
-needs to see the core reset (7.5 ns, or 8 core cycles). The fabric minimum covers its
-synchronizer, one open edge and the two core_clk edges that the core side needs.
+The core minimum is set by the crossing. The fabric side must see the core reset through its
+synchronizer (up to three fab_clk edges) and withdraw a pending request (one more edge)
+while the core is still in reset, and the withdrawal then needs two core_clk cycles through
+the request synchronizer and two more to settle. At the nominal clocks that is 13.8 ns
+against the 15.1 ns of 16 core cycles, which also covers the reset synchronizer, the reset
+pipeline to the tiles and one edge with every gate open. The fabric minimum covers two
+cycles for its synchronizer to catch the reset for certain and one edge with every gate open.
+The core never needs to see a fabric reset.
 
 A core reset alone leaves the AHB-Lite registers as they are. When the core leaves reset it
 holds the reset values of the configuration registers until the fabric side, which sees the
@@ -73,8 +78,9 @@ first, with its held data unchanged.
 
 While a domain is in reset (from the first synchronized reset cycle until the synchronizer
 releases) its ports accept nothing: ``chan_tready`` and ``grp_tready`` are low during a core
-reset, ``res_tvalid`` is low, and ``ahb_hreadyout`` is low during a fabric reset. The first
-cycle after release may carry a transfer.
+reset, ``res_tvalid`` is low, and ``ahb_hreadyout`` is low during a fabric reset.
+``chan_tready`` is high again in the first cycle after the core reset is released, and
+``ahb_hreadyout`` one fab_clk cycle after the fabric reset is released.
 
 Ports of kgre_top
 -----------------
@@ -87,7 +93,7 @@ core_rst_n        1     in     South       Core reset, active low
 fab_clk           1     in     South       Fabric clock
 fab_rst_n         1     in     South       Fabric reset, active low
 chan_tvalid       1     in     West        Channel stream valid
-chan_tready       1     out    West        Channel stream ready (registered)
+chan_tready       1     out    West        Channel stream ready (flop, low in reset)
 chan_tdata        128   in     West        Four channel entries
 chan_tlast        1     in     West        Last beat of a subband
 grp_tvalid        1     in     West        Group stream valid
@@ -112,7 +118,9 @@ scan_in           17    in     South       Scan chain inputs
 scan_out          17    out    South       Scan chain outputs
 ================= ===== ====== =========== ===================================================
 
-Every output is driven from a flop. In the RTL the scan outputs are tied low and the scan
+Every output is driven from a flop, except ``chan_tready``, which is its flop ANDed with the
+synchronized core reset so that it is low in the first reset cycle and high in the first
+cycle after it, and ``ahb_hresp``, which is tied low. In the RTL the scan outputs are tied low and the scan
 inputs feed only the tiles' scan inputs, and the chains are stitched after placement.
 
 Number formats
@@ -346,12 +354,45 @@ saturating on the noise alone.
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-CTRL, SCALE, NOISE and RATE_CAP, together with a mask of error bits to clear, cross to the
-core by a four-phase handshake on held data. The fabric side loads the held data only while
-no request is pending and the synchronized acknowledge is low, reset included. It starts a
-transfer after a write to any of these registers or to ERROR, after a fabric reset, and after
-the core leaves reset. Writes that arrive during a transfer are sent by the next one.
-STATUS.CFG_BUSY is set from the first write until the core has the data.
+CTRL.GRP_EN, SCALE, NOISE and RATE_CAP, together with a three-bit mask of error flags to
+clear, reach the core by a four-phase handshake on held registers:
+
+1. While the request and the synchronized acknowledge are both low and a transfer is
+   pending, the fabric side loads the held registers and raises the request at the same
+   fab_clk edge.
+2. In the first core_clk cycle in which the synchronized request is high and the
+   acknowledge is low, the core captures the held word, clears the error flags named by the
+   mask, and raises the acknowledge.
+3. When the fabric side sees the acknowledge, it lowers the request.
+4. The core lowers the acknowledge when it sees the request low, and the transfer ends when
+   the fabric side sees the acknowledge low.
+
+The held registers change only between transfers, so every word that the core captures has
+been stable for at least two core_clk cycles. A transfer becomes pending after any word
+write to CTRL, SCALE, NOISE, RATE_CAP or ERROR (a write of zero to ERROR included), after a
+fabric reset, and while the core is in reset. A write made during a transfer is carried by
+the next one. A transfer takes about 9 fab_clk cycles at the nominal clocks, and
+STATUS.CFG_BUSY is set while one is pending or in progress, or while the fabric side sees the
+core in reset.
+
+A fabric reset returns the registers to their reset values, makes a transfer pending and
+sets every bit of the clear mask. It does not touch the request or the acknowledge, so a
+transfer in flight completes with its held data, and the next one sends the reset values and
+clears the error flags. ERROR reads zero from the fabric reset until that transfer ends.
+While the handshake is idle during a fabric reset, the held registers take the reset values.
+
+The fabric side sees a core reset through a reset synchronizer (STATUS.CORE_RESET). While it
+sees the core in reset, it withdraws the request and keeps a transfer pending, and the core
+holds the register reset values until the fabric side sees it leave reset and sends the
+current values. The fabric copies of STATUS, ERROR and RESULT_COUNT are cleared by the core
+reset as the fabric side sees it and not by the fabric reset, so they are right in the first
+cycle after a fabric reset.
+
+A NOISE write is clamped as an unsigned 32-bit value, so 0x10000 reads back as 16,384.
+Reads of any size return the whole word, and a read in the data phase of a write returns the
+written value. ``ahb_hreadyout`` is low from the first fabric reset cycle and rises one
+fab_clk cycle after release, and a transfer whose address phase is in that cycle is
+accepted.
 
 The error flags are kept in the core domain. ERROR shows them through synchronizers, so a
 flag set by an event reads as set a few fab_clk cycles later, and a write of one clears it
