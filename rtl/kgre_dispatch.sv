@@ -202,13 +202,17 @@ module kgre_dispatch #(
       .gated_clk (fifo_clock[k])
     );
 
+    logic [63:0] group;
+
     always_ff @(posedge fifo_clock[k]) begin
       if (core_rst) begin
-        fifo_group[k] <= '0;
+        group <= '0;
       end else begin
-        fifo_group[k] <= input_group;
+        group <= input_group;
       end
     end
+
+    assign fifo_group[k] = group;
   end
 
   always_ff @(posedge core_clk) begin
@@ -502,13 +506,17 @@ module kgre_dispatch #(
       .gated_clk (gather_entry_clock[p])
     );
 
+    logic [31:0] entry;
+
     always_ff @(posedge gather_entry_clock[p]) begin
       if (core_rst) begin
-        gather_entry[p] <= '0;
+        entry <= '0;
       end else begin
-        gather_entry[p] <= port_value[capture_port[p]];
+        entry <= port_value[capture_port[p]];
       end
     end
+
+    assign gather_entry[p] = entry;
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_gather_diag
@@ -520,13 +528,17 @@ module kgre_dispatch #(
       .gated_clk (gather_diag_clock[k])
     );
 
+    logic [15:0] value;
+
     always_ff @(posedge gather_diag_clock[k]) begin
       if (core_rst) begin
-        gather_diag[k] <= '0;
+        value <= '0;
       end else begin
-        gather_diag[k] <= diag_value_capture;
+        value <= diag_value_capture;
       end
     end
+
+    assign gather_diag[k] = value;
   end
 
   kgre_clock_gate u_gather_header_gate (

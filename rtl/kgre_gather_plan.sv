@@ -20,7 +20,7 @@ module kgre_gather_plan (
       logic       odd_distance;
       logic       row_is_a;
       logic [5:0] row_user;
-      logic [5:0] column_user;
+      logic [3:0] column_class;
 
       assign class_a = users[a][3:0];
       assign class_b = users[b][3:0];
@@ -38,11 +38,11 @@ module kgre_gather_plan (
       end
 
       assign row_user = row_is_a ? users[a] : users[b];
-      assign column_user = row_is_a ? users[b] : users[a];
+      assign column_class = row_is_a ? class_b : class_a;
 
       // Locate word (row, column class)
-      assign pair_address[P] = {row_user, column_user[1:0]};
-      assign pair_bank[P] = row_user[1:0] + column_user[3:2];
+      assign pair_address[P] = {row_user, column_class[1:0]};
+      assign pair_bank[P] = row_user[1:0] + column_class[3:2];
       assign pair_conjugate[P] = ~row_is_a;
       assign pair_equal[P] = users[a] == users[b];
     end

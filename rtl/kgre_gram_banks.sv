@@ -60,13 +60,17 @@ module kgre_gram_banks (
       .gated_clk (diag_clock[u])
     );
 
+    logic [15:0] value;
+
     always_ff @(posedge diag_clock[u]) begin
       if (core_rst) begin
-        diag[u] <= '0;
+        value <= '0;
       end else begin
-        diag[u] <= diag_value;
+        value <= diag_value;
       end
     end
+
+    assign diag[u] = value;
   end
 
   assign diag_read_value = diag[diag_read_user];

@@ -57,13 +57,17 @@ module kgre_result_collect #(
 
   // Record the tile of every dispatched group
   for (genvar k = 0; k < ORDER_DEPTH; k++) begin : g_order
+    logic [TILE_BITS-1:0] tile;
+
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
-        order_tile[k] <= '0;
+        tile <= '0;
       end else if (dispatch_push & (order_write_pointer == k)) begin
-        order_tile[k] <= dispatch_tile;
+        tile <= dispatch_tile;
       end
     end
+
+    assign order_tile[k] = tile;
   end
 
   always_ff @(posedge core_clk) begin
@@ -122,13 +126,17 @@ module kgre_result_collect #(
       .gated_clk (store_clock[k])
     );
 
+    logic [31:0] result;
+
     always_ff @(posedge store_clock[k]) begin
       if (core_rst) begin
-        store_data[k] <= '0;
+        result <= '0;
       end else begin
-        store_data[k] <= {tile_tag[head_tile], tile_rate[head_tile]};
+        result <= {tile_tag[head_tile], tile_rate[head_tile]};
       end
     end
+
+    assign store_data[k] = result;
   end
 
   assign store_pop = (store_count != 0) & (~res_tvalid | res_tready);
