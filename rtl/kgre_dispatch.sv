@@ -44,8 +44,8 @@ module kgre_dispatch #(
 );
 
   localparam int FIFO_DEPTH = 8;
+  localparam int STORE_DEPTH = FIFO_DEPTH - 1;
   localparam int PAIRS = 28;
-  localparam int LAST_BEAT = 9;
   localparam int PORTS = 4;
 
   // Input register
@@ -54,15 +54,21 @@ module kgre_dispatch #(
   logic [63:0] input_group;
   logic        input_clock;
 
-  // Group FIFO
-  logic [FIFO_DEPTH-1:0][63:0] fifo_group;
-  logic [FIFO_DEPTH-1:0]       fifo_clock;
-  logic [2:0]                  fifo_write_pointer;
-  logic [2:0]                  fifo_read_pointer;
-  logic [3:0]                  fifo_count;
-  logic [3:0]                  occupancy_after_pop;
-  logic [63:0]                 head_group;
-  logic                        ready_next;
+  // Group FIFO: a head register and the store behind it
+  logic [STORE_DEPTH-1:0][63:0] store_group;
+  logic [STORE_DEPTH-1:0]       store_clock;
+  logic [2:0]                   store_write_pointer;
+  logic [2:0]                   store_read_pointer;
+  logic [2:0]                   store_count;
+  logic                         store_push;
+  logic                         store_pop;
+  logic                         head_valid;
+  logic                         head_free;
+  logic                         head_load;
+  logic                         head_clock;
+  logic [63:0]                  head_group;
+  logic [3:0]                   occupancy_after_pop;
+  logic                         ready_next;
 
   // Subband switch
   logic switch_request;
@@ -151,7 +157,7 @@ module kgre_dispatch #(
   // Sender
   logic                  send_full;
   logic                  send_active;
-  logic [3:0]            send_beat;
+  logic [8:0]            send_beat;
   logic                  send_last;
   logic                  send_soon_free;
   logic                  launch;
@@ -193,18 +199,25 @@ module kgre_dispatch #(
   end
 
   // Queue groups in arrival order
-  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_fifo
+  // The oldest group waits in a head register of its own, so that the gather
+  // plan starts from flops.
+  assign head_free = ~head_valid | start;
+  assign store_pop = head_free & (store_count != 0);
+  assign store_push = input_valid & ~(head_free & (store_count == 0));
+  assign head_load = head_free & ((store_count != 0) | input_valid);
+
+  for (genvar k = 0; k < STORE_DEPTH; k++) begin : g_store
     kgre_clock_gate u_gate (
       .clk       (core_clk),
-      .enable    (input_valid & (fifo_write_pointer == k)),
+      .enable    (store_push & (store_write_pointer == k)),
       .reset     (core_rst),
       .test_mode (test_mode),
-      .gated_clk (fifo_clock[k])
+      .gated_clk (store_clock[k])
     );
 
     logic [63:0] group;
 
-    always_ff @(posedge fifo_clock[k]) begin
+    always_ff @(posedge store_clock[k]) begin
       if (core_rst) begin
         group <= '0;
       end else begin
@@ -212,25 +225,57 @@ module kgre_dispatch #(
       end
     end
 
-    assign fifo_group[k] = group;
+    assign store_group[k] = group;
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      fifo_write_pointer <= '0;
-      fifo_read_pointer <= '0;
-      fifo_count <= '0;
+      store_write_pointer <= '0;
+      store_read_pointer <= '0;
+      store_count <= '0;
+      head_valid <= 1'b0;
     end else begin
-      fifo_write_pointer <= fifo_write_pointer + 3'(input_valid);
-      fifo_read_pointer <= fifo_read_pointer + 3'(start);
-      fifo_count <= fifo_count + 4'(input_valid) - 4'(start);
+      if (store_push) begin
+        if (store_write_pointer == 3'(STORE_DEPTH - 1)) begin
+          store_write_pointer <= '0;
+        end else begin
+          store_write_pointer <= store_write_pointer + 3'd1;
+        end
+      end
+      if (store_pop) begin
+        if (store_read_pointer == 3'(STORE_DEPTH - 1)) begin
+          store_read_pointer <= '0;
+        end else begin
+          store_read_pointer <= store_read_pointer + 3'd1;
+        end
+      end
+      store_count <= store_count + 3'(store_push) - 3'(store_pop);
+      if (head_free) begin
+        head_valid <= head_load;
+      end
     end
   end
 
-  assign head_group = fifo_group[fifo_read_pointer];
+  kgre_clock_gate u_head_gate (
+    .clk       (core_clk),
+    .enable    (head_load),
+    .reset     (core_rst),
+    .test_mode (test_mode),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (core_rst) begin
+      head_group <= '0;
+    end else if (store_count != 0) begin
+      head_group <= store_group[store_read_pointer];
+    end else begin
+      head_group <= input_group;
+    end
+  end
 
   // Offer room for one more group only if it fits beside those already taken
-  assign occupancy_after_pop = fifo_count + 4'(input_valid) - 4'(start);
+  assign occupancy_after_pop = 4'(head_valid) + 4'(store_count) + 4'(input_valid) - 4'(start);
 
   always_comb begin
     ready_next = gram_valid & cfg_grp_en & ~switch_request & ~build_running & ~subband_complete;
@@ -250,7 +295,7 @@ module kgre_dispatch #(
   end
 
   // Hold the build until every group taken with the old Gram is gathered
-  assign drained = ~input_valid & (fifo_count == 0) & ~reading & ~busy_read & ~busy_capture;
+  assign drained = ~input_valid & ~head_valid & ~reading & ~busy_read & ~busy_capture;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -288,9 +333,10 @@ module kgre_dispatch #(
 
   // Start a group once the gather half is sure to be copied out before its first capture
   assign done_now = reading & (pending == '0) & (excess == '0) & (~diag_left | (diag_index == 3'd7));
-  assign send_last = send_active & (send_beat == 4'(LAST_BEAT));
-  assign send_soon_free = ~send_full | (send_active & (send_beat >= 4'(LAST_BEAT - 3)));
-  assign start = (fifo_count != 0) & (~reading | done_now)
+  assign send_active = |send_beat;
+  assign send_last = send_beat[8];
+  assign send_soon_free = ~send_full | (|send_beat[8:5]);
+  assign start = head_valid & (~reading | done_now)
                & ((open_groups == 2'd0) | ((open_groups == 2'd1) & send_soon_free));
 
   always_ff @(posedge core_clk) begin
@@ -623,7 +669,6 @@ module kgre_dispatch #(
     if (core_rst) begin
       credit <= '1;
       send_full <= 1'b0;
-      send_active <= 1'b0;
       send_beat <= '0;
       send_target <= '0;
       dispatch_push <= 1'b0;
@@ -637,15 +682,11 @@ module kgre_dispatch #(
         send_full <= 1'b0;
       end
       if (launch) begin
-        send_active <= 1'b1;
-        send_beat <= 4'd1;
+        send_beat <= 9'd1;
         send_target <= launch_target;
         dispatch_tile <= launch_index;
-      end else if (send_active) begin
-        send_beat <= send_beat + 4'd1;
-        if (send_last) begin
-          send_active <= 1'b0;
-        end
+      end else begin
+        send_beat <= {send_beat[7:0], 1'b0};
       end
     end
   end
@@ -657,15 +698,12 @@ module kgre_dispatch #(
     for (int e = 0; e < 4; e++) begin
       beat_entry[e] = '0;
       beat_conjugate[e] = 1'b0;
-      for (int k = 0; k < 9; k++) begin
-        if (send_beat == 4'(k + 1)) begin
-          if (4 * k + e < 8) begin
-            beat_entry[e] = {16'b0, send_diag[(4*k+e) % 8]};
-          end else begin
-            beat_entry[e] = send_entry[(4*k+e-8) % PAIRS];
-            beat_conjugate[e] = send_conjugate[(4*k+e-8) % PAIRS];
-          end
-        end
+      for (int k = 0; k < 2; k++) begin
+        beat_entry[e] = beat_entry[e] | ({32{send_beat[k]}} & {16'b0, send_diag[4*k+e]});
+      end
+      for (int k = 2; k < 9; k++) begin
+        beat_entry[e] = beat_entry[e] | ({32{send_beat[k]}} & send_entry[4*k+e-8]);
+        beat_conjugate[e] = beat_conjugate[e] | (send_beat[k] & send_conjugate[4*k+e-8]);
       end
       if (beat_conjugate[e]) begin
         beat_data[32*e +: 32] = {16'(-beat_entry[e][31:16]), beat_entry[e][15:0]};

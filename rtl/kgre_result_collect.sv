@@ -30,15 +30,19 @@ module kgre_result_collect #(
 );
 
   // A tile holds at most three groups: its shadow buffer, its working slots and its output register
-  localparam int ORDER_DEPTH = 3 * NUM_TILES;
+  localparam int ORDER_DEPTH = 3 * NUM_TILES - 1;
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
   localparam int STORE_DEPTH = 7;
 
-  // Dispatch order queue
+  // Dispatch order queue: a head register and the queue behind it
   logic [ORDER_DEPTH-1:0][TILE_BITS-1:0] order_tile;
   logic [ORDER_BITS-1:0]                 order_write_pointer;
   logic [ORDER_BITS-1:0]                 order_read_pointer;
   logic [ORDER_BITS:0]                   order_count;
+  logic                                  order_push;
+  logic                                  order_pop;
+  logic                                  head_valid;
+  logic                                  head_free;
   logic [TILE_BITS-1:0]                  head_tile;
 
   // Collection
@@ -56,13 +60,18 @@ module kgre_result_collect #(
   logic                         output_clock;
 
   // Record the tile of every dispatched group
+  // The oldest entry waits in a head register, so that a take starts from flops.
+  assign head_free = ~head_valid | take;
+  assign order_pop = head_free & (order_count != 0);
+  assign order_push = dispatch_push & ~(head_free & (order_count == 0));
+
   for (genvar k = 0; k < ORDER_DEPTH; k++) begin : g_order
     logic [TILE_BITS-1:0] tile;
 
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
         tile <= '0;
-      end else if (dispatch_push & (order_write_pointer == k)) begin
+      end else if (order_push & (order_write_pointer == k)) begin
         tile <= dispatch_tile;
       end
     end
@@ -75,30 +84,38 @@ module kgre_result_collect #(
       order_write_pointer <= '0;
       order_read_pointer <= '0;
       order_count <= '0;
+      head_valid <= 1'b0;
+      head_tile <= '0;
     end else begin
-      if (dispatch_push) begin
+      if (order_push) begin
         if (order_write_pointer == ORDER_BITS'(ORDER_DEPTH - 1)) begin
           order_write_pointer <= '0;
         end else begin
           order_write_pointer <= order_write_pointer + 1'b1;
         end
       end
-      if (take) begin
+      if (order_pop) begin
         if (order_read_pointer == ORDER_BITS'(ORDER_DEPTH - 1)) begin
           order_read_pointer <= '0;
         end else begin
           order_read_pointer <= order_read_pointer + 1'b1;
         end
       end
-      order_count <= order_count + (ORDER_BITS+1)'(dispatch_push) - (ORDER_BITS+1)'(take);
+      order_count <= order_count + (ORDER_BITS+1)'(order_push) - (ORDER_BITS+1)'(order_pop);
+      if (head_free) begin
+        head_valid <= (order_count != 0) | dispatch_push;
+        if (order_count != 0) begin
+          head_tile <= order_tile[order_read_pointer];
+        end else begin
+          head_tile <= dispatch_tile;
+        end
+      end
     end
   end
 
-  assign head_tile = order_tile[order_read_pointer];
-
   // Take the next result in dispatch order once its tile has toggled
   assign fresh = tile_toggle ^ seen_toggle;
-  assign take = (order_count != 0) & fresh[head_tile] & (store_count < 3'(STORE_DEPTH));
+  assign take = head_valid & fresh[head_tile] & (store_count < 3'(STORE_DEPTH));
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
