@@ -17,7 +17,9 @@ place: place-tile place-top
 # record of the stage before it is one of those inputs. The stage reports are
 # read from the saved databases and are no inputs.
 RECORD = python3 $(PROJECT)/flow/record_inputs.py
-RTL = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+
+# RTL files of each level, found by the module names that each file mentions
+level_rtl = $(shell python3 $(PROJECT)/flow/rtl_files.py $(PROJECT)/rtl $(1))
 
 # Flow of one level
 # $(call flow,LEVEL) runs the flow's make in build/LEVEL.
@@ -46,7 +48,7 @@ place-tile: $(TILE)/place.done
 abstract-tile: $(TILE)/abstract.done
 
 $(TILE)/synth.key: FORCE
-	@$(RECORD) $@ $(RTL) constraints/kgre_tile.flow.sdc tools/synth.tcl tools/tools.mk \
+	@$(RECORD) $@ $(call level_rtl,kgre_tile) constraints/kgre_tile.flow.sdc tools/synth.tcl tools/tools.mk \
 	  THREADS=$(THREADS)
 $(TILE)/synth.done: $(TILE)/synth.key
 	@echo "tile: synthesis"
@@ -94,7 +96,7 @@ place-top: $(TOP)/place.done
 TOP_REPORT_ARGS = HUB_BOX_FILE=$(TOP)/hub_box.txt
 
 $(TOP)/synth.key: $(TILE)/abstract.key FORCE
-	@$(RECORD) $@ $(RTL) $(TILE)/abstract.key constraints/kgre_top.flow.sdc tools/synth.tcl \
+	@$(RECORD) $@ $(call level_rtl,kgre_top) $(TILE)/abstract.key constraints/kgre_top.flow.sdc tools/synth.tcl \
 	  tools/tools.mk THREADS=$(THREADS)
 $(TOP)/synth.done: $(TOP)/synth.key $(TILE)/abstract.done
 	@echo "top: synthesis with the tile as a black box"

@@ -95,8 +95,12 @@ set_output_delay {*}$fab_outside -max 1000 [get_ports {scan_out[16]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[16]}]
 
 # Scan controls are left free here, so that layout buffers scan_en and repairs
-# hold on the shift paths at the functional clock. They get half a core cycle,
-# and reach the fabric flops through the crossing bound above.
+# hold on the shift paths at the functional clock. They change only between
+# shift and capture, several tester cycles apart, so they get no outside budget
+# and two core cycles to cross the die into the tiles; the shift constraints
+# time them at the tester's rate.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max 450 $scan_controls
+set_input_delay {*}$core_outside -max 0 $scan_controls
 set_input_delay {*}$core_outside -min 0 $scan_controls
+set_multicycle_path 2 -setup -from $scan_controls
+set_multicycle_path 1 -hold -from $scan_controls

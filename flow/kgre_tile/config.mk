@@ -25,14 +25,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASA
 
 # Outline
 # Trial synthesis gave 3,648 um2 of cells with 5,170 flops; their scan twins
-# add 0.0729 um2 each, 4,025 um2 in all. At 58% that needs 6,939 um2 of core,
-# which at about 2:1 is 2,184 sites of 0.054 um by 218 rows of 0.27 um
-# (117.936 by 58.86 um). The die adds 1.08 um on the west, east and north
-# sides and 1.62 um on the south side, where the pins are; its width of
-# 120.096 um is a whole number of 0.432 um steps, so that the top can place it
-# on both its site grid and its M5 tracks.
-TILE_CORE_WIDTH ?= 117.936
-TILE_CORE_HEIGHT ?= 58.86
+# add 0.0729 um2 each, 4,025 um2 in all. At 58% that needs 6,939 um2 of core:
+# 2,088 sites of 0.054 um by 228 rows of 0.27 um (112.752 by 61.56 um). The
+# die adds 1.08 um on the west, east and north sides and 1.62 um on the south
+# side, where the pins are, for 114.912 by 64.26 um (1.8:1). That is a little
+# less than 2:1 so that the top's slot grid comes to 2.1:1; the width is a
+# whole number of 0.432 um steps, so that the top can place the tile on both
+# its site grid and its M5 tracks.
+TILE_CORE_WIDTH ?= 112.752
+TILE_CORE_HEIGHT ?= 61.56
 TILE_MARGIN_SOUTH = 1.62
 TILE_MARGIN = 1.08
 export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN_SOUTH) \

@@ -31,15 +31,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASA
 # Five columns by four rows of slots, each the tile's outline, with channels
 # just under 12 um and 10.8 um edge margins. Every step is a whole number of
 # 0.432 um across (sites and M5 tracks) and of 0.27 um rows up. The hub column
-# holds the top's cells and six SRAMs at 52%: trial synthesis gave
-# HUB_CELL_AREA um2 of cells with their scan twins, and the SRAMs take
-# 8,427 um2, over the hub's 208.44 um height (three rows and two channels).
-export TILE_WIDTH = 120.096
-export TILE_HEIGHT = 61.56
+# holds the top's cells and six SRAMs at 52%: trial synthesis gave 4,851 um2
+# of cells with 8,762 flops, 5,490 um2 with their scan twins, and the SRAMs
+# take 8,427 um2. Over the hub's 216.54 um height (three rows and two
+# channels) that needs 123.6 um, or 287 steps of 0.432 um. The die comes to
+# 651.888 by 314.28 um (2.1:1).
+export TILE_WIDTH = 114.912
+export TILE_HEIGHT = 64.26
 export CHANNEL_X = 11.664
 export CHANNEL_Y = 11.88
 export EDGE_MARGIN = 10.8
-export HUB_WIDTH ?= 120.096
+export HUB_WIDTH ?= 123.984
 export KEEP_OUT = 60
 DIE_WIDTH = $(shell echo "2 * $(EDGE_MARGIN) + 4 * $(TILE_WIDTH) + $(HUB_WIDTH) + 4 * $(CHANNEL_X)" | bc)
 DIE_HEIGHT = $(shell echo "2 * $(EDGE_MARGIN) + 4 * $(TILE_HEIGHT) + 3 * $(CHANNEL_Y)" | bc)

@@ -35,6 +35,14 @@ if {[llength $channel_srams] != 2 || [llength $bank_srams] != 4} {
   error "macros: expected 2 channel store and 4 bank SRAMs"
 }
 
+# Refuse a tile whose outline differs from the slots
+set tile_master [[lindex $tiles 0] getMaster]
+set width [expr {double([$tile_master getWidth]) / $dbu}]
+set height [expr {double([$tile_master getHeight]) / $dbu}]
+if {abs($width - $tile_width) > 0.001 || abs($height - $tile_height) > 0.001} {
+  error "macros: the tile is $width by $height um, the slots $tile_width by $tile_height um"
+}
+
 # Place a macro and fix it
 proc place_fixed {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
