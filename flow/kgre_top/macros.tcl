@@ -28,9 +28,6 @@ foreach inst [$block getInsts] {
 set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
 set channel_srams [lmap entry [lsort -index 0 $channel_srams] {lindex $entry 1}]
 set bank_srams [lmap entry [lsort -integer -index 0 $bank_srams] {lindex $entry 1}]
-if {[llength $tiles] > [llength $tile_slots]} {
-  error "macros: [llength $tiles] tiles for [llength $tile_slots] slots"
-}
 if {[llength $channel_srams] != 2 || [llength $bank_srams] != 4} {
   error "macros: expected 2 channel store and 4 bank SRAMs"
 }
@@ -49,9 +46,28 @@ proc place_fixed {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Place the tiles in their slots
-foreach inst $tiles slot [lrange $tile_slots 0 [expr {[llength $tiles] - 1}]] {
-  lassign $slot column row x y orientation
+# Find the column whose bus stages serve a tile
+# The top registers each column's tile reset once, so the register that drives
+# a tile's reset pin names its column.
+proc serving_column {tile} {
+  set pin [get_pins "[$tile getName]/core_rst"]
+  foreach start [get_fanin -to $pin -startpoints_only -only_cells] {
+    if {[regexp {tile_reset\[(\d)\]} [get_full_name $start] -> column]} {
+      return $column
+    }
+  }
+  error "macros: no column reset drives [$tile getName]"
+}
+
+# Place the tiles in their columns' slots, nearest first
+foreach inst $tiles {
+  set column [serving_column $inst]
+  set index [lsearch -index 0 $tile_slots $column]
+  if {$index < 0} {
+    error "macros: no free slot in column $column for [$inst getName]"
+  }
+  lassign [lindex $tile_slots $index] column row x y orientation
+  set tile_slots [lreplace $tile_slots $index $index]
   place_fixed $inst $x $y $orientation
   puts "macros: [$inst getName] in column $column row $row ($orientation)"
 }

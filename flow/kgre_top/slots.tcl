@@ -51,16 +51,21 @@ foreach column {1 2 3 4 5} {
 }
 
 # Rank the slots by the distance of their pin edge from the hub's centre
-# Tile 0 takes the nearest slot, and a build with fewer tiles leaves the
-# farthest slots empty.
+# Distances are taken to 1 um, and ties go to the row nearer the hub's middle
+# (3 before 4, 2 before 1), then to the column order 3, 2, 4, 5, 1.
 proc slot_distance {slot hub_box tile_width tile_height} {
   lassign $slot column row x y orientation
   lassign $hub_box x1 y1 x2 y2
   set pin_y [expr {$orientation eq "R0" ? $y : $y + $tile_height}]
-  expr {abs($x + $tile_width / 2 - ($x1 + $x2) / 2) + abs($pin_y - ($y1 + $y2) / 2)}
+  expr {round(abs($x + $tile_width / 2 - ($x1 + $x2) / 2) + abs($pin_y - ($y1 + $y2) / 2))}
 }
 set ranked {}
 foreach slot $tile_slots {
-  lappend ranked [list [slot_distance $slot $hub_box $tile_width $tile_height] $slot]
+  lassign $slot column row
+  lappend ranked [list [slot_distance $slot $hub_box $tile_width $tile_height] \
+    [lsearch {3 4 2 1} $row] [lsearch {3 2 4 5 1} $column] $slot]
 }
-set tile_slots [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+set ranked [lsort -integer -index 2 $ranked]
+set ranked [lsort -integer -index 1 $ranked]
+set ranked [lsort -integer -index 0 $ranked]
+set tile_slots [lmap entry $ranked {lindex $entry 3}]
