@@ -76,7 +76,7 @@ module kgre_dispatch #(
   logic drained;
 
   // Plan of the head group
-  logic [7:0][5:0]     head_users;
+  logic [7:0][5:0]       head_users;
   logic [PAIRS-1:0][7:0] plan_address;
   logic [PAIRS-1:0][1:0] plan_bank;
   logic [PAIRS-1:0]      plan_conjugate;
@@ -105,71 +105,71 @@ module kgre_dispatch #(
   logic [2:0]            diag_index;
 
   // SRAM and capture stages
-  logic                  start_delay1;
-  logic                  start_delay2;
-  logic                  start_delay3;
-  logic                  rank_clock;
-  logic [PAIRS-1:0][1:0] rank_pair_bank;
-  logic [PAIRS-1:0][1:0] rank_pair_lane;
-  logic [PAIRS-1:0]      served_read;
+  logic                        start_delay1;
+  logic                        start_delay2;
+  logic                        start_delay3;
+  logic                        rank_clock;
+  logic [PAIRS-1:0][1:0]       rank_pair_bank;
+  logic [PAIRS-1:0][1:0]       rank_pair_lane;
+  logic [PAIRS-1:0]            served_read;
   logic [PORTS-1:0][PAIRS-1:0] port_first;
-  logic [PAIRS-1:0]      taken;
-  logic [PAIRS-1:0]      excess;
-  logic [PORTS-1:0][1:0] port_bank_next;
-  logic [PORTS-1:0][1:0] port_lane_next;
-  logic [PAIRS-1:0]      capture_mask;
-  logic [PAIRS-1:0][1:0] capture_port;
-  logic [PORTS-1:0][1:0] port_bank;
-  logic [PORTS-1:0][1:0] port_lane;
-  logic [PORTS-1:0][31:0] port_value;
-  logic                  diag_valid_read;
-  logic                  diag_valid_capture;
-  logic [2:0]            diag_index_read;
-  logic [2:0]            diag_index_capture;
-  logic [15:0]           diag_value_capture;
-  logic                  busy_read;
-  logic                  busy_capture;
-  logic                  done_read;
-  logic                  done_capture;
+  logic [PAIRS-1:0]            taken;
+  logic [PAIRS-1:0]            excess;
+  logic [PORTS-1:0][1:0]       port_bank_next;
+  logic [PORTS-1:0][1:0]       port_lane_next;
+  logic [PAIRS-1:0]            capture_mask;
+  logic [PAIRS-1:0][1:0]       capture_port;
+  logic [PORTS-1:0][1:0]       port_bank;
+  logic [PORTS-1:0][1:0]       port_lane;
+  logic [PORTS-1:0][31:0]      port_value;
+  logic                        diag_valid_read;
+  logic                        diag_valid_capture;
+  logic [2:0]                  diag_index_read;
+  logic [2:0]                  diag_index_capture;
+  logic [15:0]                 diag_value_capture;
+  logic                        busy_read;
+  logic                        busy_capture;
+  logic                        done_read;
+  logic                        done_capture;
 
   // Gather half of the staging buffer
-  logic                  complete;
-  logic [7:0][15:0]      gather_diag;
-  logic [7:0]            gather_diag_clock;
+  logic                   complete;
+  logic [7:0][15:0]       gather_diag;
+  logic [7:0]             gather_diag_clock;
   logic [PAIRS-1:0][31:0] gather_entry;
-  logic [PAIRS-1:0]      gather_conjugate;
-  logic [PAIRS-1:0]      gather_entry_clock;
-  logic [15:0]           gather_tag;
-  logic [14:0]           gather_noise;
-  logic [14:0]           gather_rate_cap;
-  logic                  gather_header_clock;
+  logic [PAIRS-1:0]       gather_conjugate;
+  logic [PAIRS-1:0]       gather_entry_clock;
+  logic [15:0]            gather_tag;
+  logic [14:0]            gather_noise;
+  logic [14:0]            gather_rate_cap;
+  logic                   gather_header_clock;
 
   // Send half of the staging buffer
-  logic                  copy;
-  logic                  send_clock;
-  logic [7:0][15:0]      send_diag;
+  logic                   copy;
+  logic                   send_clock;
+  logic [7:0][15:0]       send_diag;
   logic [PAIRS-1:0][31:0] send_entry;
-  logic [PAIRS-1:0]      send_conjugate;
-  logic [15:0]           send_tag;
-  logic [14:0]           send_noise;
-  logic [14:0]           send_rate_cap;
+  logic [PAIRS-1:0]       send_conjugate;
+  logic [15:0]            send_tag;
+  logic [14:0]            send_noise;
+  logic [14:0]            send_rate_cap;
 
   // Sender
-  logic                  send_full;
-  logic                  send_active;
-  logic [8:0]            send_beat;
-  logic                  send_last;
-  logic                  send_soon_free;
-  logic                  launch;
-  logic [NUM_TILES-1:0]  credit;
-  logic [NUM_TILES-1:0]  launch_target;
-  logic [TILE_BITS-1:0]  launch_index;
-  logic [NUM_TILES-1:0]  send_target;
-  logic [3:0][31:0]      beat_entry;
-  logic [3:0]            beat_conjugate;
-  logic [127:0]          beat_data;
-  logic [127:0]          header_data;
-  logic                  bus_clock;
+  logic                 send_full;
+  logic                 send_active;
+  logic [8:0]           send_beat;
+  logic                 send_last;
+  logic                 send_soon_free;
+  logic                 launch;
+  logic [NUM_TILES-1:0] credit;
+  logic [NUM_TILES-1:0] launch_target;
+  logic [TILE_BITS-1:0] launch_index;
+  logic [NUM_TILES-1:0] send_target;
+  logic [3:0][31:0]     beat_entry;
+  logic [3:0]           beat_conjugate;
+  logic [127:0]         beat_data;
+  logic [127:0]         header_data;
+  logic                 bus_clock;
 
   // Capture each beat offered while ready
   assign accept = grp_tvalid & grp_tready;

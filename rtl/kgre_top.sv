@@ -52,9 +52,9 @@ module kgre_top #(
   localparam int TILE_COLUMN [16] = '{3, 2, 4, 2, 4, 2, 4, 2, 4, 5, 1, 5, 1, 5, 1, 1};
 
   // Resets
-  logic core_rst;
-  logic fab_rst;
-  logic hub_reset;
+  logic       core_rst;
+  logic       fab_rst;
+  logic       hub_reset;
   logic [5:1] column_reset;
   logic [5:1] tile_reset;
 
@@ -120,9 +120,9 @@ module kgre_top #(
   logic [NUM_TILES-1:0]       tile_ack;
 
   // Column stages of the bus
-  logic [5:1][127:0]          column_data;
-  logic [5:1]                 column_head;
-  logic [NUM_TILES-1:0]       valid_stage1;
+  logic [5:1][127:0]    column_data;
+  logic [5:1]           column_head;
+  logic [NUM_TILES-1:0] valid_stage1;
 
   // Synchronize both resets
   kgre_reset_sync u_core_reset_sync (
@@ -378,18 +378,18 @@ module kgre_top #(
     localparam int DISTANCE = (COLUMN > HUB_COLUMN) ? COLUMN - HUB_COLUMN : HUB_COLUMN - COLUMN;
     localparam int RETURN_STAGES = (DISTANCE > 0) ? DISTANCE : 1;
 
-    logic [DISTANCE:0]          valid_pipe;
-    logic [DISTANCE:0]          ack_pipe;
-    logic [RETURN_STAGES:0]     credit_pipe;
-    logic [RETURN_STAGES:0]     toggle_pipe;
+    logic [DISTANCE:0]            valid_pipe;
+    logic [DISTANCE:0]            ack_pipe;
+    logic [RETURN_STAGES:0]       credit_pipe;
+    logic [RETURN_STAGES:0]       toggle_pipe;
     logic [RETURN_STAGES:0][32:0] result_pipe;
-    logic                       credit;
-    logic                       toggle;
-    logic [15:0]                tag;
-    logic [15:0]                rate;
-    logic                       clamp;
-    logic                       scan_out_inner;
-    logic [1:0]                 scan_out_tile;
+    logic                         credit;
+    logic                         toggle;
+    logic [15:0]                  tag;
+    logic [15:0]                  rate;
+    logic                         clamp;
+    logic                         scan_out_inner;
+    logic [1:0]                   scan_out_tile;
 
     // Delay the valid line and the acknowledge as far as the tile's column
     assign valid_pipe[0] = bus_valid[k];
