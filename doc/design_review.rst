@@ -26,14 +26,15 @@ not yet recorded here.
      - Every pivot is clamped to at least 4N at the rsqrt input (the pivot has LSB 2^-2),
        and a clamp sets ERROR.PIVOT_CLAMP. A repeated user is evaluated as given and sets
        ERROR.REPEATED_USER.
-     - Model cases ``saturation``, ``collinear`` and ``repeated``, run by ``top:corners`` and
-       ``tile:cases`` with the flags checked
+     - Model cases ``saturation`` and ``collinear`` in ``top:corners``, ``repeated`` in
+       ``top:fab_reset``, and all three in ``tile:cases``, with the flags checked
    * - R2
      - Saturation to -32,768 has no positive twin, so the two copies of an entry differ by
        one LSB and a result depends on the copy read.
      - Moderate
      - Every saturation is symmetric, to plus or minus 32,767 for Gram entries.
-     - Model case ``sat_imag``, read once through each copy, in ``top:corners``
+     - Model case ``sat_imag``, each saturated pair read as stored and conjugated, in
+       ``top:core_reset`` and ``tile:cases``
    * - R3
      - Gated registers keep their power-up value because the gate is closed in reset, so
        outputs such as ``res_tvalid`` are unknown after reset.
@@ -147,4 +148,4 @@ not yet recorded here.
      - Moderate
      - The user with the lower index is always conjugated before rounding, and the other copy
        is the exact conjugate.
-     - Model case ``half_lsb`` in ``top:corners``
+     - Model case ``half_lsb`` in ``top:frame`` and ``tile:cases``

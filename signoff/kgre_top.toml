@@ -1,0 +1,31 @@
+include = "signoff/kgre_top.limits.toml"
+design = "designs/kgre_top.json"
+patience = 4
+
+[files]
+synth = "build/kgre_top/synth/kgre_top.v"
+def = "build/kgre_top/results/asap7/kgre_top/base/6_final.def"
+gds = "build/kgre_top/results/asap7/kgre_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "kgre_tile"
+lef = "build/kgre_tile/abstract/kgre_tile.lef"
+gds = "build/kgre_tile/results/asap7/kgre_tile/base/6_final.gds"
+lib = { slow = "build/kgre_tile/abstract/kgre_tile_slow.lib", typical = "build/kgre_tile/abstract/kgre_tile_typical.lib", fast = "build/kgre_tile/abstract/kgre_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kgre_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kgre_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
