@@ -84,9 +84,9 @@ order is free, every outcome listed is correct and a test must accept each of th
        once no tile is free, then the staging buffer and the group FIFO fill, and
        ``grp_tready`` drops. Nothing is lost.
    * - A core reset in mid-traffic
-     - Every group in the block is dropped without a result. ``chan_tready``, ``grp_tready``
-       and ``res_tvalid`` are low from the first synchronized reset cycle until two cycles
-       after ``core_rst_n`` rises. The Gram is invalid, so ``grp_tready`` stays low until
+     - Every group in the block is dropped without a result. ``chan_tready`` is low from the
+       first synchronized reset cycle and ``grp_tready`` and ``res_tvalid`` from the second,
+       and ``chan_tready`` rises in the first cycle after the synchronized reset ends. The Gram is invalid, so ``grp_tready`` stays low until
        you load a subband and its build ends. A channel beat offered in the first cycle
        after the reset ends is beat 0. The AHB-Lite registers keep their values, and the
        core gets them again through the crossing.

@@ -76,9 +76,10 @@ error flags. The new values reach the core through the configuration transfer, w
 in the core goes on. A transfer that is in flight when the fabric reset arrives is completed
 first, with its held data unchanged.
 
-While a domain is in reset (from the first synchronized reset cycle until the synchronizer
-releases) its ports accept nothing: ``chan_tready`` and ``grp_tready`` are low during a core
-reset, ``res_tvalid`` is low, and ``ahb_hreadyout`` is low during a fabric reset.
+While a domain is in reset its ports accept nothing. ``chan_tready`` and ``ahb_hreadyout``
+are low from the first synchronized reset cycle. ``grp_tready`` and ``res_tvalid`` are plain
+flops and are low from the second, and a group accepted in the first reset cycle is dropped
+with every other group in the block.
 ``chan_tready`` is high again in the first cycle after the core reset is released, and
 ``ahb_hreadyout`` one fab_clk cycle after the fabric reset is released.
 
@@ -209,7 +210,8 @@ Group stream and dispatch
 -------------------------
 
 A group beat holds eight 6-bit user indices in bits 47:0, user k in bits ``6k+5:6k``, and a
-16-bit tag in bits 63:48. Position k of the group is layer k. Groups enter a FIFO of eight.
+16-bit tag in bits 63:48. Position k of the group is layer k. Groups enter a FIFO of eight (the input register, the
+head register and six entries).
 
 The gather reads the group's matrix ``A[a][b] = G[u_a][u_b]``. Diagonals come from the flop
 array. For each of the 28 pairs ``a > b`` the class of a user is ``u mod 16``, and the row
@@ -318,7 +320,8 @@ Result stream
 -------------
 
 Tiles take the same number of cycles for every group, so results are collected in dispatch
-order through a FIFO of eight onto the result stream. A result beat holds the tag in bits
+order through a FIFO of eight (the output register and seven entries) onto the result
+stream. A result beat holds the tag in bits
 31:16 and the sum rate in bits 15:0. A stalled ``res_tready`` holds results in the tiles and
 then stops dispatch and ``grp_tready``. ``RESULT_COUNT`` counts beats accepted on the result
 stream.
