@@ -125,3 +125,8 @@ $(TOP)/place.done: $(TOP)/place.key $(TOP)/floorplan.done
 	touch $@
 
 FORCE:
+
+# Continuous integration
+.PHONY: check
+check:
+	python3 scripts/check.py
