@@ -13,8 +13,9 @@ from pathlib import Path
 import numpy as np
 
 import gather_search
-from kgre import block, gram, streams
+from kgre import block, gather, gram, streams, tile
 from kgre.gram import BEAMS, USERS
+from kgre.rate import layer_rate
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 DEFAULT_OUTPUT = REPOSITORY / "tests" / "cases"
@@ -33,6 +34,28 @@ class Case:
     note: str = ""
     results: list = field(default_factory=list)
     gram: np.ndarray = None
+
+
+@dataclass
+class TileGroup:
+    matrix: list
+    tag: int
+    noise: int
+    cap: int
+    trace: tile.TileTrace
+
+    @property
+    def tile_out(self):
+        return streams.tile_out_word(self.tag, self.trace.sum_rate, self.trace.clamp)
+
+
+@dataclass
+class TileCase:
+    """A tile-only case, whose groups each carry their own noise term and rate cap."""
+
+    name: str
+    groups: list
+    note: str = ""
 
 
 # Channels
@@ -249,6 +272,113 @@ def zero_channel():
     return case
 
 
+# Tile-only cases
+
+STRESS_SUBBANDS = 32
+STRESS_GROUPS_PER_SUBBAND = 10
+
+
+def log_uniform(rng, low, high):
+    return low * (high / low) ** rng.random()
+
+
+def stress_channel(rng, scale):
+    """Return a channel whose diagonals spread from about 1 to beyond saturation.
+
+    Users 40 to 63 are near copies of users 0 to 23, turned by a random angle and
+    disturbed by 0.1% to 30% of their amplitude, so groups holding both clamp late.
+    """
+    channel = np.zeros((USERS, BEAMS, 2))
+    for user in range(40):
+        centre = rng.uniform(-2, BEAMS + 2)
+        spread = rng.uniform(1.0, 12.0)
+        for beam in range(BEAMS):
+            sigma = math.exp(-abs(beam - centre) / (2 * spread))
+            channel[user, beam] = (rng.gauss(0, sigma), rng.gauss(0, sigma))
+        target = log_uniform(rng, 1.0, 60000.0) * 2 ** scale
+        channel[user] *= math.sqrt(target / max((channel[user] ** 2).sum(), 1e-9))
+    for user in range(40, USERS):
+        source = channel[user - 40]
+        level = math.sqrt((source ** 2).sum() / BEAMS)
+        disturbance = gaussian_user(rng, level * log_uniform(rng, 0.001, 0.3))
+        channel[user] = rotate(source * rng.uniform(0.5, 1.5), rng.uniform(0, 2 * math.pi)) + disturbance
+    return quantize(channel)
+
+
+def stress_users(rng):
+    # Draw eight users, most groups with one or two near-copy pairs at random places
+    pairs = rng.choice((0, 1, 1, 2))
+    users = []
+    for _ in range(pairs):
+        source = rng.choice([u for u in range(24) if u not in users and u + 40 not in users])
+        users += [source, source + 40]
+    users += [u for u in rng.sample(range(USERS), USERS) if u not in users][:8 - len(users)]
+    rng.shuffle(users)
+    return users
+
+
+def window_cap(rng, noise, q_values):
+    """Return a cap with bit 2 set that sits 1 to 3 LSB above one layer's rate.
+
+    The sum of the capped layers must stay below its saturation. Returns None
+    when no layer allows it.
+    """
+    uncapped = [layer_rate(noise, q, 0x7FFF) for q in q_values]
+    candidates = [value for value in uncapped if 8 <= value < 0x7FF0]
+    rng.shuffle(candidates)
+    for value in candidates:
+        deltas = [d for d in (1, 2, 3) if (value + d) & 4]
+        if not deltas:
+            continue
+        cap = value + rng.choice(deltas)
+        if sum(min(other, cap) for other in uncapped) < 32767 - 3:
+            return cap
+    return None
+
+
+def tile_stress():
+    rng = random.Random(1111)
+    tags = rng.sample(range(1 << 16), STRESS_SUBBANDS * STRESS_GROUPS_PER_SUBBAND)
+    groups = []
+    windows = 0
+    for _ in range(STRESS_SUBBANDS):
+        scale = rng.randint(4, 20)
+        build_noise = round(log_uniform(rng, 64, 16384))
+        g = gram.build_gram(stress_channel(rng, scale), scale, build_noise)
+        for _ in range(STRESS_GROUPS_PER_SUBBAND):
+            users = stress_users(rng)
+            matrix = gather.gather_matrix(g, users)
+            noise = build_noise
+
+            # Evaluate every second group above its first diagonal, so its first pivot clamps
+            if len(groups) % 2:
+                weakest = min(range(8), key=lambda a: matrix[a][a][0])
+                if matrix[weakest][weakest][0] >= 16384:
+                    users[weakest] = min((u for u in range(USERS) if u not in users), key=lambda u: g[u, u, 0])
+                users[0], users[weakest] = users[weakest], users[0]
+                matrix = gather.gather_matrix(g, users)
+                noise = min(16384, round(log_uniform(rng, matrix[0][0][0] + 1, 2 * matrix[0][0][0] + 64)))
+            trace = tile.evaluate(matrix, noise, 0x7FFF)
+            cap = window_cap(rng, noise, trace.Q) if rng.random() < 0.7 else None
+            windows += cap is not None
+            if cap is None:
+                cap = rng.randrange(0x40, 0x7FFF) | rng.choice((0x1, 0x4, 0x5, 0x7, 0x2))
+            trace = tile.evaluate(matrix, noise, cap)
+            groups.append(TileGroup(matrix, tags[len(groups)], noise, cap, trace))
+    firsts = sum(g.trace.pivots[0] < 4 * g.noise for g in groups)
+    later = sum(any(p < 4 * g.noise for p in g.trace.pivots[1:]) for g in groups)
+    capped = sum(rate == g.cap for g in groups for rate in g.trace.rates)
+    case = TileCase("tile_stress", groups)
+    case.note = (f"Tile-only case of {len(groups)} groups from {STRESS_SUBBANDS} random subbands at scales 4 to 20, "
+                 f"user diagonals from about 1 to saturation and noise terms of 64 to 16,384, with near-copy "
+                 f"users that make late pivots clamp. Each group's header carries its own noise and cap, so "
+                 f"meta.hex gives no scale, noise or cap. Every second group is evaluated at a noise term above "
+                 f"its first diagonal, so first-pivot clamps alternate ({firsts} groups). {later} groups clamp "
+                 f"at a later pivot. {windows} caps have bit 2 set and sit 1 to 3 LSB above a layer rate, the "
+                 f"others have random low bits, and {capped} layer rates sit at the cap.")
+    return case
+
+
 CASES = [
     directed,
     lambda: random_subband("random_a", 202, 13, 1000, 0x0800, 4.0),
@@ -260,6 +390,7 @@ CASES = [
     sat_imag,
     half_lsb,
     zero_channel,
+    tile_stress,
 ]
 
 
@@ -280,6 +411,9 @@ def gram_words(g):
 
 
 def write_case(case, folder):
+    if isinstance(case, TileCase):
+        write_tile_case(case, folder)
+        return
     folder.mkdir(parents=True, exist_ok=True)
     meta = [len(case.groups), case.scale, case.noise, case.cap, error_flags(case)]
     tile_lines = []
@@ -300,7 +434,29 @@ def write_case(case, folder):
         (folder / name).write_text(text)
 
 
+def write_tile_case(case, folder):
+    # Leave out the channel, Gram, group and result files, which a tile-only case has none of
+    folder.mkdir(parents=True, exist_ok=True)
+    clamp = any(g.trace.clamp for g in case.groups)
+    meta = [len(case.groups), 0, 0, 0, int(clamp) << 2]
+    tile_lines = []
+    for g in case.groups:
+        tile_lines += streams.tile_beats(g.matrix, g.tag, g.noise, g.cap)
+    files = {
+        "meta.hex": hex_lines(meta, 8),
+        "flags.hex": hex_lines([int(g.trace.clamp) << 1 for g in case.groups], 1),
+        "tile.hex": hex_lines(tile_lines, 32),
+        "tile_out.hex": hex_lines([g.tile_out for g in case.groups], 12),
+        "README.txt": f"{GENERATOR_LINE}\n{case.name}: {case.note}\n",
+    }
+    for name, text in files.items():
+        (folder / name).write_text(text)
+
+
 def summary(case):
+    if isinstance(case, TileCase):
+        clamps = sum(g.trace.clamp for g in case.groups)
+        return f"{case.name}: {len(case.groups)} tile-only groups, clamp {clamps}"
     clamps = sum(r.clamp for r in case.results)
     repeats = sum(r.repeated for r in case.results)
     return (f"{case.name}: {len(case.groups)} groups, scale {case.scale}, noise {case.noise}, "

@@ -29,6 +29,10 @@ def generated_cases():
     return generated_cases.cases
 
 
+def subband_cases():
+    return {name: case for name, case in generated_cases().items() if isinstance(case, make_cases.Case)}
+
+
 def read_hex(folder, name):
     return [int(line, 16) for line in (folder / name).read_text().split()]
 
@@ -66,7 +70,7 @@ def test_symmetric_saturation():
     assert saturate(-40000, 16) == -32767 and saturate(40000, 16) == 32767
     assert saturate(-(1 << 40), 36) == -(1 << 35) + 1
     saturated = 0
-    for name, case in generated_cases().items():
+    for name, case in subband_cases().items():
         g = case.gram
         assert np.abs(g).max() <= 32767, f"{name} holds -32768"
         assert np.array_equal(g[:, :, 0], g[:, :, 0].T), f"{name} real parts differ between copies"
@@ -137,10 +141,14 @@ def test_clamp():
     assert cases["repeated"].results[4].flags == 0
     for r in cases["zero_channel"].results:
         assert not r.clamp and r.trace.D == [256] * 8
-    for case in cases.values():
+    for case in subband_cases().values():
         for r in case.results:
             assert r.clamp == any(p < 4 * case.noise for p in r.trace.pivots)
             assert all(4 * case.noise <= d < 1 << 17 for d in r.trace.D)
+    for n, g in enumerate(cases["tile_stress"].groups):
+        assert g.trace.clamp == any(p < 4 * g.noise for p in g.trace.pivots)
+        assert all(4 * g.noise <= d < 1 << 17 for d in g.trace.D)
+        assert (g.trace.pivots[0] < 4 * g.noise) == (n % 2 == 1), f"tile_stress group {n} first pivot"
     return (f"collinear pivot {min(cases['collinear'].results[0].trace.pivots)}, saturation pivot "
             f"{cases['saturation'].results[0].trace.pivots[1]}, repeated pivot "
             f"{cases['repeated'].results[0].trace.pivots[1]} (LSB 2^-2)")
@@ -190,8 +198,28 @@ def test_bank_map():
     return "bank and address map, class rule examples, worst group gathers in 16 cycles"
 
 
+def check_tile_case_files(folder):
+    """Decode a tile-only case folder and recompute the tile outputs from its bus beats."""
+    count, _, _, _, errors = read_hex(folder, "meta.hex")
+    tile_lines = read_hex(folder, "tile.hex")
+    flags = read_hex(folder, "flags.hex")
+    tile_out = read_hex(folder, "tile_out.hex")
+    assert count == len(flags) == len(tile_out) == len(tile_lines) // 10
+    clamp_any = False
+    for n in range(count):
+        matrix, tag, noise, cap = streams.unpack_tile_beats(tile_lines[10 * n:10 * n + 10])
+        trace = tile.evaluate(matrix, noise, cap)
+        assert streams.tile_out_word(tag, trace.sum_rate, trace.clamp) == tile_out[n], f"tile_out.hex group {n}"
+        assert int(trace.clamp) << 1 == flags[n], f"flags.hex group {n}"
+        clamp_any |= trace.clamp
+    assert errors == int(clamp_any) << 2, "meta.hex error flags"
+    return count
+
+
 def check_case_files(folder, expected_results=None):
     """Decode one case folder and recompute every file from the one before it."""
+    if not (folder / "channel.hex").exists():
+        return check_tile_case_files(folder)
     meta = read_hex(folder, "meta.hex")
     count, scale, noise, cap, errors = meta
     beats = read_hex(folder, "channel.hex")
