@@ -16,3 +16,14 @@ ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 
 # Versions, for the build records
 tool_versions = { $(GATESYN) --version; $(LAYPNR) -version; eqcheck --version; } 2>&1
+
+# Four-state simulation: Poppy runs every bench run of a level, as the design
+# description lists them, four at a time. The top's runs carry the bind checks
+# on the configuration crossing, which the sign-off bench leaves out.
+POPPY_JOBS ?= 4
+.PHONY: sim-top-poppy sim-tile-poppy
+sim-top-poppy:
+	cd $(PROJECT) && python3 tools/poppy_bench.py designs/kgre_top.json --extra tb/kgre_cfg_cdc_checks.sv \
+	  --out $(BUILD)/poppy/kgre_top --jobs $(POPPY_JOBS)
+sim-tile-poppy:
+	cd $(PROJECT) && python3 tools/poppy_bench.py designs/kgre_tile.json --out $(BUILD)/poppy/kgre_tile --jobs $(POPPY_JOBS)
