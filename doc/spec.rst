@@ -314,7 +314,9 @@ A tile takes a new group when its shadow input buffer is empty, and returns a cr
 dispatcher when the shadow buffer moves into the working slots. Its initiation interval, from
 the first cell operation of one group to that of the next, is at most 270 cycles. A tile
 whose output register still holds an unread result stops before it writes the next one. The
-result carries the tag, the sum rate and the clamp flag.
+result carries the tag, the sum rate and the clamp flag. After a reset every tile output
+(``in_credit``, ``res_toggle``, ``res_tag``, ``res_rate`` and ``res_clamp``) is zero until
+the first result.
 
 Result stream
 -------------
