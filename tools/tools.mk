@@ -17,6 +17,14 @@ ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 # Versions, for the build records
 tool_versions = { $(GATESYN) --version; $(LAYPNR) -version; eqcheck --version; } 2>&1
 
+# Equivalence: eqcheck proves a netlist equal to the RTL
+# $(call prove,TOP,NETLIST,STAGES,FOLDER,CLOCKS,LIBS) holds scan_en low and
+# leaves the scan outputs out of both designs; only a proof passes.
+EQUIV_WALL ?= 900
+prove = python3 $(PROJECT)/tools/equiv.py --top $(1) --netlist $(2) --stages $(3) --folder $(4) \
+  $(addprefix --clock ,$(5)) $(addprefix --lib ,$(6)) --hold scan_en=0 --remove-port scan_out \
+  --threads $(THREADS) --wall $(EQUIV_WALL) $(call level_rtl,$(1))
+
 # Four-state simulation: Poppy runs every bench run of a level, as the design
 # description lists them, four at a time. The top's runs carry the bind checks
 # on the configuration crossing, which the sign-off bench leaves out.
