@@ -80,7 +80,7 @@ $(TILE)/abstract.key: $(TILE)/place.key FORCE
 	@$(RECORD) $@ $(TILE)/place.key flow/abstract.tcl constraints/kgre_tile.views.sdc
 $(TILE)/abstract.done: $(TILE)/abstract.key $(TILE)/place.done
 	@echo "tile: timing views and abstract"
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call flow,kgre_tile) run RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl CORNERS=$$corner \
 	    ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$(TILE_VIEWS) \
 	    VIEWS_SDC_FILE=$(PROJECT)/constraints/kgre_tile.views.sdc \

@@ -2,6 +2,10 @@ include = "signoff/kgre_top.limits.toml"
 design = "designs/kgre_top.json"
 patience = 4
 
+# The tile's views as the flow writes them; CI points this at its own build
+[vars]
+tile_views = "build/kgre_tile/abstract"
+
 [files]
 synth = "build/kgre_top/synth/kgre_top.v"
 def = "build/kgre_top/results/asap7/kgre_top/base/6_final.def"
@@ -12,9 +16,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "kgre_tile"
-lef = "build/kgre_tile/abstract/kgre_tile.lef"
+lef = "$tile_views/kgre_tile.lef"
 gds = "build/kgre_tile/results/asap7/kgre_tile/base/6_final.gds"
-lib = { slow = "build/kgre_tile/abstract/kgre_tile_slow.lib", typical = "build/kgre_tile/abstract/kgre_tile_typical.lib", fast = "build/kgre_tile/abstract/kgre_tile_fast.lib" }
+lib = { slow = "$tile_views/kgre_tile_slow.lib", typical = "$tile_views/kgre_tile_typical.lib", fast = "$tile_views/kgre_tile_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -13,11 +13,14 @@ export SDC_FILE = $(PROJECT)/constraints/kgre_tile.flow.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # Cells at the slow and fast corners, in three thresholds
+# The typical cells serve only the tile's typical timing view, which the top's
+# power and IR checks read.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Keep DFFHQx4 and the full adder out of repair as in synthesis
 # The platform sets this list with a plain assignment, so it is overridden.
