@@ -8,7 +8,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include $(PROJECT)/tools/tools.mk
 
-.PHONY: place synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top FORCE
+.PHONY: place synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top ci-flow FORCE
 place: place-tile place-top
 
 # Stage records
@@ -123,6 +123,131 @@ $(TOP)/place.done: $(TOP)/place.key $(TOP)/floorplan.done
 	$(call flow,kgre_top) do-place > $(TOP)/3_place.log 2>&1
 	$(call report,kgre_top,3_place,$(TOP_REPORT_ARGS))
 	touch $@
+
+# Continuous integration
+# ci-flow builds the tile afresh in build/ci through placement at a pinned
+# thread count. It then checks the placed tile, proves it equal to the RTL,
+# holds both levels to the floorplan and scan targets and runs the early
+# sign-off of both. Each check runs even after another has failed, and the
+# summary fails the target. The top is not placed here: its checks take the
+# layout of the last make place-top, or else a synthesis of their own.
+CI_BUILD := $(PROJECT)/build/ci
+CI_THREADS := 4
+CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) THREADS=$(CI_THREADS)
+CI_STEP = CI_RECORD=$(CI_BUILD)/steps.txt $(PROJECT)/flow/ci_step.sh
+OPENROAD ?= openroad
+PLACED_TOP := $(PROJECT)/build/kgre_top
+PLACED_TOP_RESULTS := $(PLACED_TOP)/results/asap7/kgre_top/base
+FLOOR_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIE_AREA CORE_AREA \
+  SLOW_LIB_FILES TILE_WIDTH TILE_HEIGHT CHANNEL_X CHANNEL_Y EDGE_MARGIN HUB_WIDTH KEEP_OUT
+.PHONY: ci-tile-layouts ci-tile-checks ci-tile-floorplan ci-tile-equivalence ci-tile-early ci-top-input \
+  ci-top-floorplan ci-top-early
+
+ci-flow:
+	@rm -rf $(CI_BUILD)
+	@mkdir -p $(CI_BUILD)
+	@$(CI_STEP) --begin
+	@$(CI_STEP) synthesis --log $(CI_BUILD)/kgre_tile/synth/synth.log $(CI_MAKE) synth-tile
+	@$(CI_STEP) floorplan --log $(CI_BUILD)/kgre_tile/2_floorplan.log $(CI_MAKE) floorplan-tile
+	@$(CI_STEP) placement --log $(CI_BUILD)/kgre_tile/3_place.log $(CI_MAKE) place-tile
+	@$(CI_STEP) tile-views $(CI_MAKE) abstract-tile ci-tile-layouts
+	@$(CI_STEP) tile-checks $(CI_MAKE) ci-tile-checks || true
+	@$(CI_STEP) tile-floorplan $(CI_MAKE) ci-tile-floorplan || true
+	@$(CI_STEP) equivalence $(CI_MAKE) ci-tile-equivalence || true
+	@$(CI_STEP) tile-early $(CI_MAKE) ci-tile-early || true
+	@$(CI_STEP) top-input $(CI_MAKE) ci-top-input || true
+	@$(CI_STEP) top-floorplan $(CI_MAKE) ci-top-floorplan || true
+	@$(CI_STEP) top-early $(CI_MAKE) ci-top-early || true
+	@$(CI_STEP) --summary
+
+# $(call write_def,LEVEL,ODB,DEF) writes a saved layout as DEF
+write_def = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl DEF_SOURCE=$(2) DEF_FILE=$(3) \
+  RUN_LOG_NAME_STEM=def_$(basename $(notdir $(3))) > $(basename $(3))_def.log 2>&1 \
+  || { tail -20 $(basename $(3))_def.log; exit 1; }
+
+# $(call settings,LEVEL) writes the flow's settings that the floorplan check reads
+settings = $(call flow,$(1)) $(addprefix print-,$(FLOOR_SETTINGS)) > $(BUILD)/$(1)/settings.txt
+
+# Write the tile's floorplan and placement as DEF, and its settings
+ci-tile-layouts:
+	$(call write_def,kgre_tile,$(call results,kgre_tile)/2_floorplan.odb,$(TILE)/2_floorplan.def)
+	$(call write_def,kgre_tile,$(call results,kgre_tile)/3_place.odb,$(TILE)/3_place.def)
+	$(call settings,kgre_tile)
+
+# Check the placed tile in each mode, then the logs for constraints that matched nothing
+# The logs are the placement stages' and the checks' own sessions.
+ci-tile-checks:
+	@status=0; \
+	for mode in func shift; do \
+	  echo "tile checks in $$mode mode"; \
+	  $(call flow,kgre_tile) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl CHECK_DB=$(call results,kgre_tile)/3_place.odb \
+	    CHECK_SDC=$(PROJECT)/constraints/kgre_tile.$$mode.sdc CHECK_DIR=$(TILE)/checks_$$mode \
+	    RUN_LOG_NAME_STEM=check_$$mode > $(TILE)/check_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(check:|Error)' $(TILE)/check_$$mode.log; \
+	done; \
+	logs="$(TILE)/check_func.log $(TILE)/check_shift.log $(wildcard $(TILE)/logs/asap7/kgre_tile/base/[23]_*.log)"; \
+	if grep -n -i -E 'not found|STA-0[0-9]{3}' $$logs; then \
+	  echo "tile checks: the lines above name constraints or objects that were not found"; \
+	  status=1; \
+	else \
+	  echo "tile checks: no constraint or object went unfound in $$(echo $$logs | wc -w) logs"; \
+	fi; \
+	exit $$status
+
+# Hold the placed tile to the floorplan and scan targets
+ci-tile-floorplan:
+	@$(OPENROAD) -python -no_splash -exit $(PROJECT)/flow/check_floorplan.py --level tile \
+	  --settings $(TILE)/settings.txt --floorplan $(TILE)/2_floorplan.def --placed $(TILE)/3_place.def \
+	  > $(TILE)/check_floorplan.log 2>&1; \
+	status=$$?; grep -v -E '^\[INFO|ORD-0039' $(TILE)/check_floorplan.log; exit $$status
+
+# Prove the placed tile equal to the RTL
+ci-tile-equivalence:
+	@$(call flow,kgre_tile) run RUN_SCRIPT=$(PROJECT)/flow/equiv_netlist.tcl NETLIST_FILE=$(TILE)/kgre_tile_equiv.v \
+	  RUN_LOG_NAME_STEM=equiv_netlist > $(TILE)/equiv_netlist.log 2>&1 || { tail -20 $(TILE)/equiv_netlist.log; exit 1; }
+	@grep '^netlist:' $(TILE)/equiv_netlist.log
+	@$(call prove,kgre_tile,$(TILE)/kgre_tile_equiv.v,$(TILE)/synth/stages,$(TILE)/equiv,core_clk,\
+	  $(shell sed -n 's/^SLOW_LIB_FILES: //p' $(TILE)/settings.txt))
+
+# Run the tile's early sign-off on its placement
+ci-tile-early:
+	cd $(PROJECT) && signoff run signoff/kgre_tile.toml -j $(THREADS) --out $(CI_BUILD)/signoff/kgre_tile.early \
+	  --early $(TILE)/3_place.def
+
+# Take the top's last placement, or synthesize it here
+# A placement counts only when make place-top finished it, after its floorplan.
+ci-top-input:
+	@mkdir -p $(TOP)
+	@if [ -f $(PLACED_TOP)/place.done ] && [ $(PLACED_TOP)/place.done -nt $(PLACED_TOP_RESULTS)/3_place.odb ] \
+	    && [ $(PLACED_TOP_RESULTS)/3_place.odb -nt $(PLACED_TOP_RESULTS)/2_floorplan.odb ]; then \
+	  echo "top: the placement that make place-top finished at $$(date -r $(PLACED_TOP)/place.done '+%F %T')"; \
+	  $(call write_def,kgre_top,$(PLACED_TOP_RESULTS)/2_floorplan.odb,$(TOP)/2_floorplan.def); \
+	  $(call write_def,kgre_top,$(PLACED_TOP_RESULTS)/3_place.odb,$(TOP)/3_place.def); \
+	else \
+	  echo "top: no finished placement in $(PLACED_TOP), so the top is synthesized here with this tile's views"; \
+	  $(call synthesize,kgre_top,$(PROJECT)/constraints/kgre_top.flow.sdc,$(TOP)/synth,kgre_tile,$(TILE_VIEWS)/kgre_tile_slow.lib); \
+	  echo "top: synthesized into $(TOP)/synth/kgre_top.v"; \
+	fi
+	@$(call settings,kgre_top)
+
+# Hold the placed top to the floorplan and scan targets
+ci-top-floorplan:
+	@if [ ! -f $(TOP)/3_place.def ]; then \
+	  echo "top: not placed, so its floorplan is not checked"; \
+	  exit 0; \
+	fi; \
+	$(OPENROAD) -python -no_splash -exit $(PROJECT)/flow/check_floorplan.py --level top \
+	  --settings $(TOP)/settings.txt --floorplan $(TOP)/2_floorplan.def --placed $(TOP)/3_place.def \
+	  --spec $(PROJECT)/doc/spec.rst > $(TOP)/check_floorplan.log 2>&1; \
+	status=$$?; grep -v -E '^\[INFO|ORD-0039' $(TOP)/check_floorplan.log; exit $$status
+
+# Run the top's early sign-off on its placement or netlist, with this tile's views
+ci-top-early:
+	@input=$(TOP)/3_place.def; \
+	if [ ! -f $$input ]; then input=$(TOP)/synth/kgre_top.v; fi; \
+	echo "top: early sign-off on $$input"; \
+	cd $(PROJECT) && signoff run signoff/kgre_top.toml -j $(THREADS) -D tile_views=$(TILE_VIEWS) \
+	  --out $(CI_BUILD)/signoff/kgre_top.early --early $$input
 
 FORCE:
 

@@ -1,0 +1,533 @@
+# Floorplan and scan check
+
+import argparse
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    sys.exit("check_floorplan: run this script with openroad -python")
+
+# Floorplan and scan targets
+# Utilization is cell area over core area in a tile, and cell and SRAM area
+# over the hub at the top, both taken at the floorplan.
+UTILIZATION_PCT = {"tile": 58.0, "top": 52.0}
+UTILIZATION_TOLERANCE_PCT = 2.0
+ASPECT_RANGE = (1.75, 2.25)
+KEEP_OUT_UM = 60.0
+CHANNEL_MAX_UM = 12.0
+MAX_ROUTING_LAYER = {"tile": "M6", "top": "M7"}
+MAX_SUPPLY_LAYER = {"tile": "M6", "top": "M9"}
+TILE_PIN_EDGE = "south"
+TILE_MASTER = "kgre_tile"
+TILE_ORIENTATION_BY_ROW = {1: "R0", 2: "MX", 3: "R0", 4: "MX"}
+CHAINS = {"tile": 2, "top": 17}
+UNSCANNED_FLOPS = []
+
+FLOP_MASTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+results = []
+
+
+def report(name, passed, text):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}", flush=True)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            name, found, value = line.partition(":")
+            if found:
+                settings[name.strip()] = value.strip()
+    return settings
+
+
+def load(lefs, def_file):
+    database = odb.dbDatabase.create()
+    for lef in lefs:
+        odb.read_lef(database, lef)
+    chip = odb.read_def(database.getTech(), def_file)
+    if chip is None:
+        sys.exit(f"check_floorplan: {def_file} could not be read")
+    return chip.getBlock()
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def overlaps(first, second):
+    return (first[0] < second[2] and second[0] < first[2]
+            and first[1] < second[3] and second[1] < first[3])
+
+
+def corners(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def pin_boxes(bterm):
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            yield box
+
+
+def signal_terms(block):
+    return [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def port_edge(block, bterm):
+    die = block.getDieArea()
+    edges = set()
+    for box in pin_boxes(bterm):
+        if box.xMin() <= die.xMin():
+            edges.add("west")
+        if box.xMax() >= die.xMax():
+            edges.add("east")
+        if box.yMin() <= die.yMin():
+            edges.add("south")
+        if box.yMax() >= die.yMax():
+            edges.add("north")
+    if len(edges) == 1:
+        return edges.pop()
+    return "corner" if edges else "inside"
+
+
+def base_name(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def instance_area(block, inst):
+    master = inst.getMaster()
+    return um(block, master.getWidth()) * um(block, master.getHeight())
+
+
+def is_standard_cell(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and not PHYSICAL_MASTER.match(master.getName())
+
+
+def hub_box(settings):
+    margin = float(settings["EDGE_MARGIN"])
+    tile_width = float(settings["TILE_WIDTH"])
+    tile_height = float(settings["TILE_HEIGHT"])
+    channel_x = float(settings["CHANNEL_X"])
+    channel_y = float(settings["CHANNEL_Y"])
+    x1 = margin + 2 * (tile_width + channel_x)
+    return (x1, margin, x1 + float(settings["HUB_WIDTH"]), margin + 3 * tile_height + 2 * channel_y)
+
+
+def check_outline(level, block, settings):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    die_um = [round(um(block, value), 3) for value in corners(die)]
+    core_um = [round(um(block, value), 3) for value in corners(core)]
+    die_set = [round(float(value), 3) for value in settings["DIE_AREA"].split()]
+    core_set = [round(float(value), 3) for value in settings["CORE_AREA"].split()]
+    width = die_um[2] - die_um[0]
+    height = die_um[3] - die_um[1]
+    aspect = width / height
+    passed = die_um == die_set and core_um == core_set
+    text = f"die {width:.3f} x {height:.3f} um ({aspect:.2f}:1)"
+    if level == "top":
+        passed = passed and ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]
+        text += f", about 2:1 means {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}"
+    if die_um != die_set or core_um != core_set:
+        text += f"; the settings give die {die_set} and core {core_set}, the layout {die_um} and {core_um}"
+    else:
+        text += ", die and core as the settings give"
+    report("outline", passed, text)
+
+
+def check_utilization(level, floorplan, placed, settings):
+    def figures(block):
+        cells = sum(instance_area(block, inst) for inst in block.getInsts() if is_standard_cell(inst))
+        if level == "tile":
+            core = block.getCoreArea()
+            return cells, um(block, core.dx()) * um(block, core.dy())
+        srams = sum(instance_area(block, inst) for inst in block.getInsts()
+                    if inst.getMaster().isBlock() and inst.getMaster().getName() != TILE_MASTER)
+        x1, y1, x2, y2 = hub_box(settings)
+        return cells + srams, (x2 - x1) * (y2 - y1)
+
+    area, base = figures(floorplan)
+    share = 100.0 * area / base
+    placed_area, placed_base = figures(placed)
+    target = UTILIZATION_PCT[level]
+    what = "cells over the core" if level == "tile" else "cells and SRAMs over the hub"
+    report("utilization", abs(share - target) <= UTILIZATION_TOLERANCE_PCT,
+           f"{share:.1f}% {what} at the floorplan ({area:.0f} of {base:.0f} um2), target {target:.0f}% "
+           f"within {UTILIZATION_TOLERANCE_PCT:.0f} points; {100.0 * placed_area / placed_base:.1f}% once placed")
+
+
+def check_keep_out(block, settings):
+    keep_out = float(settings["KEEP_OUT"])
+    die = block.getDieArea()
+    size = block.getDbUnitsPerMicron() * KEEP_OUT_UM
+    region = (die.xMax() - round(size), die.yMax() - round(size), die.xMax(), die.yMax())
+    cells = [inst.getName() for inst in block.getInsts() if overlaps(corners(inst.getBBox()), region)]
+    rows = [row.getName() for row in block.getRows() if overlaps(corners(row.getBBox()), region)]
+    pins = [bterm.getName() for bterm in block.getBTerms()
+            if any(overlaps(corners(box), region) for box in pin_boxes(bterm))]
+    supply = 0
+    signal_wires = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if overlaps(corners(box), region):
+                    supply += 1
+        wire = net.getWire()
+        if wire is not None:
+            box = wire.getBBox()
+            if box is not None and overlaps(corners(box), region):
+                signal_wires.append(net.getName())
+    fills = [fill for fill in block.getFills() if overlaps(corners(fill.getRect()), region)]
+    blocked = any(covers(corners(blockage.getBBox()), region) for blockage in block.getBlockages())
+    tech_layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() in ("ROUTING", "CUT")]
+    obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+                  if covers(corners(obstruction.getBBox()), region)}
+    missing = [layer for layer in tech_layers if layer not in obstructed]
+    passed = (keep_out == KEEP_OUT_UM and not cells and not rows and not pins and supply == 0
+              and not signal_wires and not fills and blocked and not missing)
+    text = (f"{KEEP_OUT_UM:.0f} x {KEEP_OUT_UM:.0f} um at the northeast corner (setting {keep_out:g} um): "
+            f"{len(cells)} cells or macros, {len(rows)} rows, {len(pins)} pins, {supply} supply shapes, "
+            f"{len(signal_wires)} signal wires, {len(fills)} fills; placement blockage {'present' if blocked else 'MISSING'}, "
+            f"obstructions on {len(tech_layers) - len(missing)} of {len(tech_layers)} routing and cut layers")
+    if cells or pins or missing:
+        text += f"; for example {(cells + pins + missing)[:5]}"
+    report("keep-out", passed, text)
+
+
+def check_pin_sides(level, block, spec):
+    die = block.getDieArea()
+    terms = signal_terms(block)
+    wrong = []
+    counts = {}
+    if level == "tile":
+        for bterm in terms:
+            edge = port_edge(block, bterm)
+            counts[edge] = counts.get(edge, 0) + 1
+            if edge != TILE_PIN_EDGE:
+                wrong.append(f"{bterm.getName()} ({edge})")
+        text = f"{len(terms)} pins, " + ", ".join(f"{count} {edge}" for edge, count in sorted(counts.items()))
+        text += f"; the floorplan puts every pin on the {TILE_PIN_EDGE} edge"
+    else:
+        edges = read_port_edges(spec)
+        keep_out_floor = die.yMax() - round(block.getDbUnitsPerMicron() * KEEP_OUT_UM)
+        for bterm in terms:
+            edge = port_edge(block, bterm)
+            counts[edge] = counts.get(edge, 0) + 1
+            expected = edges.get(base_name(bterm.getName()))
+            if expected is None:
+                wrong.append(f"{bterm.getName()} (not in the port table)")
+            elif edge != expected:
+                wrong.append(f"{bterm.getName()} ({edge}, not {expected})")
+            elif edge == "east" and any(box.yMax() > keep_out_floor for box in pin_boxes(bterm)):
+                wrong.append(f"{bterm.getName()} (east beside the keep-out)")
+        missing = sorted(set(edges) - {base_name(bterm.getName()) for bterm in terms})
+        wrong += [f"{name} (no pin)" for name in missing]
+        text = f"{len(terms)} ports, " + ", ".join(f"{count} {edge}" for edge, count in sorted(counts.items()))
+        text += f", against the {len(edges)} rows of the port table; east ports below the keep-out"
+    if wrong:
+        text += f"; {len(wrong)} wrong, for example {wrong[:5]}"
+    report("pin sides", not wrong, text)
+
+
+def read_port_edges(spec):
+    edges = {}
+    in_table = False
+    with open(spec) as handle:
+        for line in handle:
+            if line.startswith("Ports of kgre_top"):
+                in_table = True
+            elif in_table and re.match(r"^[A-Z][a-z].*$", line) and not line.startswith("Port "):
+                if edges:
+                    break
+            match = re.match(r"^(\w+)\s+\d+\s+(?:in|out|inout)\s+(North|South|East|West)\s", line)
+            if in_table and match:
+                edges[match.group(1)] = match.group(2).lower()
+    if not edges:
+        sys.exit(f"check_floorplan: no port table in {spec}")
+    return edges
+
+
+def pin_side(inst):
+    box = inst.getBBox()
+    centre_x = (box.xMin() + box.xMax()) / 2
+    centre_y = (box.yMin() + box.yMax()) / 2
+    pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL" and iterm.getNet() is not None]
+    if not pins:
+        return None, None
+    pin_x = sum((pin.xMin() + pin.xMax()) / 2 for pin in pins) / len(pins) - centre_x
+    pin_y = sum((pin.yMin() + pin.yMax()) / 2 for pin in pins) / len(pins) - centre_y
+    if abs(pin_x) / (box.xMax() - box.xMin()) >= abs(pin_y) / (box.yMax() - box.yMin()):
+        side = "east" if pin_x > 0 else "west"
+    else:
+        side = "north" if pin_y > 0 else "south"
+    return side, pins
+
+
+def check_macros(block):
+    tiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == TILE_MASTER]
+    srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and inst.getMaster().getName() != TILE_MASTER]
+    wrong = []
+
+    # Rows of tiles from the north
+    row_levels = sorted({inst.getBBox().yMin() for inst in tiles}, reverse=True)
+    by_row = {}
+    for inst in tiles:
+        row = row_levels.index(inst.getBBox().yMin()) + 1
+        orientation = inst.getOrient()
+        by_row.setdefault(row, []).append(orientation)
+        if TILE_ORIENTATION_BY_ROW.get(row) != orientation:
+            wrong.append(f"{inst.getName()} in row {row} is {orientation}")
+    rows = "; ".join(f"row {row} " + ", ".join(sorted(set(orients))) + f" x{len(orients)}"
+                     for row, orients in sorted(by_row.items()))
+    if len(row_levels) != len(TILE_ORIENTATION_BY_ROW):
+        wrong.append(f"{len(row_levels)} rows of tiles")
+
+    # SRAM pins facing the cells they connect to
+    faces = []
+    for inst in srams:
+        side, _ = pin_side(inst)
+        box = inst.getBBox()
+        centre_x = (box.xMin() + box.xMax()) / 2
+        centre_y = (box.yMin() + box.yMax()) / 2
+        xs, ys = [], []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.getSigType() != "SIGNAL" or net is None:
+                continue
+            for other in net.getITerms():
+                other_inst = other.getInst()
+                if other_inst.getMaster().isBlock():
+                    continue
+                other_box = other_inst.getBBox()
+                xs.append((other_box.xMin() + other_box.xMax()) / 2)
+                ys.append((other_box.yMin() + other_box.yMax()) / 2)
+        if side is None or not xs:
+            wrong.append(f"{inst.getName()} has no connected pins")
+            continue
+        logic_x = sum(xs) / len(xs) - centre_x
+        logic_y = sum(ys) / len(ys) - centre_y
+        facing = {"east": logic_x > 0, "west": logic_x < 0, "north": logic_y > 0, "south": logic_y < 0}[side]
+        faces.append(f"{inst.getOrient()} {side}")
+        if not facing:
+            wrong.append(f"{inst.getName()} ({inst.getOrient()}) has its pins {side}, away from its cells")
+    text = f"{len(tiles)} tiles: {rows}; {len(srams)} SRAMs, pins toward their cells ({', '.join(faces)})"
+    if wrong:
+        text += f"; {len(wrong)} wrong, for example {wrong[:4]}"
+    report("macro orientation", not wrong, text)
+
+
+def check_channels(block, settings):
+    tiles = [corners(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getName() == TILE_MASTER]
+    scale = block.getDbUnitsPerMicron()
+    hub = tuple(round(value * scale) for value in hub_box(settings))
+    widest = {"across": (0.0, None), "up": (0.0, None)}
+    for first in tiles:
+        for second in tiles:
+            if first == second:
+                continue
+            if first[1] < second[3] and second[1] < first[3] and second[0] >= first[2]:
+                gap = (first[2], max(first[1], second[1]), second[0], min(first[3], second[3]))
+                direction = "across"
+            elif first[0] < second[2] and second[0] < first[2] and second[1] >= first[3]:
+                gap = (max(first[0], second[0]), first[3], min(first[2], second[2]), second[1])
+                direction = "up"
+            else:
+                continue
+            if overlaps(gap, hub) or any(overlaps(gap, other) for other in tiles):
+                continue
+            width = (gap[2] - gap[0]) if direction == "across" else (gap[3] - gap[1])
+            width /= scale
+            if width > widest[direction][0]:
+                widest[direction] = (width, (round(first[0] / scale, 1), round(first[1] / scale, 1)))
+    settings_width = max(float(settings["CHANNEL_X"]), float(settings["CHANNEL_Y"]))
+    passed = (all(width <= CHANNEL_MAX_UM for width, _ in widest.values()) and settings_width <= CHANNEL_MAX_UM)
+    text = (f"widest between tiles side by side {widest['across'][0]:.3f} um (east of the tile at "
+            f"{widest['across'][1]}), one above the other {widest['up'][0]:.3f} um (north of the tile at "
+            f"{widest['up'][1]}); settings {settings['CHANNEL_X']} and {settings['CHANNEL_Y']} um; "
+            f"limit {CHANNEL_MAX_UM:.0f} um")
+    report("channels", passed, text)
+
+
+def layer_level(tech, name):
+    layer = tech.findLayer(name)
+    return layer.getRoutingLevel() if layer is not None else None
+
+
+def check_layers(level, block, settings):
+    tech = block.getTech()
+    highest = settings["MAX_ROUTING_LAYER"]
+    lowest = settings["MIN_ROUTING_LAYER"]
+    top_level = layer_level(tech, MAX_ROUTING_LAYER[level])
+    supply_level = layer_level(tech, MAX_SUPPLY_LAYER[level])
+    wrong = []
+    if highest != MAX_ROUTING_LAYER[level]:
+        wrong.append(f"the flow routes up to {highest}")
+    for bterm in signal_terms(block):
+        for box in pin_boxes(bterm):
+            pin_level = box.getTechLayer().getRoutingLevel()
+            if not layer_level(tech, lowest) <= pin_level <= top_level:
+                wrong.append(f"pin {bterm.getName()} on {box.getTechLayer().getName()}")
+    supply_layers = set()
+    signal_layers = set()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layers = [box.getTechLayer()]
+                via = box.getTechVia() or box.getBlockVia()
+                if via is not None:
+                    layers = [via.getBottomLayer(), via.getTopLayer()]
+                for layer in layers:
+                    if layer is None:
+                        continue
+                    supply_layers.add(layer.getName())
+                    if layer.getRoutingLevel() > supply_level:
+                        wrong.append(f"supply metal on {layer.getName()}")
+        wire = net.getWire()
+        if wire is not None and not net.isSpecial():
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            while decoder.next() != odb.dbWireDecoder.END_DECODE:
+                layer = decoder.getLayer()
+                if layer is not None and layer.getRoutingLevel() > 0:
+                    signal_layers.add(layer.getName())
+                    if layer.getRoutingLevel() > top_level:
+                        wrong.append(f"net {net.getName()} on {layer.getName()}")
+    text = (f"the flow routes {lowest} to {highest} (the plan: up to {MAX_ROUTING_LAYER[level]}); "
+            f"supply metal on {', '.join(sorted(supply_layers, key=lambda name: layer_level(tech, name) or 0)) or 'none'}; "
+            f"signal wires on {', '.join(sorted(signal_layers)) or 'none yet'}")
+    if level == "top":
+        used = set()
+        for master in {inst.getMaster() for inst in block.getInsts() if inst.getMaster().getName() == TILE_MASTER}:
+            for mterm in master.getMTerms():
+                for mpin in mterm.getMPins():
+                    for box in mpin.getGeometry():
+                        if box.getTechLayer() is not None:
+                            used.add(box.getTechLayer())
+            for box in master.getObstructions():
+                if box.getTechLayer() is not None:
+                    used.add(box.getTechLayer())
+        tile_top = max((layer.getRoutingLevel() for layer in used), default=0)
+        if tile_top > layer_level(tech, MAX_ROUTING_LAYER["tile"]):
+            wrong.append(f"the tile's abstract reaches routing level {tile_top}")
+        text += f"; the tile's abstract reaches M{tile_top}"
+    if wrong:
+        text += f"; {len(wrong)} wrong, for example {wrong[:5]}"
+    report("routing layers", not wrong, text)
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def through_buffers(net, limit=64):
+    inversions = 0
+    for _ in range(limit):
+        if net is None:
+            return None, None, inversions
+        for bterm in net.getBTerms():
+            return "port", bterm, inversions
+        source = driver(net)
+        if source is None:
+            return None, None, inversions
+        master = source.getInst().getMaster().getName()
+        if not master.startswith(("BUF", "INV", "HB")):
+            return "pin", source, inversions
+        if master.startswith("INV"):
+            inversions += 1
+        inputs = [iterm for iterm in source.getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return None, None, inversions
+
+
+def check_scan(level, block):
+    flops = [inst for inst in block.getInsts() if FLOP_MASTER.match(inst.getMaster().getName())]
+    plain = [inst.getName() for inst in flops
+             if inst.getMaster().findMTerm("SI") is None and inst.getName() not in UNSCANNED_FLOPS]
+    scan = [inst for inst in flops if inst.getMaster().findMTerm("SI") is not None]
+    enable = block.findBTerm("scan_en")
+    not_enabled = []
+    for inst in scan:
+        kind, source, inversions = through_buffers(inst.findITerm("SE").getNet())
+        if kind != "port" or source != enable or inversions % 2:
+            not_enabled.append(inst.getName())
+    text = (f"{len(scan)} of {len(flops)} flops are scan flops ({len(UNSCANNED_FLOPS)} kept out by the plan), "
+            f"{len(scan) - len(not_enabled)} with SE on scan_en")
+    if plain or not_enabled:
+        text += f"; for example {(plain + not_enabled)[:5]}"
+    report("scan flops", not plain and not not_enabled and len(flops) > 0, text)
+
+    # Chains, once stitched
+    driven = [inst for inst in scan if inst.findITerm("SI").getNet() is not None]
+    if not driven:
+        print(f"NOTE  scan chains: none stitched yet ({len(scan)} SI pins open), "
+              f"so the count of {CHAINS[level]} is not judged until the chains exist", flush=True)
+        return
+    heads = {}
+    broken = []
+    for inst in scan:
+        current = inst
+        for _ in range(len(scan) + 1):
+            kind, source, _ = through_buffers(current.findITerm("SI").getNet())
+            if kind == "port":
+                heads[inst.getName()] = source.getName()
+                break
+            if kind != "pin" or source.getInst().findITerm("SI") is None:
+                broken.append(inst.getName())
+                break
+            current = source.getInst()
+        else:
+            broken.append(inst.getName())
+    chains = sorted(set(heads.values()))
+    text = f"{len(chains)} chains from {', '.join(chains[:4])}{' ...' if len(chains) > 4 else ''}, {len(broken)} flops off every chain"
+    if broken:
+        text += f", for example {broken[:5]}"
+    report("scan chains", len(chains) == CHAINS[level] and not broken, text + f"; the plan has {CHAINS[level]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hold a placed level to the floorplan and scan targets")
+    parser.add_argument("--level", choices=["tile", "top"], required=True)
+    parser.add_argument("--settings", required=True, help="the flow's settings, as NAME: VALUE lines")
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--spec", help="specification with the top's port table")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    lefs = [settings["TECH_LEF"]] + settings["SC_LEF"].split() + settings.get("ADDITIONAL_LEFS", "").split()
+    print(f"check_floorplan: {args.level} from {args.placed}", flush=True)
+    floorplan = load(lefs, args.floorplan)
+    placed = load(lefs, args.placed)
+
+    check_outline(args.level, placed, settings)
+    check_utilization(args.level, floorplan, placed, settings)
+    if args.level == "top":
+        check_keep_out(placed, settings)
+    check_pin_sides(args.level, placed, args.spec)
+    if args.level == "top":
+        check_macros(placed)
+        check_channels(placed, settings)
+    check_layers(args.level, placed, settings)
+    check_scan(args.level, placed)
+
+    failed = results.count(False)
+    print(f"check_floorplan: {len(results) - failed} of {len(results)} checks pass", flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
