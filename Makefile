@@ -25,7 +25,7 @@ level_rtl = $(shell python3 $(PROJECT)/flow/rtl_files.py $(PROJECT)/rtl $(1))
 # $(call flow,LEVEL) runs the flow's make in build/LEVEL.
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-  NUM_CORES=$(THREADS) $(ORFS_TOOLS)
+  NUM_CORES=$(THREADS) TILE_VIEWS=$(BUILD)/kgre_tile/abstract $(ORFS_TOOLS)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 
@@ -129,15 +129,16 @@ $(TOP)/place.done: $(TOP)/place.key $(TOP)/floorplan.done
 # thread count. It then checks the placed tile, proves it equal to the RTL,
 # holds both levels to the floorplan and scan targets and runs the early
 # sign-off of both. Each check runs even after another has failed, and the
-# summary fails the target. The top is not placed here: its checks take the
-# layout of the last make place-top, or else a synthesis of their own.
+# summary fails the target. The top is then synthesized and placed here too,
+# with the tile's views from this build, for its floorplan check and its
+# early sign-off.
 CI_BUILD := $(PROJECT)/build/ci
 CI_THREADS := 4
 CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) THREADS=$(CI_THREADS)
 CI_STEP = CI_RECORD=$(CI_BUILD)/steps.txt $(PROJECT)/flow/ci_step.sh
 OPENROAD ?= openroad
-PLACED_TOP := $(PROJECT)/build/kgre_top
-PLACED_TOP_RESULTS := $(PLACED_TOP)/results/asap7/kgre_top/base
+PLACED_TOP = $(TOP)
+PLACED_TOP_RESULTS = $(call results,kgre_top)
 FLOOR_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIE_AREA CORE_AREA \
   SLOW_LIB_FILES TILE_WIDTH TILE_HEIGHT CHANNEL_X CHANNEL_Y EDGE_MARGIN HUB_WIDTH KEEP_OUT
 .PHONY: ci-tile-layouts ci-tile-checks ci-tile-floorplan ci-tile-equivalence ci-tile-early ci-top-input \
@@ -155,6 +156,7 @@ ci-flow:
 	@$(CI_STEP) tile-floorplan $(CI_MAKE) ci-tile-floorplan || true
 	@$(CI_STEP) equivalence $(CI_MAKE) ci-tile-equivalence || true
 	@$(CI_STEP) tile-early $(CI_MAKE) ci-tile-early || true
+	@$(CI_STEP) top-placement --log $(CI_BUILD)/kgre_top/3_place.log $(CI_MAKE) place-top
 	@$(CI_STEP) top-input $(CI_MAKE) ci-top-input || true
 	@$(CI_STEP) top-floorplan $(CI_MAKE) ci-top-floorplan || true
 	@$(CI_STEP) top-early $(CI_MAKE) ci-top-early || true

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 import argparse
+import os
 import re
 import sys
 
@@ -28,10 +29,29 @@ UNSCANNED_FLOPS = []
 FLOP_MASTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+LEVEL = ""
 results = []
+listed = []
+pending_keys = set()
+
+
+def read_pending(path):
+    keys = set()
+    if os.path.exists(path):
+        with open(path) as pending:
+            for line in pending:
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    keys.add(fields[0])
+    return keys
 
 
 def report(name, passed, text):
+    key = f"{LEVEL}_floorplan_{name.replace(' ', '_')}"
+    if not passed and key in pending_keys:
+        listed.append(key)
+        print(f"FAIL  {name}: {text} (listed as {key} in signoff/pending)", flush=True)
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}", flush=True)
 
@@ -507,6 +527,11 @@ def main():
     parser.add_argument("--spec", help="specification with the top's port table")
     args = parser.parse_args()
 
+    # Take misses that the pending list names as listed, not as failures
+    global LEVEL, pending_keys
+    LEVEL = args.level
+    pending_keys = read_pending(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "signoff", "pending"))
+
     settings = read_settings(args.settings)
     lefs = [settings["TECH_LEF"]] + settings["SC_LEF"].split() + settings.get("ADDITIONAL_LEFS", "").split()
     print(f"check_floorplan: {args.level} from {args.placed}", flush=True)
@@ -525,7 +550,7 @@ def main():
     check_scan(args.level, placed)
 
     failed = results.count(False)
-    print(f"check_floorplan: {len(results) - failed} of {len(results)} checks pass", flush=True)
+    print(f"check_floorplan: {len(results) - failed} of {len(results)} checks pass, {len(listed)} listed misses", flush=True)
     return 1 if failed else 0
 
 

@@ -4,7 +4,7 @@ export DESIGN_NAME = kgre_top
 export PLATFORM = asap7
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT := $(abspath $(TOP_FLOW)/../..)
-TILE_VIEWS := $(PROJECT)/build/kgre_tile/abstract
+TILE_VIEWS ?= $(PROJECT)/build/kgre_tile/abstract
 
 # Netlist and constraints
 # The netlist comes from the project's own synthesis step, so the RTL is named
