@@ -59,7 +59,7 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export HUB_BOX_FILE = $(PROJECT)/build/kgre_top/hub_box.txt
+export HUB_BOX_FILE = $(WORK_HOME)/hub_box.txt
 
 # Routing layers
 # Signals run on M2 to M7, M7 over the tiles; M8 and M9 carry power.
