@@ -25,6 +25,13 @@ module kgre_corr_builder (
   output logic         build_done
 );
 
+  // Register a local reset
+  logic builder_reset;
+
+  always_ff @(posedge core_clk) begin
+    builder_reset <= core_rst;
+  end
+
   logic start;
   logic fetching;
   logic [1:0] beat;
@@ -36,7 +43,7 @@ module kgre_corr_builder (
 
   // Run the build
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       build_busy <= 1'b0;
       build_start <= 1'b0;
       build_done <= 1'b0;
@@ -64,13 +71,13 @@ module kgre_corr_builder (
   kgre_clock_gate u_config_gate (
     .clk       (core_clk),
     .enable    (start),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       scale <= '0;
       build_noise <= '0;
     end else begin
@@ -103,13 +110,13 @@ module kgre_corr_builder (
   kgre_clock_gate u_sequence_gate (
     .clk       (core_clk),
     .enable    (start | advance),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (sequence_clk)
   );
 
   always_ff @(posedge sequence_clk) begin
-    if (core_rst | start) begin
+    if (builder_reset | start) begin
       class_low <= '0;
       class_high <= '0;
       lane_a <= '0;
@@ -138,7 +145,7 @@ module kgre_corr_builder (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       fetching <= 1'b0;
     end else if (start) begin
       fetching <= 1'b1;
@@ -163,7 +170,7 @@ module kgre_corr_builder (
   assign plain_user = swap ? user_a : user_b;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       store_read <= 1'b0;
       store_select <= 1'b0;
       store_address <= '0;
@@ -189,7 +196,7 @@ module kgre_corr_builder (
   kgre_clock_gate u_conj_gate (
     .clk       (core_clk),
     .enable    (capture_conj),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (conj_clk)
   );
@@ -197,13 +204,13 @@ module kgre_corr_builder (
   kgre_clock_gate u_plain_gate (
     .clk       (core_clk),
     .enable    (capture_plain),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (plain_clk)
   );
 
   always_ff @(posedge conj_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       conj_word <= '0;
     end else begin
       conj_word <= store_data;
@@ -211,7 +218,7 @@ module kgre_corr_builder (
   end
 
   always_ff @(posedge plain_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       plain_word <= '0;
     end else begin
       plain_word <= store_data;
@@ -224,7 +231,7 @@ module kgre_corr_builder (
   logic mac_last_group;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       mac_active <= 1'b0;
       mac_first_group <= 1'b0;
       mac_last_group <= 1'b0;
@@ -251,13 +258,13 @@ module kgre_corr_builder (
   kgre_clock_gate u_early_gate (
     .clk       (core_clk),
     .enable    (build_busy),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (early_clk)
   );
 
   always_ff @(posedge early_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       conj_early <= '0;
     end else begin
       conj_early <= conj_word[32*early_beat +: 32];
@@ -285,7 +292,7 @@ module kgre_corr_builder (
   logic       sum_ready;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       last_delay <= '0;
     end else begin
       last_delay <= {last_delay[2:0], last_select};
@@ -312,13 +319,13 @@ module kgre_corr_builder (
   kgre_clock_gate u_pair_gate (
     .clk       (core_clk),
     .enable    (advance & last_group),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       pair_class_low <= '0;
       pair_class_high <= '0;
       pair_a <= '0;
@@ -349,13 +356,13 @@ module kgre_corr_builder (
   kgre_clock_gate u_shift_gate (
     .clk       (core_clk),
     .enable    (sum_ready),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (shift_clk)
   );
 
   always_ff @(posedge shift_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       shifted_real <= '0;
       shifted_imag <= '0;
     end else begin
@@ -380,13 +387,13 @@ module kgre_corr_builder (
   kgre_clock_gate u_round_gate (
     .clk       (core_clk),
     .enable    (shift_valid),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (round_clk)
   );
 
   always_ff @(posedge round_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       entry_real <= '0;
       entry_imag <= '0;
     end else begin
@@ -396,7 +403,7 @@ module kgre_corr_builder (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       shift_valid <= 1'b0;
       round_valid <= 1'b0;
     end else begin
@@ -425,13 +432,13 @@ module kgre_corr_builder (
     kgre_clock_gate u_row_gate (
       .clk       (core_clk),
       .enable    (round_valid & (pair_b == lane)),
-      .reset     (core_rst),
+      .reset     (builder_reset),
       .test_mode (test_mode),
       .gated_clk (row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      if (core_rst) begin
+      if (builder_reset) begin
         stored <= '0;
       end else begin
         stored <= row_entry;
@@ -449,13 +456,13 @@ module kgre_corr_builder (
       kgre_clock_gate u_column_gate (
         .clk       (core_clk),
         .enable    (round_valid & (pair_b == column) & (pair_a == lane)),
-        .reset     (core_rst),
+        .reset     (builder_reset),
         .test_mode (test_mode),
         .gated_clk (column_clk)
       );
 
       always_ff @(posedge column_clk) begin
-        if (core_rst) begin
+        if (builder_reset) begin
           stored <= '0;
         end else begin
           stored <= column_entry;
@@ -472,13 +479,13 @@ module kgre_corr_builder (
   kgre_clock_gate u_diag_gate (
     .clk       (core_clk),
     .enable    (round_valid & pair_on_diagonal),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (diag_clk)
   );
 
   always_ff @(posedge diag_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       diag_user <= '0;
       diag_value <= '0;
     end else begin
@@ -496,7 +503,7 @@ module kgre_corr_builder (
   assign word_turn = row_turn | column_turn;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       diag_write <= 1'b0;
       entry_written <= 1'b0;
       row_turn <= 1'b0;
@@ -537,13 +544,13 @@ module kgre_corr_builder (
   kgre_clock_gate u_bank_gate (
     .clk       (core_clk),
     .enable    (word_turn),
-    .reset     (core_rst),
+    .reset     (builder_reset),
     .test_mode (test_mode),
     .gated_clk (bank_clk)
   );
 
   always_ff @(posedge bank_clk) begin
-    if (core_rst) begin
+    if (builder_reset) begin
       bank_select <= '0;
       bank_address <= '0;
       bank_data <= '0;

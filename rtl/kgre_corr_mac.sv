@@ -12,12 +12,19 @@ module kgre_corr_mac (
   output logic signed [37:0]  sum_imag
 );
 
+  // Register a local reset
+  logic mac_reset;
+
+  always_ff @(posedge core_clk) begin
+    mac_reset <= core_rst;
+  end
+
   logic mac_clk;
 
   kgre_clock_gate u_mac_gate (
     .clk       (core_clk),
     .enable    (enable),
-    .reset     (core_rst),
+    .reset     (mac_reset),
     .test_mode (test_mode),
     .gated_clk (mac_clk)
   );
@@ -28,7 +35,7 @@ module kgre_corr_mac (
   logic        first_operand;
 
   always_ff @(posedge mac_clk) begin
-    if (core_rst) begin
+    if (mac_reset) begin
       conj_operand <= '0;
       plain_operand <= '0;
       first_operand <= 1'b0;
@@ -68,7 +75,7 @@ module kgre_corr_mac (
   logic               first_partial;
 
   always_ff @(posedge mac_clk) begin
-    if (core_rst) begin
+    if (mac_reset) begin
       rr_high <= '0;
       rr_low <= '0;
       ii_high <= '0;
@@ -97,7 +104,7 @@ module kgre_corr_mac (
   logic               first_product;
 
   always_ff @(posedge mac_clk) begin
-    if (core_rst) begin
+    if (mac_reset) begin
       product_real <= '0;
       product_imag <= '0;
       first_product <= 1'b0;
@@ -116,7 +123,7 @@ module kgre_corr_mac (
   assign base_imag = first_product ? 38'sd0 : sum_imag;
 
   always_ff @(posedge mac_clk) begin
-    if (core_rst) begin
+    if (mac_reset) begin
       sum_real <= '0;
       sum_imag <= '0;
     end else begin
