@@ -17,61 +17,33 @@ module kgre_chan_store (
   output logic [127:0] store_data
 );
 
-  logic [8:0] beat_count;
-  logic       discarding;
+  // Register a local reset for the counting and the SRAM ports
+  // Each stage after the beat registers leaves reset one cycle after them, in step with
+  // the beat it takes from them.
+  logic store_reset;
+
+  always_ff @(posedge core_clk) begin
+    store_reset <= core_rst;
+  end
+
   logic       ready;
   logic       accept;
-  logic       last_beat;
-  logic       capture;
+  logic       armed;
+  logic       beat_valid;
+  logic       beat_last;
+  logic [8:0] beat_count;
+  logic       discarding;
+  logic       last_position;
 
   // Accept beats only outside reset
   // The ready flop is set in reset and masked by the reset itself, so that the port is low in
   // every reset cycle and may take a beat in the first cycle after release.
   assign chan_tready = ready & ~core_rst;
   assign accept = chan_tvalid & chan_tready;
-  assign last_beat = (beat_count == 9'd511);
-  assign capture = accept & ~discarding;
 
   // Flag a complete subband
-  assign subband_complete = accept & chan_tlast & last_beat;
-
-  // Count beats
-  logic count_clk;
-
-  kgre_clock_gate u_count_gate (
-    .clk       (core_clk),
-    .enable    (accept),
-    .reset     (core_rst),
-    .test_mode (test_mode),
-    .gated_clk (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
-    if (core_rst) begin
-      beat_count <= '0;
-      discarding <= 1'b0;
-    end else begin
-      if (discarding | chan_tlast | last_beat) begin
-        beat_count <= '0;
-      end else begin
-        beat_count <= beat_count + 9'd1;
-      end
-      if (discarding) begin
-        discarding <= ~chan_tlast;
-      end else begin
-        discarding <= last_beat & ~chan_tlast;
-      end
-    end
-  end
-
-  // Flag a discarded subband
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      frame_error <= 1'b0;
-    end else begin
-      frame_error <= capture & (chan_tlast ^ last_beat);
-    end
-  end
+  // The armed flop says that the next beat is the 512th of a subband being kept.
+  assign subband_complete = chan_tvalid & chan_tlast & chan_tready & armed;
 
   // Hold the stream during reads
   always_ff @(posedge core_clk) begin
@@ -86,14 +58,11 @@ module kgre_chan_store (
 
   // Register each beat
   logic         beat_clk;
-  logic         write_pending;
-  logic         write_select;
-  logic [7:0]   write_address;
-  logic [127:0] write_data;
+  logic [127:0] beat_data;
 
   kgre_clock_gate u_beat_gate (
     .clk       (core_clk),
-    .enable    (capture),
+    .enable    (accept),
     .reset     (core_rst),
     .test_mode (test_mode),
     .gated_clk (beat_clk)
@@ -101,25 +70,89 @@ module kgre_chan_store (
 
   always_ff @(posedge beat_clk) begin
     if (core_rst) begin
-      write_select <= 1'b0;
-      write_address <= '0;
-      write_data <= '0;
+      beat_last <= 1'b0;
+      beat_data <= '0;
     end else begin
-      write_select <= beat_count[2];
-      write_address <= {beat_count[8:3], beat_count[1:0]};
-      write_data <= chan_tdata;
+      beat_last <= chan_tlast;
+      beat_data <= chan_tdata;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      write_pending <= 1'b0;
+      beat_valid <= 1'b0;
     end else begin
-      write_pending <= capture;
+      beat_valid <= accept;
+    end
+  end
+
+  // Arm for the 512th beat
+  // A beat taken now is the 511th of a kept subband when the registered beat, or failing
+  // one the count itself, puts it there.
+  logic taking_511th;
+
+  always_comb begin
+    if (beat_valid) begin
+      taking_511th = ~discarding & ~beat_last & (beat_count == 9'd509);
+    end else begin
+      taking_511th = ~discarding & (beat_count == 9'd510);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      armed <= 1'b0;
+    end else if (accept) begin
+      armed <= taking_511th & ~chan_tlast;
+    end
+  end
+
+  // Count the registered beats
+  logic count_clk;
+
+  assign last_position = (beat_count == 9'd511);
+
+  kgre_clock_gate u_count_gate (
+    .clk       (core_clk),
+    .enable    (beat_valid),
+    .reset     (store_reset),
+    .test_mode (test_mode),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (store_reset) begin
+      beat_count <= '0;
+      discarding <= 1'b0;
+    end else begin
+      if (discarding | beat_last | last_position) begin
+        beat_count <= '0;
+      end else begin
+        beat_count <= beat_count + 9'd1;
+      end
+      if (discarding) begin
+        discarding <= ~beat_last;
+      end else begin
+        discarding <= last_position & ~beat_last;
+      end
+    end
+  end
+
+  // Flag a discarded subband
+  always_ff @(posedge core_clk) begin
+    if (store_reset) begin
+      frame_error <= 1'b0;
+    end else begin
+      frame_error <= beat_valid & ~discarding & (beat_last ^ last_position);
     end
   end
 
   // Share the SRAM ports
+  // A kept beat is written in the cycle after it is taken. Reads come only while the
+  // stream is held, so the write never meets a read.
+  logic         write;
+  logic         write_select;
+  logic [7:0]   write_address;
   logic         enable_a;
   logic         enable_b;
   logic [7:0]   address;
@@ -127,31 +160,35 @@ module kgre_chan_store (
   logic [127:0] data_a;
   logic [127:0] data_b;
 
-  assign enable_a = write_pending ? ~write_select : (store_read & ~store_select);
-  assign enable_b = write_pending ? write_select : (store_read & store_select);
-  assign address = write_pending ? write_address : store_address;
+  assign write = beat_valid & ~discarding;
+  assign write_select = beat_count[2];
+  assign write_address = {beat_count[8:3], beat_count[1:0]};
+
+  assign enable_a = write ? ~write_select : (store_read & ~store_select);
+  assign enable_b = write ? write_select : (store_read & store_select);
+  assign address = write ? write_address : store_address;
 
   kgre_sram_256x128 u_sram_a (
     .clk          (core_clk),
     .chip_enable  (enable_a),
-    .write_enable (write_pending),
+    .write_enable (write),
     .address      (address),
-    .write_data   (write_data),
+    .write_data   (beat_data),
     .read_data    (data_a)
   );
 
   kgre_sram_256x128 u_sram_b (
     .clk          (core_clk),
     .chip_enable  (enable_b),
-    .write_enable (write_pending),
+    .write_enable (write),
     .address      (address),
-    .write_data   (write_data),
+    .write_data   (beat_data),
     .read_data    (data_b)
   );
 
   // Return the read word
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (store_reset) begin
       read_select <= 1'b0;
     end else begin
       read_select <= store_select;
