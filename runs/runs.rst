@@ -1,0 +1,102 @@
+Runs
+====
+
+Every run below is at 943 ps. Timing is at the SS corner with 5% OCV derates and 28 ps of
+setup uncertainty, from placement with estimated wires and the SRAMs' typical-only view, so
+each slack is an estimate. Hold, overflow and DRC are not measured before routing. Area is
+standard-cell area without macros. The records after the table give the runs that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - P1
+     - 1d22554
+     - tile
+     - placement
+     - 0 (+9.5 worst)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,199
+   * - P2
+     - 2303de9
+     - tile
+     - placement
+     - 0 (+36.7 worst)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,199
+   * - P3
+     - a092498
+     - top
+     - placement
+     - -159.4
+     - -1,371
+     - not run
+     - not run
+     - not run
+     - 6,876
+   * - P4
+     - 8b59ec3
+     - tile and top
+     - placement (continuous integration build)
+     - tile 0 (+36.7 worst), top 0 (+15.7 worst)
+     - 0
+     - not run
+     - not run
+     - not run
+     - tile 4,199, top 6,743
+
+Benches and mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+   * - B1
+     - 8b59ec3
+     - Both benches through the sign-off command (continuous integration build)
+     - Tile 7 of 7 and top 12 of 12 pass, the top's runs 435 s in all;
+       ``FIGURE group_interval_cycles 15.901``, ``FIGURE tiles 16``,
+       ``FIGURE tile_initiation_interval 254``
+   * - B2
+     - efb99b2
+     - Both benches in four states
+     - Top 12 of 12 in 10 s, tile 7 of 7 in 0.6 s
+   * - M1
+     - 95b6618
+     - Tile mutants
+     - 22 of 30 (all) and 15 of 20 (control): fail
+   * - M2
+     - b42694e
+     - Tile mutants after the stress and phases runs
+     - 24 of 30 (all, fail) and 17 of 20 (control, pass)
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   p1_tile_first_placement
+   p3_top_first_placement
+   p4_top_placement
+   b1_top_bench_time
+   m2_tile_mutants
