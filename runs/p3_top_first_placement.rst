@@ -26,7 +26,9 @@ A run without timing-driven placement (``GPL_TIMING_DRIVEN=0``) placed 40,612 ce
 43,215 but missed by 724 ps, so timing-driven placement stays on. About 13,000 of the placed
 cells are buffers from placement.
 
-The fix was made in the RTL (run P4): the channel store captures the stream into flops with
-only the accept logic in front, ``chan_tready`` comes from a flop with one cycle of reset
-look-ahead, the builder and the store take a local registered reset, and the builder's
-multiplier stages were rebalanced.
+The fix was made in the RTL (run P4). The builder and its multiply-accumulate take the
+synchronized reset through a register of their own, which took about 1,500 loads off the
+synchronizer's net, and the channel store registers each beat before it counts it. The
+first change alone moved the reset path into the builder from -78 to +353 ps, the reset to
+``chan_tready`` from -159 to +31 ps and the channel inputs into the store from -107 to
++21 ps. ``chan_tready`` keeps its gate after the flop, which now meets its budget.
