@@ -100,3 +100,4 @@ Records
    p4_top_placement
    b1_top_bench_time
    m2_tile_mutants
+   signoff_excerpts
