@@ -403,3 +403,73 @@ The error flags are kept in the core domain. ERROR shows them through synchroniz
 flag set by an event reads as set a few fab_clk cycles later, and a write of one clears it
 once the transfer reaches the core. An event in the same cycle as its clear sets the flag.
 RESULT_COUNT is kept in the core as a Gray count and crosses through synchronizers.
+
+Floorplan
+---------
+
+The die is a rectangle of five slot columns by four slot rows. Every slot holds a tile, but
+the hub takes the lower three slots of the third column, and the keep-out takes the
+northeast corner.
+
+================= ========== ========== ========== ==========
+Column            North row  Row 2      Row 3      South row
+================= ========== ========== ========== ==========
+1 and 2 (west)    tile       tile       tile       tile
+3                 tile       hub        hub        hub
+4                 tile       tile       tile       tile
+5 (east)          keep-out   tile       tile       tile
+================= ========== ========== ========== ==========
+
+The sizes come from the trial synthesis and are derived as follows. All steps are whole
+numbers of the 0.432 um site and M5 track pitch across and of the 0.27 um row height up.
+
+============================== ================================================================
+Size                           Derivation
+============================== ================================================================
+Tile, 114.912 x 64.26 um       3,678 um2 of cells with scan flops at 58% gives 6,341 um2 of core,
+                               taken at 1.8:1 with a 1.08 um rim (1.62 um on the pin edge)
+Channels, 11.664 and 11.88 um  The widest multiple of the pitches under the 12 um limit
+Hub column, 123.984 um         5,490 um2 of cells with scan flops and 8,427 um2 of SRAMs at 52%
+                               over the hub's height of three rows and two channels (216.54 um)
+Die, 651.888 x 314.28 um       Four tile columns, the hub column, four channels and two 10.8 um
+                               edge margins across; four rows, three channels and two margins up
+                               (2.07:1)
+Keep-out, 60 x 60 um           At the northeast corner, on every layer, with a placement blockage
+============================== ================================================================
+
+The hub holds all top logic and the six SRAMs. The channel store is on its west side, where
+the streams arrive along the channel from the west edge, then the builder, the Gram banks and
+dispatch, and result collection on its east side. The bus to the tiles leaves the hub through
+the channels between rows 1 and 2 and between rows 3 and 4, with a register stage in each
+column, and every tile has its pins on the long edge that faces its bus channel, so the rows
+alternate between R0 and MX. Because the hub column is 9 um wider than a tile, the channels
+beside the tile in its north slot are 16.4 um wide.
+
+=============================== ============ ================================================
+Ports                           Edge         Note
+=============================== ============ ================================================
+Channel and group streams       West         Along the channel that leads to the hub
+Result stream                   East         Below the keep-out
+AHB-Lite, clocks, resets, scan  South        Under the hub
+=============================== ============ ================================================
+
+Tiles route signals on M2 to M6 and the top on M2 to M7, with M7 over the tiles. M8 and M9
+carry power only.
+
+Power, clock and test
+---------------------
+
+A tile has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and its M6 straps
+are its supply pins. The top has the same rails and straps in the hub and channels, M7 straps
+at 10.8 um over everything (the tiles' M6 pins included), and an M8 and M9 mesh at 21.6 um,
+with no metal in the keep-out. The static drop of 3% per rail is shared as 0.75% inside a
+tile and 2.25% at the top, and each SRAM counts as 2 mW.
+
+The core clock enters at the hub's south edge and is balanced to the tiles' clock pins,
+allowing for each tile's own insertion delay, with the SRAMs on the register tree. The fabric
+clock serves only the AHB-Lite slave and its side of the crossings.
+
+Every flop is a scan flop. Each tile has two chains, ``scan_in[1:0]`` to ``scan_out[1:0]``.
+Top chain k (0 to 15) runs through tile k and a share of the top's core flops, and chain 16
+holds the fabric flops. No chain mixes clocks or ends on a synchronizer's first stage. In
+shift mode ``scan_en`` and ``test_mode`` are high, and ``test_mode`` opens every clock gate.
