@@ -426,8 +426,9 @@ numbers of the 0.432 um site and M5 track pitch across and of the 0.27 um row he
 ============================== ================================================================
 Size                           Derivation
 ============================== ================================================================
-Tile, 114.912 x 64.26 um       3,678 um2 of cells with scan flops at 58% gives 6,341 um2 of core,
-                               taken at 1.8:1 with a 1.08 um rim (1.62 um on the pin edge)
+Tile, 114.912 x 64.26 um       4,062 um2 of cells with scan flops at 58% gives a core of about
+                               7,000 um2 (112.752 x 61.56 um at 1.8:1), inside a 1.08 um rim
+                               (1.62 um on the pin edge)
 Channels, 11.664 and 11.88 um  The widest multiple of the pitches under the 12 um limit
 Hub column, 123.984 um         5,490 um2 of cells with scan flops and 8,427 um2 of SRAMs at 52%
                                over the hub's height of three rows and two channels (216.54 um)
