@@ -2,7 +2,7 @@
 
 module kgre_chan_store (
   input  logic         core_clk,
-  input  logic         core_rst_n,
+  input  logic         core_rst,
   input  logic         test_mode,
   input  logic         chan_tvalid,
   output logic         chan_tready,
@@ -17,27 +17,13 @@ module kgre_chan_store (
   output logic [127:0] store_data
 );
 
-  // Synchronize the reset beside the stream ports
-  // The store has a reset synchronizer of its own, so that the reset that masks chan_tready
-  // starts at a flop next to the port instead of crossing the hub. It takes the same edges
-  // as the core's synchronizer. Where the two resolve a changing reset one cycle apart,
-  // nothing depends on it: a subband needs 512 beats, and a framing error reaches the
-  // error flags two cycles after its beat.
-  logic stream_reset;
-
-  kgre_reset_sync u_reset_sync (
-    .clk        (core_clk),
-    .reset_n_in (core_rst_n),
-    .reset_out  (stream_reset)
-  );
-
   // Register a local reset for the counting and the SRAM ports
-  // The stage after the beat registers leaves reset one cycle after them, in step with the
-  // beat that it takes from them.
+  // Each stage after the beat registers leaves reset one cycle after them, in step with
+  // the beat it takes from them.
   logic store_reset;
 
   always_ff @(posedge core_clk) begin
-    store_reset <= stream_reset;
+    store_reset <= core_rst;
   end
 
   logic       ready;
@@ -52,7 +38,7 @@ module kgre_chan_store (
   // Accept beats only outside reset
   // The ready flop is set in reset and masked by the reset itself, so that the port is low in
   // every reset cycle and may take a beat in the first cycle after release.
-  assign chan_tready = ready & ~stream_reset;
+  assign chan_tready = ready & ~core_rst;
   assign accept = chan_tvalid & chan_tready;
 
   // Flag a complete subband
@@ -61,7 +47,7 @@ module kgre_chan_store (
 
   // Hold the stream during reads
   always_ff @(posedge core_clk) begin
-    if (stream_reset) begin
+    if (core_rst) begin
       ready <= 1'b1;
     end else if (subband_complete) begin
       ready <= 1'b0;
@@ -77,13 +63,13 @@ module kgre_chan_store (
   kgre_clock_gate u_beat_gate (
     .clk       (core_clk),
     .enable    (accept),
-    .reset     (stream_reset),
+    .reset     (core_rst),
     .test_mode (test_mode),
     .gated_clk (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    if (stream_reset) begin
+    if (core_rst) begin
       beat_last <= 1'b0;
       beat_data <= '0;
     end else begin
@@ -93,7 +79,7 @@ module kgre_chan_store (
   end
 
   always_ff @(posedge core_clk) begin
-    if (stream_reset) begin
+    if (core_rst) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= accept;
@@ -114,7 +100,7 @@ module kgre_chan_store (
   end
 
   always_ff @(posedge core_clk) begin
-    if (stream_reset) begin
+    if (core_rst) begin
       armed <= 1'b0;
     end else if (accept) begin
       armed <= taking_511th & ~chan_tlast;

@@ -288,22 +288,22 @@ module kgre_corr_builder (
   );
 
   // Delay the pair end
-  logic [4:0] last_delay;
+  logic [3:0] last_delay;
   logic       sum_ready;
 
   always_ff @(posedge core_clk) begin
     if (builder_reset) begin
       last_delay <= '0;
     end else begin
-      last_delay <= {last_delay[3:0], last_select};
+      last_delay <= {last_delay[2:0], last_select};
     end
   end
 
-  assign sum_ready = last_delay[4];
+  assign sum_ready = last_delay[3];
 
   // Hold the finishing pair
   // The pair is taken when its last group is read and holds for 32 cycles, which covers
-  // its 14-cycle tail through rounding and both word writes.
+  // its 13-cycle tail through rounding and both word writes.
   logic       pair_clk;
   logic [3:0] pair_class_low;
   logic [3:0] pair_class_high;

@@ -46,74 +46,55 @@ module kgre_corr_mac (
     end
   end
 
-  // Split the plain operand into nibbles
-  // Each 16x16 product is four 16x4 products in the first stage, their shifted sum in the
-  // second and the complex sum in the third. Only the top nibble carries the sign.
+  // Split the operands
+  // The plain operand is cut into a signed high byte and an unsigned low byte, so that each
+  // 16x16 product is two 16x8 products in the first stage and their sum in the second.
   logic signed [15:0] conj_real;
   logic signed [15:0] conj_imag;
-  logic signed [4:0]  real_nibble [4];
-  logic signed [4:0]  imag_nibble [4];
+  logic signed [7:0]  plain_real_high;
+  logic signed [8:0]  plain_real_low;
+  logic signed [7:0]  plain_imag_high;
+  logic signed [8:0]  plain_imag_low;
 
   assign conj_real = conj_operand[15:0];
   assign conj_imag = conj_operand[31:16];
+  assign plain_real_high = plain_operand[15:8];
+  assign plain_real_low = {1'b0, plain_operand[7:0]};
+  assign plain_imag_high = plain_operand[31:24];
+  assign plain_imag_low = {1'b0, plain_operand[23:16]};
 
-  for (genvar k = 0; k < 4; k++) begin : g_nibble
-    if (k == 3) begin : g_signed
-      assign real_nibble[k] = {plain_operand[15], plain_operand[15:12]};
-      assign imag_nibble[k] = {plain_operand[31], plain_operand[31:28]};
-    end else begin : g_unsigned
-      assign real_nibble[k] = {1'b0, plain_operand[4*k +: 4]};
-      assign imag_nibble[k] = {1'b0, plain_operand[16 + 4*k +: 4]};
-    end
-  end
-
-  // Form the nibble products
-  logic signed [19:0] rr_part [4];
-  logic signed [19:0] ii_part [4];
-  logic signed [19:0] ri_part [4];
-  logic signed [19:0] ir_part [4];
-  logic               first_part;
+  // Form the partial products
+  logic signed [23:0] rr_high;
+  logic signed [23:0] rr_low;
+  logic signed [23:0] ii_high;
+  logic signed [23:0] ii_low;
+  logic signed [23:0] ri_high;
+  logic signed [23:0] ri_low;
+  logic signed [23:0] ir_high;
+  logic signed [23:0] ir_low;
+  logic               first_partial;
 
   always_ff @(posedge mac_clk) begin
     if (mac_reset) begin
-      for (int k = 0; k < 4; k++) begin
-        rr_part[k] <= '0;
-        ii_part[k] <= '0;
-        ri_part[k] <= '0;
-        ir_part[k] <= '0;
-      end
-      first_part <= 1'b0;
+      rr_high <= '0;
+      rr_low <= '0;
+      ii_high <= '0;
+      ii_low <= '0;
+      ri_high <= '0;
+      ri_low <= '0;
+      ir_high <= '0;
+      ir_low <= '0;
+      first_partial <= 1'b0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        rr_part[k] <= conj_real * real_nibble[k];
-        ii_part[k] <= conj_imag * imag_nibble[k];
-        ri_part[k] <= conj_real * imag_nibble[k];
-        ir_part[k] <= conj_imag * real_nibble[k];
-      end
-      first_part <= first_operand;
-    end
-  end
-
-  // Sum each product
-  logic signed [31:0] rr_product;
-  logic signed [31:0] ii_product;
-  logic signed [31:0] ri_product;
-  logic signed [31:0] ir_product;
-  logic               first_sum;
-
-  always_ff @(posedge mac_clk) begin
-    if (mac_reset) begin
-      rr_product <= '0;
-      ii_product <= '0;
-      ri_product <= '0;
-      ir_product <= '0;
-      first_sum <= 1'b0;
-    end else begin
-      rr_product <= nibble_sum(rr_part[3], rr_part[2], rr_part[1], rr_part[0]);
-      ii_product <= nibble_sum(ii_part[3], ii_part[2], ii_part[1], ii_part[0]);
-      ri_product <= nibble_sum(ri_part[3], ri_part[2], ri_part[1], ri_part[0]);
-      ir_product <= nibble_sum(ir_part[3], ir_part[2], ir_part[1], ir_part[0]);
-      first_sum <= first_part;
+      rr_high <= conj_real * plain_real_high;
+      rr_low <= conj_real * plain_real_low;
+      ii_high <= conj_imag * plain_imag_high;
+      ii_low <= conj_imag * plain_imag_low;
+      ri_high <= conj_real * plain_imag_high;
+      ri_low <= conj_real * plain_imag_low;
+      ir_high <= conj_imag * plain_real_high;
+      ir_low <= conj_imag * plain_real_low;
+      first_partial <= first_operand;
     end
   end
 
@@ -128,9 +109,9 @@ module kgre_corr_mac (
       product_imag <= '0;
       first_product <= 1'b0;
     end else begin
-      product_real <= 33'(rr_product) + 33'(ii_product);
-      product_imag <= 33'(ri_product) - 33'(ir_product);
-      first_product <= first_sum;
+      product_real <= (33'(rr_high) <<< 8) + 33'(rr_low) + (33'(ii_high) <<< 8) + 33'(ii_low);
+      product_imag <= (33'(ri_high) <<< 8) + 33'(ri_low) - (33'(ir_high) <<< 8) - 33'(ir_low);
+      first_product <= first_partial;
     end
   end
 
@@ -150,15 +131,5 @@ module kgre_corr_mac (
       sum_imag <= base_imag + 38'(product_imag);
     end
   end
-
-  // Add the shifted nibble products
-  function automatic logic signed [31:0] nibble_sum(
-    input logic signed [19:0] part3,
-    input logic signed [19:0] part2,
-    input logic signed [19:0] part1,
-    input logic signed [19:0] part0
-  );
-    return (32'(part3) <<< 12) + (32'(part2) <<< 8) + (32'(part1) <<< 4) + 32'(part0);
-  endfunction
 
 endmodule

@@ -147,7 +147,7 @@ module kgre_top #(
   // Channel store
   kgre_chan_store u_chan_store (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst         (core_rst),
     .test_mode        (test_mode),
     .chan_tvalid      (chan_tvalid),
     .chan_tready      (chan_tready),
