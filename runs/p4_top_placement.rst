@@ -26,3 +26,11 @@ The early sign-off of both levels passed (SIGNOFF PARTIAL), and the placed tile'
 proved equal to its RTL.
 
 Not run: clock tree, routing, hold, parasitics, sign-off.
+
+The margin on the west-edge paths is thin and moved between placement runs of the same
+design in copies of the project: ``chan_tready`` read +52 ps in one run and -210 ps in
+another, and the channel inputs to ``grp_tready`` +30 and -6 ps. ``subband_complete`` passes
+four gates of the group ready logic in the hub, about 255 um from the west pins, before the
+``grp_tready`` flop. The fix belongs in dispatch: let ``subband_complete`` gate the last cell
+before that flop and keep the flop near its port. Until then P4's slack holds for this
+placement only.

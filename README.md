@@ -63,6 +63,10 @@ Open (each stands in [signoff/pending](signoff/pending) where it is a sign-off i
   the 40 s aim, because of the 1,900 gated clocks of 16 tiles (record B1). The top's mutants
   and gate-level runs are therefore not in continuous integration. The same runs pass in
   four states in about 10 s, and that run is in continuous integration.
+- The top's west-edge paths (`chan_tready`, and the channel inputs through `subband_complete`
+  into `grp_tready`) have thin margin: other placements of the same design read -210 ps and
+  -6 ps on them (record P4), so dispatch needs `subband_complete` moved to the last gate before
+  the `grp_tready` flop.
 - The top's own logic is 29,987 cells at synthesis against the requirement's estimate of
   15,000 (within the planned ceiling of 30,000); the gather and staging logic of dispatch
   takes about 14,000 of them.
