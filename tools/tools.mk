@@ -14,6 +14,11 @@ synthesize = mkdir -p $(3) && env SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) \
 LAYPNR ?= /usr/local/bin/laypnr
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 
+# Timing sessions: laypnr runs the project's own timing scripts on finished
+# layouts, one corner and mode a session; a script's path follows the command.
+TIMING_THREADS ?= 4
+TIMING_SESSION = $(LAYPNR) -exit -no_init -no_splash -threads $(TIMING_THREADS)
+
 # Versions, for the build records
 tool_versions = { $(GATESYN) --version; $(LAYPNR) -version; eqcheck --version; } 2>&1
 
