@@ -40,3 +40,13 @@ sim-top-poppy:
 	  --out $(BUILD)/poppy/kgre_top --jobs $(POPPY_JOBS)
 sim-tile-poppy:
 	cd $(PROJECT) && python3 tools/poppy_bench.py designs/kgre_tile.json --out $(BUILD)/poppy/kgre_tile --jobs $(POPPY_JOBS)
+
+# Scan shift simulation: Poppy runs the bench that scripts/scan_shift.py
+# writes, from X, with the kit's cell models and their timing blocks off. The
+# script fills in {top} and {files}.
+SCAN_SIMULATOR = poppy sim -f {files} --top {top} --timescale 1ns/1ps -nospecify --seed 1 \
+  --threads 4 --build-threads 4
+
+# Four-state reset check: Poppy runs one reset bench on the RTL from X
+# $(call reset_x_sim,BENCH,FILE_LIST) is the command; the run's plusargs follow it.
+reset_x_sim = poppy sim -f $(2) --top $(1) --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4
