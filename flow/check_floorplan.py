@@ -18,6 +18,8 @@ UTILIZATION_TOLERANCE_PCT = 2.0
 ASPECT_RANGE = (1.75, 2.25)
 KEEP_OUT_UM = 60.0
 CHANNEL_MAX_UM = 12.0
+SLVT_MAX_PCT = 28.0
+SLVT_SUFFIX = "_ASAP7_75t_SL"
 MAX_ROUTING_LAYER = {"tile": "M6", "top": "M7"}
 MAX_SUPPLY_LAYER = {"tile": "M6", "top": "M9"}
 TILE_PIN_EDGE = "south"
@@ -187,41 +189,74 @@ def check_utilization(level, floorplan, placed, settings):
            f"within {UTILIZATION_TOLERANCE_PCT:.0f} points; {100.0 * placed_area / placed_base:.1f}% once placed")
 
 
-def check_keep_out(block, settings):
-    keep_out = float(settings["KEEP_OUT"])
+def keep_out_region(block):
     die = block.getDieArea()
-    size = block.getDbUnitsPerMicron() * KEEP_OUT_UM
-    region = (die.xMax() - round(size), die.yMax() - round(size), die.xMax(), die.yMax())
-    cells = [inst.getName() for inst in block.getInsts() if overlaps(corners(inst.getBBox()), region)]
-    rows = [row.getName() for row in block.getRows() if overlaps(corners(row.getBBox()), region)]
-    pins = [bterm.getName() for bterm in block.getBTerms()
-            if any(overlaps(corners(box), region) for box in pin_boxes(bterm))]
-    supply = 0
-    signal_wires = []
+    size = round(block.getDbUnitsPerMicron() * KEEP_OUT_UM)
+    return (die.xMax() - size, die.yMax() - size, die.xMax(), die.yMax())
+
+
+def wire_shapes(wire):
+    path_iterator = odb.dbWirePathItr()
+    path_iterator.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while path_iterator.getNextPath(path):
+        while path_iterator.getNextShape(shape):
+            yield corners(shape.shape)
+
+
+def measure_keep_out(block):
+    region = keep_out_region(block)
+    found = {}
+    found["cells or macros"] = [inst.getName() for inst in block.getInsts()
+                                if overlaps(corners(inst.getBBox()), region)]
+    found["rows"] = [row.getName() for row in block.getRows() if overlaps(corners(row.getBBox()), region)]
+    found["pins"] = [bterm.getName() for bterm in block.getBTerms()
+                     if any(overlaps(corners(box), region) for box in pin_boxes(bterm))]
+    found["supply shapes"] = []
+    found["signal wires"] = []
+
+    # Look at a routed net shape by shape, since its bounding box can span the corner
     for net in block.getNets():
         for swire in net.getSWires():
             for box in swire.getWires():
                 if overlaps(corners(box), region):
-                    supply += 1
+                    found["supply shapes"].append(net.getName())
         wire = net.getWire()
-        if wire is not None:
-            box = wire.getBBox()
-            if box is not None and overlaps(corners(box), region):
-                signal_wires.append(net.getName())
-    fills = [fill for fill in block.getFills() if overlaps(corners(fill.getRect()), region)]
+        if wire is None:
+            continue
+        box = wire.getBBox()
+        if box is None or not overlaps(corners(box), region):
+            continue
+        if any(overlaps(shape, region) for shape in wire_shapes(wire)):
+            found["signal wires"].append(net.getName())
+    found["fills"] = [str(corners(fill.getRect())) for fill in block.getFills()
+                      if overlaps(corners(fill.getRect()), region)]
+
     blocked = any(covers(corners(blockage.getBBox()), region) for blockage in block.getBlockages())
     tech_layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() in ("ROUTING", "CUT")]
     obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
                   if covers(corners(obstruction.getBBox()), region)}
     missing = [layer for layer in tech_layers if layer not in obstructed]
-    passed = (keep_out == KEEP_OUT_UM and not cells and not rows and not pins and supply == 0
-              and not signal_wires and not fills and blocked and not missing)
+    return found, blocked, tech_layers, missing
+
+
+def keep_out_text(found, blocked, tech_layers, missing):
+    text = ", ".join(f"{len(names)} {kind}" for kind, names in found.items())
+    text += (f"; placement blockage {'present' if blocked else 'MISSING'}, "
+             f"obstructions on {len(tech_layers) - len(missing)} of {len(tech_layers)} routing and cut layers")
+    examples = [name for names in found.values() for name in names] + missing
+    if examples:
+        text += f"; for example {examples[:5]}"
+    return text
+
+
+def check_keep_out(block, settings):
+    keep_out = float(settings["KEEP_OUT"])
+    found, blocked, tech_layers, missing = measure_keep_out(block)
+    passed = keep_out == KEEP_OUT_UM and not any(found.values()) and blocked and not missing
     text = (f"{KEEP_OUT_UM:.0f} x {KEEP_OUT_UM:.0f} um at the northeast corner (setting {keep_out:g} um): "
-            f"{len(cells)} cells or macros, {len(rows)} rows, {len(pins)} pins, {supply} supply shapes, "
-            f"{len(signal_wires)} signal wires, {len(fills)} fills; placement blockage {'present' if blocked else 'MISSING'}, "
-            f"obstructions on {len(tech_layers) - len(missing)} of {len(tech_layers)} routing and cut layers")
-    if cells or pins or missing:
-        text += f"; for example {(cells + pins + missing)[:5]}"
+            + keep_out_text(found, blocked, tech_layers, missing))
     report("keep-out", passed, text)
 
 
@@ -347,7 +382,7 @@ def check_macros(block):
     report("macro orientation", not wrong, text)
 
 
-def check_channels(block, settings):
+def measure_channels(block, settings):
     tiles = [corners(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getName() == TILE_MASTER]
     scale = block.getDbUnitsPerMicron()
     hub = tuple(round(value * scale) for value in hub_box(settings))
@@ -370,6 +405,11 @@ def check_channels(block, settings):
             width /= scale
             if width > widest[direction][0]:
                 widest[direction] = (width, (round(first[0] / scale, 1), round(first[1] / scale, 1)))
+    return widest, len(tiles)
+
+
+def check_channels(block, settings):
+    widest, _ = measure_channels(block, settings)
     settings_width = max(float(settings["CHANNEL_X"]), float(settings["CHANNEL_Y"]))
     passed = (all(width <= CHANNEL_MAX_UM for width, _ in widest.values()) and settings_width <= CHANNEL_MAX_UM)
     text = (f"widest between tiles side by side {widest['across'][0]:.3f} um (east of the tile at "
@@ -518,36 +558,156 @@ def check_scan(level, block):
     report("scan chains", len(chains) == CHAINS[level] and not broken, text + f"; the plan has {CHAINS[level]}")
 
 
+def figure(key, name, value, limit, passed, text):
+    print(f"{name} {value} {limit} {'pass' if passed else 'fail'}", flush=True)
+    if not passed and key in pending_keys:
+        listed.append(key)
+        text += f" (listed as {key} in signoff/pending)"
+    else:
+        results.append(passed)
+    print(f"  {text}", flush=True)
+
+
+def standard_cells(block):
+    return [inst for inst in block.getInsts() if is_standard_cell(inst)]
+
+
+def final_utilization(level, block, settings, hub_file):
+    cells = sum(instance_area(block, inst) for inst in standard_cells(block))
+    start = UTILIZATION_PCT[level]
+    floor = start - UTILIZATION_TOLERANCE_PCT
+    if level == "tile":
+        core = block.getCoreArea()
+        base = um(block, core.dx()) * um(block, core.dy())
+        x1, y1, x2, y2 = (float(value) for value in settings["CORE_AREA"].split())
+        planned = (x2 - x1) * (y2 - y1)
+        area = cells
+        what = f"{cells:.0f} um2 of cells over the core"
+        source = "CORE_AREA of the settings"
+    else:
+        srams = sum(instance_area(block, inst) for inst in block.getInsts()
+                    if inst.getMaster().isBlock() and inst.getMaster().getName() != TILE_MASTER)
+        x1, y1, x2, y2 = hub_box(settings)
+        base = (x2 - x1) * (y2 - y1)
+        planned = base
+        source = "the slot grid of the settings"
+        if hub_file:
+            with open(hub_file) as handle:
+                hx1, hy1, hx2, hy2 = (float(value) for value in handle.read().split())
+            planned = (hx2 - hx1) * (hy2 - hy1)
+            source = f"the hub box that the floorplan wrote ({hub_file})"
+        area = cells + srams
+        what = f"{cells:.0f} um2 of cells and {srams:.0f} um2 of SRAMs over the hub"
+
+    # Judge the base against the floorplan, and the figure against a floor only
+    # Repair and the clock tree add cells after the floorplan, so the final figure
+    # lies above the starting one by design; below it, cells were lost.
+    share = 100.0 * area / base
+    figure(f"{level}_layout_utilization", f"{level}_utilization_pct", f"{share:.1f}", f">={floor:.1f}",
+           share >= floor,
+           f"{what} ({base:.0f} um2); the floorplan starts at {start:.0f}%, and only a figure under "
+           f"{floor:.0f}% fails")
+    figure(f"{level}_layout_utilization", f"{level}_utilization_base_um2", f"{base:.1f}", f"={planned:.1f}",
+           abs(base - planned) < 0.01,
+           f"the area that utilization divides by, against {source}")
+
+
+def measure_slvt(block):
+    cells = standard_cells(block)
+    slvt = [inst for inst in cells if inst.getMaster().getName().endswith(SLVT_SUFFIX)]
+    area = sum(instance_area(block, inst) for inst in cells)
+    slvt_area = sum(instance_area(block, inst) for inst in slvt)
+    share = 100.0 * len(slvt) / max(len(cells), 1)
+    text = (f"{len(slvt)} of {len(cells)} standard cells are SLVT ({100.0 * slvt_area / max(area, 1e-9):.1f}% "
+            f"of their area); taps, fill and decap are left out")
+    return share, len(cells), text
+
+
+def check_slvt(block):
+    share, cells, text = measure_slvt(block)
+    report("slvt share", cells > 0 and share <= SLVT_MAX_PCT, f"{share:.1f}%, at most {SLVT_MAX_PCT:.0f}%; {text}")
+
+
+def final_slvt(level, block):
+    share, cells, text = measure_slvt(block)
+    if level == "top":
+        tiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == TILE_MASTER]
+        text += f"; the {len(tiles)} tiles are instances of the one tile that its own check counts"
+    figure(f"{level}_layout_slvt_share", f"{level}_slvt_share_pct", f"{share:.1f}", f"<={SLVT_MAX_PCT:.1f}",
+           cells > 0 and share <= SLVT_MAX_PCT, text)
+
+
+def final_channels(block, settings):
+    widest, tiles = measure_channels(block, settings)
+    for direction, label in (("across", "side by side"), ("up", "one above the other")):
+        width, origin = widest[direction]
+        figure("top_floorplan_channels", f"top_channel_{direction}_um", f"{width:.3f}", f"<={CHANNEL_MAX_UM:.1f}",
+               tiles > 1 and width <= CHANNEL_MAX_UM,
+               f"widest plain channel between {tiles} tiles {label}, beside the tile at {origin} um")
+
+
+def final_keep_out(block):
+    found, blocked, tech_layers, missing = measure_keep_out(block)
+    shapes = sum(len(names) for names in found.values())
+    figure("top_layout_keep_out", "top_keep_out_def_objects", str(shapes), "=0",
+           shapes == 0 and blocked and not missing,
+           f"{KEEP_OUT_UM:.0f} x {KEEP_OUT_UM:.0f} um at the northeast corner: "
+           + keep_out_text(found, blocked, tech_layers, missing))
+
+
+def check_final(level, block, settings, hub_file):
+    final_utilization(level, block, settings, hub_file)
+    final_slvt(level, block)
+    if level == "top":
+        final_channels(block, settings)
+        final_keep_out(block)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="hold a placed level to the floorplan and scan targets")
+    parser = argparse.ArgumentParser(description="hold a placed or finished level to the floorplan and scan targets")
     parser.add_argument("--level", choices=["tile", "top"], required=True)
     parser.add_argument("--settings", required=True, help="the flow's settings, as NAME: VALUE lines")
-    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
-    parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--floorplan", help="DEF of the floorplan, with --placed")
+    parser.add_argument("--placed", help="DEF of the placed design")
+    parser.add_argument("--final", help="DEF of the finished design, checked for the layout targets alone")
+    parser.add_argument("--hub-box", help="hub box that the top's floorplan wrote, with --final")
     parser.add_argument("--spec", help="specification with the top's port table")
     args = parser.parse_args()
+    if bool(args.placed) == bool(args.final) or (args.placed and not args.floorplan):
+        parser.error("give either --floorplan and --placed, or --final")
 
     # Take misses that the pending list names as listed, not as failures
     global LEVEL, pending_keys
     LEVEL = args.level
     pending_keys = read_pending(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "signoff", "pending"))
 
+    # Fail on a missing input before anything is read
+    inputs = [args.settings] + [path for path in (args.floorplan, args.placed, args.final, args.hub_box) if path]
+    missing = [path for path in inputs if not os.path.isfile(path)]
+    if missing:
+        print(f"check_floorplan: missing input {', '.join(missing)}", flush=True)
+        return 1
     settings = read_settings(args.settings)
     lefs = [settings["TECH_LEF"]] + settings["SC_LEF"].split() + settings.get("ADDITIONAL_LEFS", "").split()
-    print(f"check_floorplan: {args.level} from {args.placed}", flush=True)
-    floorplan = load(lefs, args.floorplan)
-    placed = load(lefs, args.placed)
 
-    check_outline(args.level, placed, settings)
-    check_utilization(args.level, floorplan, placed, settings)
-    if args.level == "top":
-        check_keep_out(placed, settings)
-    check_pin_sides(args.level, placed, args.spec)
-    if args.level == "top":
-        check_macros(placed)
-        check_channels(placed, settings)
-    check_layers(args.level, placed, settings)
-    check_scan(args.level, placed)
+    if args.final:
+        print(f"check_floorplan: finished {args.level} from {args.final}", flush=True)
+        check_final(args.level, load(lefs, args.final), settings, args.hub_box)
+    else:
+        print(f"check_floorplan: {args.level} from {args.placed}", flush=True)
+        floorplan = load(lefs, args.floorplan)
+        placed = load(lefs, args.placed)
+        check_outline(args.level, placed, settings)
+        check_utilization(args.level, floorplan, placed, settings)
+        check_slvt(placed)
+        if args.level == "top":
+            check_keep_out(placed, settings)
+        check_pin_sides(args.level, placed, args.spec)
+        if args.level == "top":
+            check_macros(placed)
+            check_channels(placed, settings)
+        check_layers(args.level, placed, settings)
+        check_scan(args.level, placed)
 
     failed = results.count(False)
     print(f"check_floorplan: {len(results) - failed} of {len(results)} checks pass, {len(listed)} listed misses", flush=True)
