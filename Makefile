@@ -8,6 +8,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include $(PROJECT)/tools/tools.mk
 
+# Checks of the finished layouts, each in a make include of its own
+include $(sort $(wildcard $(PROJECT)/mk/*.mk))
+
 .PHONY: place synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top ci-flow FORCE
 place: place-tile place-top
 
@@ -25,7 +28,8 @@ level_rtl = $(shell python3 $(PROJECT)/flow/rtl_files.py $(PROJECT)/rtl $(1))
 # $(call flow,LEVEL) runs the flow's make in build/LEVEL.
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-  NUM_CORES=$(THREADS) TILE_VIEWS=$(BUILD)/kgre_tile/abstract $(ORFS_TOOLS)
+  NUM_CORES=$(THREADS) TILE_VIEWS=$(BUILD)/kgre_tile/abstract \
+  TILE_GDS=$(BUILD)/kgre_tile/results/asap7/kgre_tile/base/6_final.gds $(ORFS_TOOLS)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 
@@ -38,6 +42,15 @@ report = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/report_stage.tcl \
 netlist = mkdir -p $(call results,$(1)) \
   && cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v \
   && cp $(PROJECT)/constraints/$(1).flow.sdc $(call results,$(1))/1_2_yosys.sdc
+
+# $(call write_views,LEVEL,STAGE,FOLDER) writes a level's timing view of each
+# corner, one corner a session, and its abstract
+write_views = for corner in slow typical fast; do \
+	  $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl CORNERS=$$corner \
+	    ABSTRACT_SOURCE=$(2) ABSTRACT_DIR=$(3) VIEWS_SDC_FILE=$(PROJECT)/constraints/$(1).views.sdc \
+	    RUN_LOG_NAME_STEM=abstract_$$corner > $(BUILD)/$(1)/abstract_$$corner.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/abstract_$$corner.log; exit 1; }; \
+	done
 
 # Tile
 TILE := $(BUILD)/kgre_tile
@@ -68,7 +81,7 @@ $(TILE)/floorplan.done: $(TILE)/floorplan.key $(TILE)/synth.done
 	touch $@
 
 $(TILE)/place.key: $(TILE)/floorplan.key FORCE
-	@$(RECORD) $@ $(TILE)/floorplan.key
+	@$(RECORD) $@ $(TILE)/floorplan.key flow/scan_stitch.tcl
 $(TILE)/place.done: $(TILE)/place.key $(TILE)/floorplan.done
 	@echo "tile: placement"
 	$(call flow,kgre_tile) do-place > $(TILE)/3_place.log 2>&1
@@ -76,16 +89,17 @@ $(TILE)/place.done: $(TILE)/place.key $(TILE)/floorplan.done
 	touch $@
 
 # Write one timing view a session, then the abstract
-$(TILE)/abstract.key: $(TILE)/place.key FORCE
-	@$(RECORD) $@ $(TILE)/place.key flow/abstract.tcl constraints/kgre_tile.views.sdc
-$(TILE)/abstract.done: $(TILE)/abstract.key $(TILE)/place.done
-	@echo "tile: timing views and abstract"
-	for corner in slow typical fast; do \
-	  $(call flow,kgre_tile) run RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl CORNERS=$$corner \
-	    ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$(TILE_VIEWS) \
-	    VIEWS_SDC_FILE=$(PROJECT)/constraints/kgre_tile.views.sdc \
-	    RUN_LOG_NAME_STEM=abstract_$$corner > $(TILE)/abstract_$$corner.log 2>&1 || exit 1; \
-	done
+# The views come from the finished tile, or from its placement where the
+# continuous integration build stops there.
+TILE_VIEW_STAGE ?= 6_final
+view_key_3_place = place
+view_key_6_final = finish
+$(TILE)/abstract.key: $(TILE)/$(view_key_$(TILE_VIEW_STAGE)).key FORCE
+	@$(RECORD) $@ $(TILE)/$(view_key_$(TILE_VIEW_STAGE)).key flow/abstract.tcl constraints/kgre_tile.views.sdc \
+	  TILE_VIEW_STAGE=$(TILE_VIEW_STAGE)
+$(TILE)/abstract.done: $(TILE)/abstract.key $(TILE)/$(view_key_$(TILE_VIEW_STAGE)).done
+	@echo "tile: timing views and abstract from $(TILE_VIEW_STAGE)"
+	$(call write_views,kgre_tile,$(TILE_VIEW_STAGE),$(TILE_VIEWS))
 	touch $@
 
 # Top
@@ -117,12 +131,104 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.key $(TOP)/synth.done
 	touch $@
 
 $(TOP)/place.key: $(TOP)/floorplan.key FORCE
-	@$(RECORD) $@ $(TOP)/floorplan.key
+	@$(RECORD) $@ $(TOP)/floorplan.key flow/scan_stitch.tcl
 $(TOP)/place.done: $(TOP)/place.key $(TOP)/floorplan.done
 	@echo "top: placement"
 	$(call flow,kgre_top) do-place > $(TOP)/3_place.log 2>&1
 	$(call report,kgre_top,3_place,$(TOP_REPORT_ARGS))
 	touch $@
+
+# Clock tree, routing and finishing of a level
+# $(call later_stages,LEVEL,FOLDER,REPORT_ARGS) gives each level the stages
+# from the clock tree to the GDS, each with its record and report.
+define later_stages
+$(2)/cts.key: $(2)/place.key FORCE
+	@$$(RECORD) $$@ $(2)/place.key flow/pre_cts.tcl flow/post_cts.tcl
+$(2)/cts.done: $(2)/cts.key $(2)/place.done
+	@echo "$(1): clock tree"
+	$$(call flow,$(1)) do-cts > $(2)/4_cts.log 2>&1
+	$$(call report,$(1),4_cts,$(3))
+	touch $$@
+
+$(2)/route.key: $(2)/cts.key FORCE
+	@$$(RECORD) $$@ $(2)/cts.key
+$(2)/route.done: $(2)/route.key $(2)/cts.done
+	@echo "$(1): global and detailed routing"
+	$$(call flow,$(1)) do-5_1_grt > $(2)/5_1_grt.log 2>&1
+	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(2)/5_route.log 2>&1
+	$$(call report,$(1),5_route,$(3))
+	touch $$@
+
+$(2)/finish.key: $(2)/route.key FORCE
+	@$$(RECORD) $$@ $(2)/route.key flow/final_report.tcl
+$(2)/finish.done: $(2)/finish.key $(2)/route.done
+	@echo "$(1): fill, final report and GDS"
+	$$(call flow,$(1)) do-finish > $(2)/6_finish.log 2>&1
+	$$(call flow,$(1)) do-gds > $(2)/6_gds.log 2>&1
+	$$(call report,$(1),6_final,$(3))
+	touch $$@
+endef
+
+.PHONY: cts-tile route-tile finish-tile cts-top route-top finish-top finish
+$(eval $(call later_stages,kgre_tile,$(TILE),))
+$(eval $(call later_stages,kgre_top,$(TOP),$(TOP_REPORT_ARGS)))
+cts-tile: $(TILE)/cts.done
+route-tile: $(TILE)/route.done
+finish-tile: $(TILE)/finish.done
+cts-top: $(TOP)/cts.done
+route-top: $(TOP)/route.done
+finish-top: $(TOP)/finish.done
+finish: finish-tile finish-top
+
+# Hand-off views
+# The top's views come from its finished layout as the tile's do; the folder
+# holds each level's GDS, LEF, Liberty of every corner, netlist, SPEF and the
+# constraints of both modes.
+TOP_VIEWS := $(TOP)/views
+HANDOFF := $(BUILD)/handoff
+.PHONY: views-top handoff signoff
+views-top: $(TOP)/views.done
+$(TOP)/views.key: $(TOP)/finish.key FORCE
+	@$(RECORD) $@ $(TOP)/finish.key flow/abstract.tcl constraints/kgre_top.views.sdc
+$(TOP)/views.done: $(TOP)/views.key $(TOP)/finish.done
+	@echo "top: timing views and abstract"
+	$(call write_views,kgre_top,6_final,$(TOP_VIEWS))
+	touch $@
+
+handoff: $(TILE)/abstract.done $(TOP)/views.done
+	@if [ "$(TILE_VIEW_STAGE)" != 6_final ]; then echo "handoff: the tile's views must come from 6_final"; exit 1; fi
+	rm -rf $(HANDOFF)
+	for level in kgre_tile kgre_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(call results,$$level)/6_final.gds $(call results,$$level)/6_final.v $(call results,$$level)/6_final.spef \
+	    $(HANDOFF)/$$level/ && \
+	  cp $(PROJECT)/constraints/$$level.func.sdc $(PROJECT)/constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(TILE_VIEWS)/kgre_tile.lef $(TILE_VIEWS)/kgre_tile_*.lib $(HANDOFF)/kgre_tile/
+	cp $(TOP_VIEWS)/kgre_top.lef $(TOP_VIEWS)/kgre_top_*.lib $(HANDOFF)/kgre_top/
+	@ls -l $(HANDOFF)/*
+
+# Sign-off
+# Both levels are built to GDS, the tile is signed off first and then the top,
+# whose levels check reads the tile's run. The project's own scripts follow.
+# Every step runs even after another has failed; only SIGNOFF PASS passes.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STEP = CI_RECORD=$(SIGNOFF_OUT)/steps.txt $(PROJECT)/flow/ci_step.sh
+OWN_CHECKS ?= scan-sim-tile scan-sim-top reset-x check-layout-tile check-layout-top check-ir \
+  flat-timing clock-tree-tile clock-tree-top accumulate-slack
+.PHONY: signoff-kgre_tile signoff-kgre_top
+signoff-kgre_tile signoff-kgre_top: signoff-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	cd $(PROJECT) && signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	tail -3 $(SIGNOFF_OUT)/$*.log; tail -1 $(SIGNOFF_OUT)/$*.log | grep -q 'SIGNOFF PASS'
+
+signoff: handoff
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(SIGNOFF_STEP) --begin
+	@for step in signoff-kgre_tile signoff-kgre_top $(OWN_CHECKS); do \
+	  $(SIGNOFF_STEP) $$step $(MAKE) --no-print-directory $$step || true; \
+	done
+	@$(SIGNOFF_STEP) --summary
 
 # Continuous integration
 # ci-flow builds the tile afresh in build/ci through placement at a pinned
@@ -134,7 +240,7 @@ $(TOP)/place.done: $(TOP)/place.key $(TOP)/floorplan.done
 # early sign-off.
 CI_BUILD := $(PROJECT)/build/ci
 CI_THREADS := 4
-CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) THREADS=$(CI_THREADS)
+CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) TILE_VIEW_STAGE=3_place
 CI_STEP = CI_RECORD=$(CI_BUILD)/steps.txt $(PROJECT)/flow/ci_step.sh
 OPENROAD ?= openroad
 PYTHON_EXE ?= /opt/eda/bin/python3

@@ -15,7 +15,15 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 # A driving cell on the clock port would enter every arc of the view.
 read_sdc $::env(VIEWS_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Take the extracted wires of the routed tile, estimates before that
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the view and the abstract
 set views $::env(ABSTRACT_DIR)

@@ -5,8 +5,16 @@ set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
 
 # Estimate wires once cells have places
+# Propagate the clocks once the tree is built, and take extracted wires once routed
 set placed [expr {[string index $stage 0] >= 3}]
-if {$placed} {
+set step [string index $stage 0]
+if {$step >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {$step >= 5} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 
@@ -39,7 +47,7 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + $area}]
     continue
   }
-  if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+  if {[string match FILL* $name] || [string match DECAP* $name]} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^(DFF|SDF)} $name]} { incr flops }
@@ -96,6 +104,9 @@ if {$placed} {
   say $report [format "worst_slack_ps %.1f" $worst]
   say $report [format "wns_ps %.1f" [expr {min($worst, 0.0)}]]
   say $report [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+  if {$step >= 4} {
+    say $report [format "worst_hold_slack_ps %.1f" [sta::worst_slack -min]]
+  }
   report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORTS_DIR)/${stage}_ends.txt
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_paths.txt
 } else {

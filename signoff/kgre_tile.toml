@@ -32,3 +32,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The sum rate saturates at 32,767 in Q7.9, so its top bit is always low
+[[allow]]
+what = "constant_output"
+names = ["res_rate[15]"]
+reason = "the sum rate is saturated to 32,767, so bit 15 of the 16-bit field is zero by specification"

@@ -47,3 +47,7 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
+
+# The SRAMs have no characterized power; each counts as 2 mW for power and IR drop
+[power]
+macro_mw.fakeram_256x128 = 2.0

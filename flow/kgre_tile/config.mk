@@ -66,3 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
+
+# Scan chains, stitched by location after the first global placement
+export SCAN_LEVEL = tile
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final_report.tcl

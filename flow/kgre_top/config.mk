@@ -5,6 +5,7 @@ export PLATFORM = asap7
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT := $(abspath $(TOP_FLOW)/../..)
 TILE_VIEWS ?= $(PROJECT)/build/kgre_tile/abstract
+TILE_GDS ?= $(PROJECT)/build/kgre_tile/results/asap7/kgre_tile/base/6_final.gds
 
 # Netlist and constraints
 # The netlist comes from the project's own synthesis step, so the RTL is named
@@ -21,6 +22,7 @@ export CORNERS = slow fast
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/kgre_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/kgre_tile_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/kgre_tile_typical.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_VIEWS)/kgre_tile.lef
 
 # Keep DFFHQx4 and the full adder out of repair as in synthesis
@@ -77,3 +79,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
+
+# Scan chains, stitched by location after the first global placement
+export SCAN_LEVEL = top
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final_report.tcl
+
+# GDS of the tiles; the SRAMs have none
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

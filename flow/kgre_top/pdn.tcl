@@ -7,7 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails on M1 and M2 in the hub and channels, straps on M5 and M6
-define_pdn_grid -name top -voltage_domains CORE
+# The M9 straps are the block's supply pins, where the chip's grid meets it.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
