@@ -1,0 +1,123 @@
+# Flat timing across the hierarchy
+
+source [file join [file dirname [info script]] timing_common.tcl]
+set corner $::env(TIMING_CORNER)
+set out $::env(TIMING_OUT)
+
+# Read the cells and both netlists
+# The tile's timing view is never read here, so every tile copy links to the
+# gates of the tile's own netlist.
+step "reading [llength $::env(TIMING_LIBS)] Liberty files of the $corner corner"
+foreach lib $::env(TIMING_LIBS) {
+  read_liberty $lib
+}
+step "reading the netlists"
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier $::env(TOP_NAME)
+
+# Find the tile copies
+set tiles [get_cells -hierarchical -quiet -filter "ref_name == $::env(TILE_NAME)"]
+figure tile_copies [llength $tiles]
+if {[llength $tiles] == 0} {
+  fail "the top's netlist holds no instance of $::env(TILE_NAME)"
+}
+
+# Read each copy's parasitics, then the top's own
+step "reading the parasitics of [llength $tiles] tile copies and of the top"
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+read_spef $::env(TOP_SPEF)
+
+# Count each copy's registers
+# A copy left as an empty box would have none.
+set per_level {}
+foreach register [all_registers -edge_triggered] {
+  set name [get_full_name $register]
+  set slash [string first / $name]
+  dict incr per_level [expr {$slash < 0 ? "top" : [string range $name 0 $slash-1]}]
+}
+figure top_registers [expr {[dict exists $per_level top] ? [dict get $per_level top] : 0}]
+set counts [lsort -unique [lmap tile $tiles {
+  set name [get_full_name $tile]
+  expr {[dict exists $per_level $name] ? [dict get $per_level $name] : 0}
+}]]
+if {[llength $counts] != 1 || [lindex $counts 0] == 0} {
+  fail "the tile copies hold unequal or no register counts: $counts"
+}
+figure tile_registers [lindex $counts 0]
+
+# Check that the parasitics reach every driver
+check_annotation $out/annotation_$corner.txt
+
+# Read the constraints with the tree built
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints measure only with the clocks propagated and the parasitics read.
+# Flat, that mean takes in the tiles' registers too.
+step "reading [file tail $::env(TIMING_SDC)]"
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# Sort the endpoints into tile and top ones
+set ends {tile {} top {}}
+foreach pin [endpoint_pins] {
+  dict lappend ends [expr {[regexp {^[^/]+/.+/} [get_full_name $pin]] ? "tile" : "top"}] $pin
+}
+figure tile_endpoints [llength [dict get $ends tile]]
+figure top_endpoints [llength [dict get $ends top]]
+set tile_ports [get_pins -of_objects $tiles]
+
+# Time each check
+foreach check $::env(TIMING_CHECKS) {
+  set side [dict get {setup max hold min} $check]
+  step "timing $check at the $corner corner"
+  set worst [worst_slack -$side]
+  figure ${check}_slack_ps [format_ps $worst]
+
+  # Find the worst slack at tile and top endpoints, and the failing ones
+  set failing 0
+  set total 0.0
+  foreach where {tile top} {
+    set least 1e30
+    foreach pin [dict get $ends $where] {
+      set slack [get_property $pin slack_$side]
+      if {$slack eq "" || abs($slack) > 1e20} {
+        continue
+      }
+      if {$slack < $least} {
+        set least $slack
+      }
+      if {$slack < 0} {
+        incr failing
+        set total [expr {$total + $slack}]
+      }
+    }
+    figure ${check}_slack_${where}_endpoints_ps [expr {$least < 1e29 ? [format_ps $least] : "none"}]
+  }
+
+  # Add the outputs, which the pin sorting leaves out
+  set outputs [find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 1]
+  set least 1e30
+  foreach end $outputs {
+    set least [expr {min($least, [get_property $end slack])}]
+  }
+  figure ${check}_slack_outputs_ps [expr {$least < 1e29 ? [format_ps $least] : "none"}]
+
+  # Find the worst path through the tile ports
+  set through [find_timing_paths -path_delay $side -through $tile_ports -group_path_count 1]
+  set least 1e30
+  foreach end $through {
+    set least [expr {min($least, [get_property $end slack])}]
+  }
+  figure ${check}_slack_through_tile_ports_ps [expr {$least < 1e29 ? [format_ps $least] : "none"}]
+  figure ${check}_failing_register_endpoints $failing
+  figure ${check}_tns_register_endpoints_ps [format_ps $total]
+
+  report_worst_paths $side 5 $out/flat_${corner}_${check}.txt
+  if {$worst < 0} {
+    miss "$check slack [format_ps $worst] ps at the $corner corner"
+  }
+}
+finish

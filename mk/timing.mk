@@ -1,0 +1,87 @@
+# Timing checks of the finished layouts
+
+# Each check runs one timing session a corner and mode, prints its figures one
+# a line and fails on a miss, a missing input or an unread report line. Flat
+# timing holds the whole die at once, so its sessions run one after another.
+TIMING_BUILD ?= $(PROJECT)/build/timing_checks
+TIMING_CONSTRAINTS ?= $(PROJECT)/constraints
+TIMING_TILE_FINAL ?= $(PROJECT)/build/kgre_tile/results/asap7/kgre_tile/base/6_final
+TIMING_TOP_FINAL ?= $(PROJECT)/build/kgre_top/results/asap7/kgre_top/base/6_final
+TIMING_TILE_VIEWS ?= $(PROJECT)/build/kgre_tile/abstract
+SIGNOFF_TOP_REPORT ?= $(PROJECT)/build/signoff/kgre_top/report.json
+TIMING_RUN = python3 $(PROJECT)/scripts/timing_checks.py session --session '$(TIMING_SESSION)'
+
+.PHONY: flat-timing clock-tree-tile clock-tree-top accumulate-slack
+
+# Liberty files of each level at every corner, as the flow reads them
+$(TIMING_BUILD)/libs_%.txt: FORCE
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$*/config.mk \
+	  WORK_HOME=$(TIMING_BUILD)/flow TILE_VIEWS=$(TIMING_TILE_VIEWS) \
+	  print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TYPICAL_LIB_FILES > $@
+
+# Flat timing of the top with every tile copy's netlist and parasitics
+# $(call flat_session,CORNER,CHECKS) times one corner in the functional mode.
+FLAT := $(TIMING_BUILD)/flat
+flat_session = $(TIMING_RUN) --label "flat $(1)" --script $(PROJECT)/flow/flat_timing.tcl --corner $(1) \
+  --libs-file $(TIMING_BUILD)/libs_kgre_top.txt --leave-out '$(TIMING_TILE_VIEWS)/*' \
+  --require $(TIMING_TOP_FINAL).v --require $(TIMING_TOP_FINAL).spef \
+  --require $(TIMING_TILE_FINAL).v --require $(TIMING_TILE_FINAL).spef \
+  --require $(TIMING_CONSTRAINTS)/kgre_top.func.sdc \
+  --env TOP_NAME=kgre_top --env TILE_NAME=kgre_tile \
+  --env TOP_NETLIST=$(TIMING_TOP_FINAL).v --env TOP_SPEF=$(TIMING_TOP_FINAL).spef \
+  --env TILE_NETLIST=$(TIMING_TILE_FINAL).v --env TILE_SPEF=$(TIMING_TILE_FINAL).spef \
+  --env TIMING_SDC=$(TIMING_CONSTRAINTS)/kgre_top.func.sdc --env 'TIMING_CHECKS=$(2)' \
+  --env TIMING_OUT=$(FLAT) --log $(FLAT)/$(1).log --figures $(FLAT)/$(1).txt
+
+flat-timing: $(TIMING_BUILD)/libs_kgre_top.txt
+	@rm -rf $(FLAT)
+	@mkdir -p $(FLAT)
+	@status=0; \
+	$(call flat_session,slow,setup hold) || status=1; \
+	$(call flat_session,fast,hold) || status=1; \
+	python3 $(PROJECT)/scripts/timing_checks.py compare --flat $(FLAT)/slow.txt --flat $(FLAT)/fast.txt \
+	  --report $(SIGNOFF_TOP_REPORT) --layout $(TIMING_TOP_FINAL).spef || status=1; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; else echo "flat-timing: PASS"; fi; \
+	exit $$status
+
+# Clock tree of one level at every corner and mode
+# $(call clock_tree,LEVEL,CORNERS) measures insertion, skew and slew.
+clock_tree = rm -rf $(TIMING_BUILD)/clock_$(1) && mkdir -p $(TIMING_BUILD)/clock_$(1) && status=0; \
+  for corner in $(2); do \
+    for mode in func shift; do \
+      $(TIMING_RUN) --label "$(1) $$mode $$corner" --script $(PROJECT)/flow/clock_tree.tcl --corner $$corner \
+        --libs-file $(TIMING_BUILD)/libs_$(1).txt \
+        --require $(3).odb --require $(3).spef --require $(TIMING_CONSTRAINTS)/$(1).$$mode.sdc \
+        --env TIMING_ODB=$(3).odb --env TIMING_SPEF=$(3).spef --env TIMING_MODE=$$mode \
+        --env TIMING_SDC=$(TIMING_CONSTRAINTS)/$(1).$$mode.sdc --env TIMING_OUT=$(TIMING_BUILD)/clock_$(1) \
+        --log $(TIMING_BUILD)/clock_$(1)/$${mode}_$$corner.log \
+        --figures $(TIMING_BUILD)/clock_$(1)/$${mode}_$$corner.txt || status=1; \
+    done; \
+  done; \
+  if [ $$status -ne 0 ]; then echo "clock-tree $(1): FAIL"; else echo "clock-tree $(1): PASS"; fi; \
+  exit $$status
+
+clock-tree-tile: $(TIMING_BUILD)/libs_kgre_tile.txt
+	@$(call clock_tree,kgre_tile,slow fast typical,$(TIMING_TILE_FINAL))
+
+# The top reads the tile's views, so its typical corner needs the typical one
+TOP_CLOCK_CORNERS = slow fast $(if $(wildcard $(TIMING_TILE_VIEWS)/kgre_tile_typical.lib),typical)
+clock-tree-top: $(TIMING_BUILD)/libs_kgre_top.txt
+	@$(if $(filter typical,$(TOP_CLOCK_CORNERS)),,echo "kgre_top: no typical view of the tile, so the typical corner is left out";)
+	@$(call clock_tree,kgre_top,$(TOP_CLOCK_CORNERS),$(TIMING_TOP_FINAL))
+
+# Accumulator loop of the multiply-accumulate cell in the finished tile
+accumulate-slack: $(TIMING_BUILD)/libs_kgre_tile.txt
+	@rm -rf $(TIMING_BUILD)/accumulate
+	@status=0; \
+	$(TIMING_RUN) --label "accumulate slow" --script $(PROJECT)/flow/accumulate_slack.tcl --corner slow \
+	  --libs-file $(TIMING_BUILD)/libs_kgre_tile.txt \
+	  --require $(TIMING_TILE_FINAL).odb --require $(TIMING_TILE_FINAL).spef \
+	  --require $(TIMING_CONSTRAINTS)/kgre_tile.func.sdc \
+	  --env TIMING_ODB=$(TIMING_TILE_FINAL).odb --env TIMING_SPEF=$(TIMING_TILE_FINAL).spef \
+	  --env TIMING_SDC=$(TIMING_CONSTRAINTS)/kgre_tile.func.sdc --env TIMING_OUT=$(TIMING_BUILD)/accumulate \
+	  --env 'ACCUMULATOR_PATTERN=u_cmac\.acc_(re|im)\[[0-9]+\].*' --env ACCUMULATOR_BITS=72 \
+	  --log $(TIMING_BUILD)/accumulate/slow.log --figures $(TIMING_BUILD)/accumulate/slow.txt || status=1; \
+	if [ $$status -ne 0 ]; then echo "accumulate-slack: FAIL"; else echo "accumulate-slack: PASS"; fi; \
+	exit $$status
