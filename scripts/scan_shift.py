@@ -29,6 +29,7 @@ EXTRA_CYCLES = 256
 SEED = 20261224
 SHOWN_ERRORS = 20
 SNAPSHOTS = 16
+SIMULATION_LIMIT_SECONDS = 1800
 
 
 def say(text):
@@ -307,6 +308,8 @@ def main():
     say(f"{args.top}: {len(instances)} cells, chains "
         + ", ".join(f"{chain} of {entry['count']}" for chain, entry in sorted(chains.items())))
     check_flops(chains, instances, args.top)
+    if sorted(chains) != list(range(ports["scan_out"][1])):
+        fail(f"{args.top} has {ports['scan_out'][1]} scan outputs, but the report lists chains {sorted(chains)}")
 
     # Put each chain together from its segments
     segments = {chain: [("", entry["flops"])] for chain, entry in chains.items()}
@@ -388,7 +391,11 @@ def main():
     say(f"simulating: {' '.join(command)}")
     began = time.time()
     with open(log, "w") as handle:
-        code = subprocess.run(command, cwd=out, stdout=handle, stderr=subprocess.STDOUT).returncode
+        try:
+            code = subprocess.run(command, cwd=out, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=SIMULATION_LIMIT_SECONDS).returncode
+        except subprocess.TimeoutExpired:
+            code = f"time-out after {SIMULATION_LIMIT_SECONDS} s"
     say(f"simulation ended with exit {code} after {time.time() - began:.0f} s, log {log}")
 
     # Judge the log
