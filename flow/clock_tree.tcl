@@ -85,7 +85,7 @@ foreach clock [all_clocks] {
       continue
     }
     if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-      lappend macros $time
+      dict lappend macros [get_property $cell ref_name] $time
       continue
     }
     lappend all $time
@@ -95,7 +95,9 @@ foreach clock [all_clocks] {
   }
   spread ${name}_registers $all
   spread ${name}_port_registers $at_ports
-  spread ${name}_macros $macros
+  dict for {master times} $macros {
+    spread ${name}_${master} $times
+  }
   figure ${name}_registers_without_arrival $unclocked
   if {[llength $all] == 0} {
     fail "$name reaches no register in $mode mode"

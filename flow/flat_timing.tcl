@@ -60,6 +60,27 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+# Measure the clock's mean insertion at top and tile registers
+# The sign-off of the top counts its port budgets from the top's registers
+# alone, so a gap between the two means moves the port paths here.
+foreach clock [all_clocks] {
+  set sums {top {0.0 0} tile {0.0 0}}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || abs($early) > 1e20 || abs($late) > 1e20} continue
+    set where [expr {[regexp {^[^/]+/.+/} [get_full_name $pin]] ? "tile" : "top"}]
+    lassign [dict get $sums $where] sum count
+    dict set sums $where [list [expr {$sum + ($early + $late) / 2.0}] [incr count]]
+  }
+  dict for {where pair} $sums {
+    lassign $pair sum count
+    if {$count > 0} {
+      figure [get_name $clock]_mean_insertion_${where}_registers_ps [format_ps [expr {$sum / $count}]]
+    }
+  }
+}
+
 # Sort the endpoints into tile and top ones
 set ends {tile {} top {}}
 foreach pin [endpoint_pins] {
