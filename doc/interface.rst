@@ -20,7 +20,8 @@ Channel (in)       512 beats a subband, ``chan_tlast`` on the 512th. Ready is hi
                    and drops for a complete subband until its build has read the channel store.
 Group (in)         One beat a group. Ready is high only while a Gram is valid, no subband change
                    is pending, CTRL.GRP_EN is set, the core is out of reset, and the group FIFO
-                   has room.
+                   has room. Room is counted from the groups held in the previous cycle, so a
+                   full FIFO raises ready two cycles after its oldest group starts its gather.
 Result (out)       One beat a group, in the order in which the groups were accepted. Valid stays
                    high until the beat moves.
 ================== ============================================================================

@@ -42,8 +42,10 @@ module kgre_chan_store (
   assign accept = chan_tvalid & chan_tready;
 
   // Flag a complete subband
-  // The armed flop says that the next beat is the 512th of a subband being kept.
-  assign subband_complete = chan_tvalid & chan_tlast & chan_tready & armed;
+  // The armed flop says that the next beat is the 512th of a subband being kept. The
+  // reset is left out because every register that the flag reaches is held in reset
+  // anyway, and its tree would otherwise lie on the path to grp_tready.
+  assign subband_complete = chan_tvalid & chan_tlast & ready & armed;
 
   // Hold the stream during reads
   always_ff @(posedge core_clk) begin

@@ -67,7 +67,7 @@ module kgre_dispatch #(
   logic                         head_load;
   logic                         head_clock;
   logic [63:0]                  head_group;
-  logic [3:0]                   occupancy_after_pop;
+  logic [3:0]                   occupancy;
   logic                         ready_next;
 
   // Subband switch
@@ -275,14 +275,17 @@ module kgre_dispatch #(
   end
 
   // Offer room for one more group only if it fits beside those already taken
-  assign occupancy_after_pop = 4'(head_valid) + 4'(store_count) + 4'(input_valid) - 4'(start);
+  // The count still holds a group that starts its gather in this cycle, so the ready flop
+  // sees only registers and the stream inputs, which arrive late from the west edge. A
+  // full FIFO therefore raises ready one cycle later than its pop would allow.
+  assign occupancy = 4'(head_valid) + 4'(store_count) + 4'(input_valid);
 
   always_comb begin
     ready_next = gram_valid & cfg_grp_en & ~switch_request & ~build_running & ~subband_complete;
     if (accept) begin
-      ready_next = ready_next & (occupancy_after_pop <= 4'(FIFO_DEPTH - 2));
+      ready_next = ready_next & (occupancy <= 4'(FIFO_DEPTH - 2));
     end else begin
-      ready_next = ready_next & (occupancy_after_pop <= 4'(FIFO_DEPTH - 1));
+      ready_next = ready_next & (occupancy <= 4'(FIFO_DEPTH - 1));
     end
   end
 
