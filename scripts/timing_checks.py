@@ -149,34 +149,44 @@ def compare(args):
         return 2
     with open(args.report) as handle:
         report = json.load(handle)
-    figures = report.get("figures", {})
+    figures_all = report.get("figures", {})
     signoff = {}
-    for name, value in figures.items():
+    for name, value in figures_all.items():
         match = re.match(r"^(setup|hold)_slack_(\w+?)_(\w+)_ns$", name)
         if match and match.group(2) == args.mode and isinstance(value, (int, float)):
             signoff[(match.group(1), signoff_corner(match.group(3)))] = value * 1000.0
-    status = 0
+    flat = {}
     for path in args.flat:
-        flat = read_figures(path)
-        corner = os.path.splitext(os.path.basename(path))[0]
-        for check in ("setup", "hold"):
-            if f"{check}_slack_ps" not in flat:
+        flat[os.path.splitext(os.path.basename(path))[0]] = read_figures(path)
+    status = 0
+    for check in ("setup", "hold"):
+        seen_by_corner = {}
+        for corner, figures in flat.items():
+            if f"{check}_slack_ps" not in figures:
                 continue
-            seen = [flat.get(f"{check}_slack_{part}_ps") for part in ("top_endpoints", "outputs", "through_tile_ports")]
-            seen = [value for value in seen if value is not None]
-            if not seen:
-                print(f"compare: FAIL no {check} figure of the paths that the top sees in {path}")
+            parts = [figures.get(f"{check}_slack_{part}_ps") for part in ("top_endpoints", "outputs", "through_tile_ports")]
+            parts = [value for value in parts if value is not None]
+            if not parts:
+                print(f"compare: FAIL no {check} figure of the paths that the top sees at the {corner} corner")
                 status = 2
                 continue
-            top_seen = min(seen)
-            print(f"compare {check}_{corner}_flat_slack_ps {flat[f'{check}_slack_ps']:.1f}")
-            print(f"compare {check}_{corner}_flat_top_paths_slack_ps {top_seen:.1f}")
-            if (check, corner) not in signoff:
-                print(f"compare: FAIL {args.report} has no {check} slack of mode {args.mode} at the {corner} corner")
-                status = 2
-                continue
-            print(f"compare {check}_{corner}_signoff_slack_ps {signoff[(check, corner)]:.1f}")
-            print(f"compare {check}_{corner}_flat_minus_signoff_ps {top_seen - signoff[(check, corner)]:.1f}")
+            seen_by_corner[corner] = min(parts)
+            print(f"compare {check}_{corner}_flat_slack_ps {figures[f'{check}_slack_ps']:.1f}")
+            print(f"compare {check}_{corner}_flat_top_paths_slack_ps {min(parts):.1f}")
+
+        # Set each corner beside its sign-off figure, or the worst beside the overall one
+        if seen_by_corner and all((check, corner) in signoff for corner in seen_by_corner):
+            for corner, seen in seen_by_corner.items():
+                print(f"compare {check}_{corner}_signoff_slack_ps {signoff[(check, corner)]:.1f}")
+                print(f"compare {check}_{corner}_flat_minus_signoff_ps {seen - signoff[(check, corner)]:.1f}")
+        elif seen_by_corner and isinstance(figures_all.get(f"{check}_slack_ns"), (int, float)):
+            overall = figures_all[f"{check}_slack_ns"] * 1000.0
+            worst = min(seen_by_corner.values())
+            print(f"compare {check}_signoff_worst_of_modes_and_corners_ps {overall:.1f}")
+            print(f"compare {check}_flat_minus_signoff_worst_ps {worst - overall:.1f}")
+        elif seen_by_corner:
+            print(f"compare: FAIL {args.report} has no {check} slack")
+            status = 2
     return status
 
 
