@@ -216,19 +216,14 @@ def measure_keep_out(block):
     found["supply shapes"] = []
     found["signal wires"] = []
 
-    # Look at a routed net shape by shape, since its bounding box can span the corner
+    # Look at routed nets shape by shape
     for net in block.getNets():
         for swire in net.getSWires():
             for box in swire.getWires():
                 if overlaps(corners(box), region):
                     found["supply shapes"].append(net.getName())
         wire = net.getWire()
-        if wire is None:
-            continue
-        box = wire.getBBox()
-        if box is None or not overlaps(corners(box), region):
-            continue
-        if any(overlaps(shape, region) for shape in wire_shapes(wire)):
+        if wire is not None and any(overlaps(shape, region) for shape in wire_shapes(wire)):
             found["signal wires"].append(net.getName())
     found["fills"] = [str(corners(fill.getRect())) for fill in block.getFills()
                       if overlaps(corners(fill.getRect()), region)]
