@@ -633,10 +633,13 @@ def final_slvt(level, block):
 
 
 def final_channels(block, settings):
+    # The open row on the channels is the wide one beside the hub column's north
+    # tile, so a miss one above the other has a key of its own and fails.
     widest, tiles = measure_channels(block, settings)
-    for direction, label in (("across", "side by side"), ("up", "one above the other")):
+    for direction, label, key in (("across", "side by side", "top_floorplan_channels"),
+                                  ("up", "one above the other", "top_layout_channels_up")):
         width, origin = widest[direction]
-        figure("top_floorplan_channels", f"top_channel_{direction}_um", f"{width:.3f}", f"<={CHANNEL_MAX_UM:.1f}",
+        figure(key, f"top_channel_{direction}_um", f"{width:.3f}", f"<={CHANNEL_MAX_UM:.1f}",
                tiles > 1 and width <= CHANNEL_MAX_UM,
                f"widest plain channel between {tiles} tiles {label}, beside the tile at {origin} um")
 
