@@ -412,14 +412,19 @@ def main():
         if verdict is None:
             say(f"chain {chain}: no result in the log")
             continue
+        # Look for its own pattern first, then for another chain's
         bits = observed.get(str(chain), "")[::-1]
-        found = diagnose(bits, patterns[chain], cycles) if len(bits) == cycles else None
-        if found:
-            say(f"chain {chain}: FAIL, the pattern shows after {found[0]} cycles "
-                f"{'inverted' if found[1] else 'not inverted'}, not after {lengths[chain]} "
-                f"{'inverted' if lengths[chain] & 1 else 'not inverted'}")
+        sources = [chain] + [other for other in sorted(chains) if other != chain]
+        for source in sources if len(bits) == cycles else []:
+            found = diagnose(bits, patterns[source], cycles)
+            if found:
+                whose = "its pattern" if source == chain else f"the pattern of chain {source}"
+                say(f"chain {chain}: FAIL, {whose} shows after {found[0]} cycles "
+                    f"{'inverted' if found[1] else 'not inverted'}, not after {lengths[chain]} "
+                    f"{'inverted' if lengths[chain] & 1 else 'not inverted'}")
+                break
         else:
-            say(f"chain {chain}: FAIL, the pattern shows at no delay")
+            say(f"chain {chain}: FAIL, no chain's pattern shows at any delay")
     for chain, position in dict.fromkeys(re.findall(r"^ERROR chain (\d+) flop (\d+)", text, re.M)):
         say(f"chain {chain} flop {position} ({names.get((int(chain), int(position)), '?')}) does not hold "
             f"its bit of the pattern")
