@@ -98,6 +98,7 @@ foreach check $::env(TIMING_CHECKS) {
   figure ${check}_slack_ps [format_ps $worst]
 
   # Find the worst slack at tile and top endpoints, and the failing ones
+  # Output ports are timed apart below and left out of these counts.
   set failing 0
   set total 0.0
   foreach where {tile top} {
@@ -118,7 +119,7 @@ foreach check $::env(TIMING_CHECKS) {
     figure ${check}_slack_${where}_endpoints_ps [expr {$least < 1e29 ? [format_ps $least] : "none"}]
   }
 
-  # Add the outputs, which the pin sorting leaves out
+  # Find the worst slack at the outputs
   set outputs [find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 1]
   set least 1e30
   foreach end $outputs {
@@ -133,8 +134,8 @@ foreach check $::env(TIMING_CHECKS) {
     set least [expr {min($least, [get_property $end slack])}]
   }
   figure ${check}_slack_through_tile_ports_ps [expr {$least < 1e29 ? [format_ps $least] : "none"}]
-  figure ${check}_failing_register_endpoints $failing
-  figure ${check}_tns_register_endpoints_ps [format_ps $total]
+  figure ${check}_failing_endpoints $failing
+  figure ${check}_tns_ps [format_ps $total]
 
   report_worst_paths $side 5 $out/flat_${corner}_${check}.txt
   if {$worst < 0} {
