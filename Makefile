@@ -151,11 +151,16 @@ $(2)/cts.done: $(2)/cts.key $(2)/place.done
 	touch $$@
 
 $(2)/route.key: $(2)/cts.key FORCE
-	@$$(RECORD) $$@ $(2)/cts.key
+	@$$(RECORD) $$@ $(2)/cts.key flow/eco_repair.tcl
 $(2)/route.done: $(2)/route.key $(2)/cts.done
-	@echo "$(1): global and detailed routing"
+	@echo "$(1): global and detailed routing, then repair on the routed wires"
 	$$(call flow,$(1)) do-5_1_grt > $(2)/5_1_grt.log 2>&1
-	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(2)/5_route.log 2>&1
+	$$(call flow,$(1)) do-5_2_route > $(2)/5_2_route.log 2>&1
+	$$(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco > $(2)/5_2_eco.log 2>&1
+	grep '^worst slack' $(2)/5_2_eco.log
+	cp $$(call results,$(1))/5_2_route.odb $$(call results,$(1))/5_2_route_before_eco.odb
+	cp $$(call results,$(1))/5_2_route_eco.odb $$(call results,$(1))/5_2_route.odb
+	$$(call flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc > $(2)/5_route.log 2>&1
 	$$(call report,$(1),5_route,$(3))
 	touch $$@
 

@@ -80,14 +80,15 @@ set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_output_delay {*}$fab_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
-# Scan chains are idle in functional mode. Chains 0 to 15 get half a core
-# cycle and the fabric chain the AHB-Lite budget, so that no path through them
-# is left open.
+# Scan chains are idle in functional mode, where the test controller reads no
+# scan output. Chains 0 to 15 cross the die from the south edge to their tiles,
+# so they get 100 ps outside and the rest of the core cycle inside. The fabric
+# chain keeps the AHB-Lite budget. No path through them is left open.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay {*}$core_outside -max 450 $core_scan_inputs
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay {*}$core_outside -max 450 $core_scan_outputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$fab_outside -max 1000 [get_ports {scan_in[16]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[16]}]

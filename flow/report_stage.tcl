@@ -14,6 +14,8 @@ if {$step >= 4} {
 if {$step >= 5} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/${stage}_report.spef
+  read_spef $::env(RESULTS_DIR)/${stage}_report.spef
 } elseif {$placed} {
   estimate_parasitics -placement
 }

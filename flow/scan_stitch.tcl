@@ -63,6 +63,12 @@ proc scan_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Manhattan distance from a flop to a box's corner
+proc scan_distance {inst box} {
+  lassign [scan_center $inst] x y
+  return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+}
+
 # Serpentine key: bands of 5.4 um up the die, west to east in even bands and
 # east to west in odd ones
 proc scan_key {xy} {
@@ -313,6 +319,13 @@ if {$level eq "tile"} {
   set runs [scan_split [scan_order [dict get $flops_by_clock core_clk]] 16]
   foreach tile $tiles run $runs {
     lassign $tile key k net
+    # End the run at the flop nearest its scan output, at the die's south edge
+    set port_box [[$block findBTerm "scan_out\[$k\]"] getBBox]
+    set head [scan_distance [lindex $run 0 0] $port_box]
+    set tail [scan_distance [lindex $run end end] $port_box]
+    if {$head < $tail} {
+      set run [lreverse $run]
+    }
     set last [scan_stitch $k $net $run]
     scan_drive_output "scan_out\[$k\]" $last
   }

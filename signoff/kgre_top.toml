@@ -34,8 +34,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Scan ports in the functional mode, where scan_en holds the chains still: the fabric
-# chain takes the AHB-Lite budget and the core chains the tiles' bus budget
+# Scan ports in the functional mode, where scan_en holds the chains still and no
+# scan output is read: the fabric chain takes the AHB-Lite budget, and the core
+# chains, which cross the die from the south edge to their tiles, 100 ps outside
 [[timing.port]]
 name = ["scan_in[16]", "scan_out[16]"]
 modes = ["func"]
@@ -45,8 +46,8 @@ output_ns = [0.0, 1.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 # The SRAMs have no characterized power; each counts as 2 mW for power and IR drop
 [power]

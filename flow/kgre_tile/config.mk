@@ -73,3 +73,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final_report.tcl
+
+# Repair on the routed wires
+# Hold is repaired to 10 ps on the flow's own extraction, so that small
+# differences from the sign-off extraction leave it met.
+export ECO_HOLD_MARGIN = 10

@@ -90,3 +90,8 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final_report.tcl
 # GDS of the tiles; the SRAMs have none
 export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# Repair on the routed wires
+# Hold is repaired to 10 ps on the flow's own extraction, so that small
+# differences from the sign-off extraction leave it met.
+export ECO_HOLD_MARGIN = 10
