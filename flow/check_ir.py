@@ -180,7 +180,7 @@ def main():
     # Drop of each level and their sum, rail by rail
     # Without a figure per net the worst rail's drop stands for every rail.
     print("check_ir: static drop per rail", flush=True)
-    rails = sorted(set(drops["tile"][1]) | set(drops["top"][1])) or ["each"]
+    rails = sorted(set(drops["tile"][1]) | set(drops["top"][1])) or ["worst"]
     for rail in rails:
         total = 0.0
         complete = True
