@@ -645,12 +645,17 @@ def final_channels(block, settings):
 
 
 def final_keep_out(block):
+    # The flow deletes the routing obstructions before it writes the final DEF, so
+    # only what lies in the corner is judged here, and the obstructions on the placed design.
     found, blocked, tech_layers, missing = measure_keep_out(block)
     shapes = sum(len(names) for names in found.values())
-    figure("top_layout_keep_out", "top_keep_out_def_objects", str(shapes), "=0",
-           shapes == 0 and blocked and not missing,
+    examples = [name for names in found.values() for name in names]
+    figure("top_layout_keep_out", "top_keep_out_def_objects", str(shapes), "=0", shapes == 0,
            f"{KEEP_OUT_UM:.0f} x {KEEP_OUT_UM:.0f} um at the northeast corner: "
-           + keep_out_text(found, blocked, tech_layers, missing))
+           + ", ".join(f"{len(names)} {kind}" for kind, names in found.items())
+           + (f", for example {examples[:5]}" if examples else "")
+           + f"; placement blockage {'present' if blocked else 'absent'}, routing obstructions on "
+           f"{len(tech_layers) - len(missing)} of {len(tech_layers)} layers, not judged")
 
 
 def check_final(level, block, settings, hub_file):
