@@ -41,7 +41,7 @@ flat-timing: $(TIMING_BUILD)/libs_kgre_top.txt
 	$(call flat_session,slow,setup hold) || status=1; \
 	$(call flat_session,fast,hold) || status=1; \
 	python3 $(PROJECT)/scripts/timing_checks.py compare --flat $(FLAT)/slow.txt --flat $(FLAT)/fast.txt \
-	  --report $(SIGNOFF_TOP_REPORT) --layout $(TIMING_TOP_FINAL).spef || status=1; \
+	  --report $(SIGNOFF_TOP_REPORT) --layout $(TIMING_TOP_FINAL).spef --layout $(TIMING_TILE_FINAL).spef || status=1; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; else echo "flat-timing: PASS"; fi; \
 	exit $$status
 

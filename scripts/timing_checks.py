@@ -138,11 +138,16 @@ def signoff_corner(name):
 def compare(args):
     """Set the flat figures beside the top's sign-off figures."""
     problems = []
-    for path in args.flat + [args.report]:
+    for path in args.flat + [args.report] + args.layout:
         if not os.path.isfile(path):
             problems.append(f"missing input {path}")
-    if not problems and os.path.getmtime(args.report) < os.path.getmtime(args.layout):
-        problems.append(f"{args.report} is older than {args.layout}, so it is another layout's")
+    if not problems:
+        # A sign-off run empties its folder and leaves a marker there when it starts
+        marker = os.path.join(os.path.dirname(args.report), ".signoff")
+        started = os.path.getmtime(marker if os.path.isfile(marker) else args.report)
+        for layout in args.layout:
+            if started < os.path.getmtime(layout):
+                problems.append(f"the run of {args.report} started before {layout} was written, so it judged another layout")
     if problems:
         for problem in problems:
             print(f"compare: FAIL {problem}")
@@ -210,7 +215,7 @@ def main():
     flat = commands.add_parser("compare", help="set flat figures beside the top's sign-off figures")
     flat.add_argument("--flat", action="append", required=True, help="figures of one flat corner")
     flat.add_argument("--report", required=True, help="the top's sign-off report.json")
-    flat.add_argument("--layout", required=True, help="the layout that the report must be newer than")
+    flat.add_argument("--layout", action="append", required=True, help="a file that the report's run must be newer than")
     flat.add_argument("--mode", default="func")
 
     args = parser.parse_args()
