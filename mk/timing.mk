@@ -1,8 +1,6 @@
 # Timing checks of the finished layouts
 
-# Each check runs one timing session a corner and mode, prints its figures one
-# a line and fails on a miss, a missing input or an unread report line. Flat
-# timing holds the whole die at once, so its sessions run one after another.
+# Locations of the inputs and results
 TIMING_BUILD ?= $(PROJECT)/build/timing_checks
 TIMING_CONSTRAINTS ?= $(PROJECT)/constraints
 TIMING_TILE_FINAL ?= $(PROJECT)/build/kgre_tile/results/asap7/kgre_tile/base/6_final
@@ -22,6 +20,7 @@ $(TIMING_BUILD)/libs_%.txt: FORCE
 
 # Flat timing of the top with every tile copy's netlist and parasitics
 # $(call flat_session,CORNER,CHECKS) times one corner in the functional mode.
+# A session holds the whole die, so the corners run one after another.
 FLAT := $(TIMING_BUILD)/flat
 flat_session = $(TIMING_RUN) --label "flat $(1)" --script $(PROJECT)/flow/flat_timing.tcl --corner $(1) \
   --libs-file $(TIMING_BUILD)/libs_kgre_top.txt --leave-out '$(TIMING_TILE_VIEWS)/*' \
