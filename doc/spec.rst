@@ -122,7 +122,9 @@ scan_out          17    out    South       Scan chain outputs
 Every output is driven from a flop, except ``chan_tready``, which is its flop ANDed with the
 synchronized core reset so that it is low in the first reset cycle and high in the first
 cycle after it, and ``ahb_hresp``, which is tied low. In the RTL the scan outputs are tied low and the scan
-inputs feed only the tiles' scan inputs, and the chains are stitched after placement.
+inputs feed only the tiles' scan inputs, and the chains are stitched after placement. In
+functional mode a scan output has no defined value, since after stitching it follows the last
+flop of its chain.
 
 Number formats
 --------------
