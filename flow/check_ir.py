@@ -65,7 +65,8 @@ def rail_drops(figures):
     # The worst rail's drop is ir_drop_pct; a figure per net, where given, is taken per rail
     rails = {}
     for name, value in figures.items():
-        match = re.fullmatch(r"ir_drop_pct[_:/](\w+)", name) or re.fullmatch(r"(V\w*)_ir_drop_pct", name)
+        match = (re.fullmatch(r"ir_drop_(\w+)_pct", name) or re.fullmatch(r"ir_drop_pct[_:/](\w+)", name)
+                 or re.fullmatch(r"(V\w*)_ir_drop_pct", name))
         if match and value is not None:
             rails[match.group(1)] = value
     return figures.get("ir_drop_pct"), rails
@@ -187,7 +188,7 @@ def main():
         for level in ("tile", "top"):
             worst, per_rail = drops[level]
             value = per_rail.get(rail, worst)
-            source = f"ir_drop_pct_{rail}" if rail in per_rail else "ir_drop_pct, the worst rail"
+            source = f"the drop on {rail}" if rail in per_rail else "ir_drop_pct, the worst rail"
             if value is None:
                 complete = False
                 figure("ir_drop_levels", f"ir_drop_{level}_pct_{rail}", "missing", f"<={DROP_LIMIT_PCT[level]}",
