@@ -46,9 +46,9 @@ def main():
 
     # Long steps, side by side at four threads each
     long = [
-        ("tile_bench", "signoff run signoff/kgre_tile.toml --only lock,design,bench,mutants"
+        ("tile_bench", "signoff run signoff/kgre_tile.toml --only lock,design,bench,mutants,coverage"
                        " --out build/check/signoff_tile -j 4"),
-        ("top_bench", "signoff run signoff/kgre_top.toml --only lock,design,bench"
+        ("top_bench", "signoff run signoff/kgre_top.toml --only lock,design,bench,coverage"
                       " --out build/check/signoff_top -j 4"),
         ("four_state", "make --no-print-directory sim-tile-poppy sim-top-poppy"),
         ("flow", "make --no-print-directory ci-flow THREADS=4"),
