@@ -6,6 +6,17 @@ TIMING_CONSTRAINTS ?= $(PROJECT)/constraints
 TIMING_TILE_FINAL ?= $(PROJECT)/build/kgre_tile/results/asap7/kgre_tile/base/6_final
 TIMING_TOP_FINAL ?= $(PROJECT)/build/kgre_top/results/asap7/kgre_top/base/6_final
 TIMING_TILE_VIEWS ?= $(PROJECT)/build/kgre_tile/abstract
+
+# Netlists and parasitics of flat timing
+# A SPEF path may hold CORNER, which stands for the sign-off's name of the
+# session's corner, so that each corner can read its own extraction.
+TIMING_TOP_NETLIST ?= $(TIMING_TOP_FINAL).v
+TIMING_TOP_SPEF ?= $(TIMING_TOP_FINAL).spef
+TIMING_TILE_NETLIST ?= $(TIMING_TILE_FINAL).v
+TIMING_TILE_SPEF ?= $(TIMING_TILE_FINAL).spef
+TIMING_CORNER_NAME_slow = SS
+TIMING_CORNER_NAME_fast = FF
+flat_spef = $(subst CORNER,$(TIMING_CORNER_NAME_$(2)),$(1))
 SIGNOFF_TOP_REPORT ?= $(PROJECT)/build/signoff/kgre_top/report.json
 TIMING_RUN = python3 $(PROJECT)/scripts/timing_checks.py session --session '$(TIMING_SESSION)'
 
@@ -24,12 +35,12 @@ $(TIMING_BUILD)/libs_%.txt: FORCE
 FLAT := $(TIMING_BUILD)/flat
 flat_session = $(TIMING_RUN) --label "flat $(1)" --script $(PROJECT)/flow/flat_timing.tcl --corner $(1) \
   --libs-file $(TIMING_BUILD)/libs_kgre_top.txt --leave-out '$(TIMING_TILE_VIEWS)/*' \
-  --require $(TIMING_TOP_FINAL).v --require $(TIMING_TOP_FINAL).spef \
-  --require $(TIMING_TILE_FINAL).v --require $(TIMING_TILE_FINAL).spef \
+  --require $(TIMING_TOP_NETLIST) --require $(call flat_spef,$(TIMING_TOP_SPEF),$(1)) \
+  --require $(TIMING_TILE_NETLIST) --require $(call flat_spef,$(TIMING_TILE_SPEF),$(1)) \
   --require $(TIMING_CONSTRAINTS)/kgre_top.func.sdc \
   --env TOP_NAME=kgre_top --env TILE_NAME=kgre_tile \
-  --env TOP_NETLIST=$(TIMING_TOP_FINAL).v --env TOP_SPEF=$(TIMING_TOP_FINAL).spef \
-  --env TILE_NETLIST=$(TIMING_TILE_FINAL).v --env TILE_SPEF=$(TIMING_TILE_FINAL).spef \
+  --env TOP_NETLIST=$(TIMING_TOP_NETLIST) --env TOP_SPEF=$(call flat_spef,$(TIMING_TOP_SPEF),$(1)) \
+  --env TILE_NETLIST=$(TIMING_TILE_NETLIST) --env TILE_SPEF=$(call flat_spef,$(TIMING_TILE_SPEF),$(1)) \
   --env TIMING_SDC=$(TIMING_CONSTRAINTS)/kgre_top.func.sdc --env 'TIMING_CHECKS=$(2)' \
   --env TIMING_OUT=$(FLAT) --log $(FLAT)/$(1).log --figures $(FLAT)/$(1).txt
 
@@ -40,7 +51,7 @@ flat-timing: $(TIMING_BUILD)/libs_kgre_top.txt
 	$(call flat_session,slow,setup hold) || status=1; \
 	$(call flat_session,fast,hold) || status=1; \
 	python3 $(PROJECT)/scripts/timing_checks.py compare --flat $(FLAT)/slow.txt --flat $(FLAT)/fast.txt \
-	  --report $(SIGNOFF_TOP_REPORT) --layout $(TIMING_TOP_FINAL).spef --layout $(TIMING_TILE_FINAL).spef || status=1; \
+	  --report $(SIGNOFF_TOP_REPORT) --layout $(TIMING_TOP_FINAL).v --layout $(TIMING_TILE_FINAL).v || status=1; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; else echo "flat-timing: PASS"; fi; \
 	exit $$status
 
