@@ -370,9 +370,8 @@ FORCE:
 check:
 	python3 scripts/check.py
 
-# Layout picture of the placed top
+# Layout picture of the finished top
 .PHONY: picture
-picture: $(TOP)/place.done
-	$(call write_def,kgre_top,$(call results,kgre_top)/3_place.odb,$(TOP)/3_place.def)
-	$(PYTHON_EXE) flow/layout_picture.py $(TOP)/3_place.def doc/layout_top.png \
+picture: $(TOP)/finish.done
+	$(PYTHON_EXE) flow/layout_picture.py $(call results,kgre_top)/6_final.def doc/layout_top.png \
 	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(TILE_VIEWS)/kgre_tile.lef

@@ -49,6 +49,39 @@ modes = ["func"]
 input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 
+# Outputs and inputs that the AHB-Lite slave does not use
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never signals an error response, so HRESP is tied to OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are words at ahb_haddr[11:2], and a transfer is taken whenever HTRANS[1] is set (NONSEQ or SEQ), so these bits are not read"
+
+# Crossings between the core and fabric clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.build_busy_level", "u_cdc.gram_valid_level", "u_cdc.error_flags", "u_cdc.u_result_counter.count"]
+reason = "request and acknowledge of the configuration handshake, the registered status levels and sticky error flags, and the Gray-coded result count, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_grp_en", "u_cdc.held_scale", "u_cdc.held_noise", "u_cdc.held_rate_cap", "u_cdc.held_clear"]
+reason = "fabric registers held stable while a request is open; the core takes them under the clock gate and error-clear select that follow from the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "u_cdc.core_running"]
+reason = "the two reset ports enter their own reset synchronizers, and the core's running flag enters the fabric's synchronizer of the core reset"
+
+# The tiles' constant sum rate bit
+[[crossing]]
+scheme = "static"
+from = ["g_tile[*].u_tile.res_rate[15]"]
+reason = "the sum rate is saturated to 32,767, so bit 15 is always zero and the tile's timing view gives it no arc"
+
 # The SRAMs have no characterized power; each counts as 2 mW for power and IR drop
 [power]
 macro_mw.fakeram_256x128 = 2.0
