@@ -440,6 +440,10 @@ Die, 651.888 x 314.28 um       Four tile columns, the hub column, four channels 
 Keep-out, 60 x 60 um           At the northeast corner, on every layer, with a placement blockage
 ============================== ================================================================
 
+The RTL is frozen as of commit 8c4a0c6, the last change to ``rtl/``, with these outlines:
+the tile 114.912 x 64.26 um and the die 651.888 x 314.28 um, at 16 tiles. From then on an
+RTL change needs a reason from a report, a review or a failing test.
+
 The hub holds all top logic and the six SRAMs. The channel store is on its west side, where
 the streams arrive along the channel from the west edge, then the builder, the Gram banks and
 dispatch, and result collection on its east side. The bus to the tiles leaves the hub through
