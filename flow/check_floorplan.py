@@ -531,19 +531,26 @@ def check_scan(level, block):
         print(f"NOTE  scan chains: none stitched yet ({len(scan)} SI pins open), "
               f"so the count of {CHAINS[level]} is not judged until the chains exist", flush=True)
         return
+    # A top chain passes through its tile: from the tile's last scan output it
+    # goes on at the tile's first scan input, since the tile's own two chains
+    # are joined inside it.
     heads = {}
     broken = []
     for inst in scan:
-        current = inst
+        net = inst.findITerm("SI").getNet()
         for _ in range(len(scan) + 1):
-            kind, source, _ = through_buffers(current.findITerm("SI").getNet())
+            kind, source, _ = through_buffers(net)
             if kind == "port":
                 heads[inst.getName()] = source.getName()
                 break
+            if kind == "pin" and source.getInst().getMaster().isBlock() \
+                    and source.getMTerm().getName() == "scan_out[1]":
+                net = source.getInst().findITerm("scan_in[0]").getNet()
+                continue
             if kind != "pin" or source.getInst().findITerm("SI") is None:
                 broken.append(inst.getName())
                 break
-            current = source.getInst()
+            net = source.getInst().findITerm("SI").getNet()
         else:
             broken.append(inst.getName())
     chains = sorted(set(heads.values()))

@@ -346,6 +346,9 @@ if {$open} {
   error "scan: $open scan flops left without a scan input"
 }
 
+# Connect the supplies of the new output buffers
+global_connect
+
 # Chain report: chain, length, then the flops from scan input to scan output
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
