@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run below is at 943 ps. Timing is at the SS corner with 5% OCV derates and 28 ps of
-setup uncertainty, from placement with estimated wires and the SRAMs' typical-only view, so
-each slack is an estimate. Hold, overflow and DRC are not measured before routing. Area is
+setup uncertainty. Up to P4 it is from placement with estimated wires and the SRAMs'
+typical-only view, so each slack is an estimate, and hold, overflow and DRC are not measured.
+R1 is timed by the sign-off command on the routed layouts with extracted wires, hold at FF. Area is
 standard-cell area without macros. The records after the table give the runs that decided
 something.
 
@@ -60,6 +61,16 @@ something.
      - not run
      - not run
      - tile 4,199, top 6,743
+   * - R1
+     - 43e0662 (e538a56 rebuilds it unchanged)
+     - tile and top
+     - GDS and sign-off in both modes
+     - tile 0 (+15.2 worst), top 0 (+28.0 worst), extracted
+     - 0
+     - tile +13.6, top +14.3 (FF)
+     - none
+     - tile 0; top 0 (windows drawn by sign-off)
+     - tile 4,505, top 8,280
 
 Benches and mutants:
 
@@ -88,6 +99,12 @@ Benches and mutants:
      - b42694e
      - Tile mutants after the stress and phases runs
      - 24 of 30 (all, fail) and 17 of 20 (control, pass)
+   * - R1
+     - 7b25344
+     - Both benches, coverage, mutants and gate-level runs through the sign-off command
+     - Tile 8 of 8 runs, 100% of lines and branches, mutants 24 of 30 (all, open) and 17 of 20,
+       gate-level 16 of 16 items; top 12 of 12 runs (466 s), 100% of lines and branches,
+       mutants 24 of 30 (all, fail, listed) and 19 of 20, gate-level 24 of 24 items
 
 Records
 -------
@@ -95,6 +112,7 @@ Records
 .. toctree::
    :maxdepth: 1
 
+   r1_first_routed
    p1_tile_first_placement
    p3_top_first_placement
    p4_top_placement

@@ -7,40 +7,52 @@ MMSE sum rate from one of 16 evaluator tiles. A tile factors the group's matrix 
 inverts the factor, and sums the per-layer rates in Q7.9. The block runs at 1.06 GHz on ASAP7
 and has an AHB-Lite register slave on a 400 MHz fabric clock.
 
-![Placed top level: 16 tiles around the hub with its six SRAMs, keep-out at the northeast corner](doc/layout_top.png)
+![Finished top level: 16 tiles around the hub with its six SRAMs, keep-out at the northeast corner](doc/layout_top.png)
 
-The picture is the placed top level of run P4 (commit 8b59ec3) in [runs/](runs/runs.rst),
-drawn by `make picture`: cell and tile outlines in blue, pins and the SRAMs in yellow, the
-60 x 60 um keep-out in red.
+The picture is the finished top level of run R1 in [runs/](runs/runs.rst), drawn by
+`make picture` from its final DEF: cell and tile outlines in blue (the hub and channels are
+filled), the tiles' M6 supply pins and the SRAMs in yellow, the 60 x 60 um keep-out in red.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size. Routing,
-clock trees and the sign-off run are not done yet.
+**Status: not signed off.** Both levels are routed to GDS at full size (16 tiles) and have been
+through the sign-off command in both modes. The tile's run says SIGNOFF OPEN: every check
+passes but mutants, which is on the pending list. The top's run says SIGNOFF FAIL: 27 checks
+pass, its mutants miss the bar (24 of 30 caught, now on the pending list) and its levels check
+stays open while the tile is open. The RTL is frozen as of commit 8c4a0c6, with the outline
+below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see [runs/runs.rst](runs/runs.rst));
-P4 is the placement of both levels in the continuous integration build at commit 8b59ec3,
-and B1 the benches through the sign-off command at the same commit.
-Timing figures are at the SS corner with 5% OCV and 28 ps setup uncertainty, from placement
-with estimated wires and the SRAMs' typical-only view, so they are estimates.
+Figures come from run R1 (see [runs/r1_first_routed.rst](runs/r1_first_routed.rst)), the
+sign-off command's runs on the routed layouts that the flow scripts of commit 43e0662 made
+and that commit e538a56 rebuilds unchanged, with the benches of commit 7b25344 at the top.
+Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and 8 ps hold
+uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR drop come from
+the workload run on the final netlist at the typical corner, with each SRAM at 2 mW.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps | 943 ps in every run | all |
-| Tile setup slack after placement | within about 5% of the period (-47 ps) | 0 ps (worst +36.7 ps) | P2, P4 |
-| Top setup slack after placement | within about 5% of the period (-47 ps) | 0 ps (worst +15.7 ps), from -159.4 ps in P3 | P4 |
-| Group rate (interval x tiles) | at most 288 cycles | 15.90 x 16 = 254.4 cycles | B1 |
-| Tile initiation interval | at most 270 cycles (schedule target) | 254 cycles | B1, schedule script |
-| Worst gather | at most 18 cycles | 16 cycles over all 477,258 class multisets | model search |
-| rsqrt loop | at most 11 cycles | 10 cycles from issue, 7 from the last accumulate | schedule script |
-| Tile cells | about 26,000 | 24,326 at synthesis, 25,626 placed | P3 |
-| Top cells | about 15,000 (planned ceiling 30,000) | 29,987 at synthesis (without the 22 macros), 42,899 placed | P4 |
-| All levels | about 431,000 | 419,203 at synthesis (16 tiles) | P3, P4 |
-| Tile utilization | 58% at the floorplan | 58.5% at the floorplan, 60.5% placed | P3 |
-| Top utilization (cells and SRAMs over the hub) | 52% at the floorplan | 52.0% at the floorplan, 56.5% placed | P4 |
-| SLVT share | at most 28% of cells | tile 4.8%, top 2.3% of placed cells | P3, P4 |
-| Outline | about 2:1 | die 651.9 x 314.3 um (2.07:1), tile 114.9 x 64.3 um | P4 |
-| Static IR drop, hold, routing, DRC, LVS, power | see the specification | not run yet | |
+| Core clock | 943 ps at SS | met at both levels | R1 |
+| Tile setup / hold slack | not negative | +15.2 ps (SS) / +13.6 ps (FF) | R1 |
+| Top setup / hold slack | not negative | +28.0 ps (SS) / +14.3 ps (FF) | R1 |
+| Flat setup / hold, top with 16 tile netlists | not negative | +11.2 ps (SS) / +31.4 ps (SS), +14.2 ps (FF) | R1 |
+| Accumulate loop, worst slack in the tile | reported | +39.1 ps (SS) | R1 |
+| Group rate (interval x tiles) | at most 288 cycles | 15.90 x 16 = 254.4 cycles | R1 (workload run) |
+| Tile initiation interval | at most 270 cycles (schedule target) | 254 cycles | R1 |
+| Tile cells | about 26,000 | 24,326 at synthesis, 28,876 placed | R1 |
+| Top cells | about 15,000 (planned ceiling 30,000) | 29,972 at synthesis (without the 22 macros), 61,827 placed | R1 |
+| Tile utilization | 58% at the floorplan | 58.5% at the floorplan, 64.9% routed | R1 |
+| Top utilization (cells and SRAMs over the hub) | 52% at the floorplan | 52.0% at the floorplan, 62.2% routed | R1 |
+| SLVT share | at most 28% of cells | tile 4.2%, top 10.4% | R1 |
+| Static IR drop, tile + top | 0.75% + 2.25%, 3% per rail | tile 0.35%, top 0.75% (VDD) and 0.69% (VSS) | R1 |
+| Workload power at 943 ps (TT) | within budget | tile 6.76 mW, top 147.3 mW with 16 tiles at 6.76 mW and six SRAMs at 2 mW | R1 |
+| Clock skew at port registers | 5% of the period or 30 ps | tile 6.6 ps, top 25.5 ps (SS) | R1 |
+| Channels between tiles | at most 12 um | 11.88 um between rows, 16.4 um beside the hub column's north tile (open) | R1 |
+| Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer | R1 |
+| Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | R1, CI |
+| Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open) and 17 of 20; top 24 of 30 (open) and 19 of 20 | R1 |
+| DRC, LVS, routing | clean | tile DRC 0 (17,423 markers of stock rules not judged), LVS and routing pass; top DRC 0 on 423 of 2,112 windows (239,382 stock-rule markers not judged), LVS and routing pass | R1 |
+| Scan shift, every chain | passes | 2 tile chains of 2,638 flops; 16 top chains of 5,811 or 5,812 flops and one of 198 | R1 |
+| Outline | about 2:1, frozen | die 651.888 x 314.28 um (2.07:1), tile 114.912 x 64.26 um | frozen |
 
 ## What is closed and what is open
 
@@ -49,29 +61,34 @@ Closed:
   and the review table ([doc/design_review.rst](doc/design_review.rst)).
 - The bit-exact reference model in `model/`, its case generator and tests, and the gather
   search.
-- The whole RTL at full size (16 tiles), bit-exact against the model in both testbenches.
-- Both testbenches pass every run in the simulator that sign-off uses and in a four-state
-  simulator.
-- Both levels synthesize and place on designed floorplans with scan flops and clock gates in.
+- The whole RTL at full size (16 tiles), frozen as of 8c4a0c6, bit-exact against the model in
+  both testbenches, with 100% line and branch coverage at both levels.
+- Scan stitching by location, clock trees, routing, a scripted repair on the routed wires,
+  fill and GDS at both levels, with the tiles' GDS merged into the top's, and the hand-off
+  views (`make handoff`: GDS, LEF, Liberty of each corner, netlist, SPEF and both modes'
+  constraints of each level).
+- The sign-off command on both levels in both modes, and the project's own checks: scan
+  shift through every chain, four-state reset, flat timing, clock insertion and skew at every
+  corner and mode, the accumulate loop's slack, utilization, SLVT share, channels, keep-out
+  and the IR drop of both levels together.
 
-Open (each stands in [signoff/pending](signoff/pending) where it is a sign-off item):
-- Open in [signoff/pending](signoff/pending): the tile's mutants catch 24 of 30 in the draw
-  over all modules (bar 26), with six survivors that are equivalent or change no port value
-  (record M2), and the channels beside the tile in the hub column's north slot are 16.4 um
-  against 12 um (the hub column is wider than a tile column so that the hub starts at 52%).
-- The top bench passes but takes about 435 s in the simulator that sign-off uses, against
-  the 40 s aim, because of the 1,900 gated clocks of 16 tiles (record B1). The top's mutants
-  and gate-level runs are therefore not in continuous integration. The same runs pass in
-  four states in about 10 s, and that run is in continuous integration.
-- The top's west-edge paths (`chan_tready`, and the channel inputs through `subband_complete`
-  into `grp_tready`) have thin margin: other placements of the same design read -210 ps and
-  -6 ps on them (record P4), so dispatch needs `subband_complete` moved to the last gate before
-  the `grp_tready` flop.
-- The top's own logic is 29,987 cells at synthesis against the requirement's estimate of
-  15,000 (within the planned ceiling of 30,000); the gather and staging logic of dispatch
-  takes about 14,000 of them.
-- Not started: scan stitching, clock trees, routing, GDS, hand-off views, power, IR drop,
-  flat timing, coverage and the sign-off run. The outline is not frozen yet.
+Open (each stands in [signoff/pending](signoff/pending)):
+- `kgre_tile:mutants`: 24 of 30 caught in the draw over all modules (bar 26). The six
+  survivors are equivalent or change no port value (record M2), and the prover decides none
+  within its time.
+- `kgre_top:mutants`: 24 of 30 caught (bar 26), 19 of 20 in control logic. The six survivors
+  have no better test yet (record R1). The top's levels check is open while the tile is.
+- `top_floorplan_channels`: 16.4 um beside the tile in the hub column's north slot against
+  12 um, because the hub column is 9 um wider than a tile so that the hub starts at 52%. The
+  frozen outline keeps it.
+- The top bench takes about 465 s in the simulator that sign-off uses against the 40 s aim
+  (1,900 gated clocks across 16 tiles), so a whole top sign-off run takes about two hours, most
+  of it mutants and DRC. CI runs the top's bench and coverage only.
+- DRC runs on windows that the sign-off command draws: 36 of 84 in the tile and 423 of 2,112 in
+  the top. Markers of the ten rules that stock ASAP7 blocks break too are not judged.
+- R1 ran its steps one at a time by hand and through `make signoff`, not as one `make signoff`
+  from a clean checkout. Commit e538a56's clean rebuild gave the same final DEF, netlist, SPEF
+  and GDS geometry.
 
 ## Using the repository
 
@@ -85,10 +102,22 @@ versions and the steps they run.
 | `make check` | The continuous integration checks (also run by `.ci/run`) |
 | `python3 model/make_cases.py` | Rewrites the test cases in `tests/cases/` |
 | `make place` | Synthesizes and places both levels under `build/` |
-| `signoff run signoff/kgre_top.toml` | Runs the sign-off command on the top |
+| `make finish` | Takes both levels on to GDS (clock tree, routing, repair, fill, final report) |
+| `make handoff` | Writes the hand-off views of both levels into `build/handoff/` |
+| `make signoff` | Builds both levels to GDS, runs the sign-off command on the tile and then the top, and runs the project's own checks |
+| `make picture` | Draws `doc/layout_top.png` from the finished top |
 
 The test command is `make check`. It runs the model tests and the gather search, checks that
 the committed tile schedule is the one its script generates, runs both benches with the tile's
-mutants through the sign-off command, runs every bench run again in four states, and takes the
-tile through placement with its constraint, placement and supply checks, an equivalence proof
-against the RTL, the early sign-off of both levels, and the floorplan check.
+mutants and both levels' coverage through the sign-off command, runs every bench run again in
+four states with the four-state reset check, and takes the tile through placement with its
+constraint, placement and supply checks, an equivalence proof against the RTL, the early
+sign-off of both levels, and the floorplan and scan chain check. In a fresh clone with an
+empty home folder it passed 7 of 7 steps in 24 minutes at commit 7b25344, while a top
+sign-off run shared the machine.
+
+`make signoff` runs outside continuous integration. Its own checks are `scan-sim-tile`,
+`scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top` and
+`check-ir` (in `mk/checks.mk`), and `flat-timing`, `clock-tree-tile`, `clock-tree-top` and
+`accumulate-slack` (in `mk/timing.mk`); each can also run alone on the layouts in `build/`.
+Only SIGNOFF PASS at both levels, with these checks passing, is signed off.
