@@ -113,8 +113,7 @@ mutants and both levels' coverage through the sign-off command, runs every bench
 four states with the four-state reset check, and takes the tile through placement with its
 constraint, placement and supply checks, an equivalence proof against the RTL, the early
 sign-off of both levels, and the floorplan and scan chain check. In a fresh clone with an
-empty home folder it passed 7 of 7 steps in 24 minutes at commit 7b25344, while a top
-sign-off run shared the machine.
+empty home folder it passed 7 of 7 steps in 15 minutes at commit 5e55c7c.
 
 `make signoff` runs outside continuous integration. Its own checks are `scan-sim-tile`,
 `scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top` and
