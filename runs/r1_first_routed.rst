@@ -104,6 +104,20 @@ start out of its cone. ``chan_tready`` keeps the gate after its flop that the sp
 states, since a plain flop would move its reset edges by a cycle. On R1 its output path has
 +119 ps and the channel inputs to ``grp_tready`` +80 ps (first top sign-off, SS).
 
+Runs on the way
+---------------
+
+S1, the first tile sign-off (commit 7aed878's layout), failed its gate-level runs, power and
+IR on the scan output assertion described above, and the record check, since
+``runs/signoff.csv`` had no row. S2 was the first top layout with the new scan budgets
+missing. E1 tried the routed repair on a copy of the routed tile before it became a stage.
+S3 was the first top sign-off without the benches. C1, the continuous integration run at
+61c280b, failed its tile supply check on two scan output buffers that stitching had added
+without supply connections, and its top scan chain check, which did not follow a chain
+through its tile. S4, the first top run through ``make signoff``, was stopped once its
+gate-level runs had failed from random starts at core cycle 2 (``result e3fffef6 with no
+group outstanding``).
+
 Not run or not met
 ------------------
 

@@ -72,6 +72,46 @@ something.
      - tile 0; top 0 (windows drawn by sign-off)
      - tile 4,505, top 8,280
 
+Runs of the first routed pass that changed something before R1 (record
+``r1_first_routed.rst``, section "Runs on the way"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+   * - S1
+     - 7aed878
+     - Tile sign-off on the first routed tile
+     - FAIL: gate-level runs, power and IR (bench asserted scan_out low), record (no row yet);
+       timing, DRC, LVS and the rest passed
+   * - S2
+     - 7aed878
+     - Top placement and routing, first pass
+     - Placement -384.2 ps at scan_out[0], up to -219.7 ps at the tiles' scan inputs; routed
+       -0.3 ps setup by the flow's extraction
+   * - E1
+     - 8d69641
+     - Repair on the routed tile wires, trial copy
+     - Hold +8.4 to +14.2 ps, setup +11.2 ps kept, 38 s
+   * - S3
+     - 8d69641
+     - Top sign-off without benches, on S2's layout
+     - FAIL: structure (unlisted pins), crossings (97 unlisted), power and IR (bench), levels;
+       setup +13.75 ps, hold +8.8 ps
+   * - C1
+     - 61c280b
+     - Continuous integration in a fresh clone
+     - 6 of 7: the placed tile's two scan output buffers had open supply pins, and the top's
+       chain check stopped at the tiles; fixed in e538a56
+   * - S4
+     - b63a7cd
+     - Top sign-off through make signoff, stopped after gate-level runs
+     - Gate-level runs failed from random starts at core cycle 2, before reset acted; bench
+       fixed in 7b25344
+
 Benches and mutants:
 
 .. list-table::

@@ -39,9 +39,9 @@ the workload run on the final netlist at the typical corner, with each SRAM at 2
 | Group rate (interval x tiles) | at most 288 cycles | 15.90 x 16 = 254.4 cycles | R1 (workload run) |
 | Tile initiation interval | at most 270 cycles (schedule target) | 254 cycles | R1 |
 | Tile cells | about 26,000 | 24,326 at synthesis, 28,876 placed | R1 |
-| Top cells | about 15,000 (planned ceiling 30,000) | 29,972 at synthesis (without the 22 macros), 61,827 placed | R1 |
+| Top cells | about 15,000 (planned ceiling 30,000) | 29,951 at synthesis (without the 22 macros), 61,827 placed; all levels 419,084 | R1 |
 | Tile utilization | 58% at the floorplan | 58.5% at the floorplan, 64.9% routed | R1 |
-| Top utilization (cells and SRAMs over the hub) | 52% at the floorplan | 52.0% at the floorplan, 62.2% routed | R1 |
+| Top utilization (cells and SRAMs over the hub) | 52% at the floorplan | 51.9% at the floorplan, 62.2% routed | R1 |
 | SLVT share | at most 28% of cells | tile 4.2%, top 10.4% | R1 |
 | Static IR drop, tile + top | 0.75% + 2.25%, 3% per rail | tile 0.35%, top 0.75% (VDD) and 0.69% (VSS) | R1 |
 | Workload power at 943 ps (TT) | within budget | tile 6.76 mW, top 147.3 mW with 16 tiles at 6.76 mW and six SRAMs at 2 mW | R1 |
@@ -50,7 +50,7 @@ the workload run on the final netlist at the typical corner, with each SRAM at 2
 | Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer | R1 |
 | Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | R1, CI |
 | Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open) and 17 of 20; top 24 of 30 (open) and 19 of 20 | R1 |
-| DRC, LVS, routing | clean | tile DRC 0 (17,423 markers of stock rules not judged), LVS and routing pass; top DRC 0 on 423 of 2,112 windows (239,382 stock-rule markers not judged), LVS and routing pass | R1 |
+| DRC, LVS, routing | clean | tile DRC 0 on 36 of 84 windows (17,423 markers of stock rules not judged), LVS and routing pass; top DRC 0 on 423 of 2,112 windows (239,382 stock-rule markers not judged), LVS and routing pass | R1 |
 | Scan shift, every chain | passes | 2 tile chains of 2,638 flops; 16 top chains of 5,811 or 5,812 flops and one of 198 | R1 |
 | Outline | about 2:1, frozen | die 651.888 x 314.28 um (2.07:1), tile 114.912 x 64.26 um | frozen |
 
