@@ -34,11 +34,11 @@ prove = python3 $(PROJECT)/tools/equiv.py --top $(1) --netlist $(2) --stages $(3
 # description lists them, four at a time. The top's runs carry the bind checks
 # on the configuration crossing, which the sign-off bench leaves out.
 POPPY_JOBS ?= 4
-.PHONY: sim-top-poppy sim-tile-poppy
-sim-top-poppy:
+.PHONY: sim-top-four-state sim-tile-four-state
+sim-top-four-state:
 	cd $(PROJECT) && python3 tools/poppy_bench.py designs/kgre_top.json --extra tb/kgre_cfg_cdc_checks.sv \
 	  --out $(BUILD)/poppy/kgre_top --jobs $(POPPY_JOBS)
-sim-tile-poppy:
+sim-tile-four-state:
 	cd $(PROJECT) && python3 tools/poppy_bench.py designs/kgre_tile.json --out $(BUILD)/poppy/kgre_tile --jobs $(POPPY_JOBS)
 
 # Scan shift simulation: Poppy runs the bench that scripts/scan_shift.py
