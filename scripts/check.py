@@ -50,7 +50,7 @@ def main():
                        " --out build/check/signoff_tile -j 4"),
         ("top_bench", "signoff run signoff/kgre_top.toml --only lock,design,bench,coverage"
                       " --out build/check/signoff_top -j 4"),
-        ("four_state", "make --no-print-directory sim-tile-poppy sim-top-poppy reset-x"),
+        ("four_state", "make --no-print-directory sim-tile-four-state sim-top-four-state reset-x"),
         ("flow", "make --no-print-directory ci-flow THREADS=4"),
     ]
 
