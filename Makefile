@@ -194,10 +194,11 @@ HANDOFF := $(BUILD)/handoff
 .PHONY: views-top handoff signoff
 views-top: $(TOP)/views.done
 $(TOP)/views.key: $(TOP)/finish.key FORCE
-	@$(RECORD) $@ $(TOP)/finish.key flow/abstract.tcl constraints/kgre_top.views.sdc
+	@$(RECORD) $@ $(TOP)/finish.key flow/abstract.tcl constraints/kgre_top.views.sdc flow/lef_keep_out.py
 $(TOP)/views.done: $(TOP)/views.key $(TOP)/finish.done
 	@echo "top: timing views and abstract"
 	$(call write_views,kgre_top,6_final,$(TOP_VIEWS))
+	python3 $(PROJECT)/flow/lef_keep_out.py $(TOP_VIEWS)/kgre_top.lef $(call results,kgre_top)/6_final.def
 	touch $@
 
 handoff: $(TILE)/abstract.done $(TOP)/views.done
@@ -207,7 +208,8 @@ handoff: $(TILE)/abstract.done $(TOP)/views.done
 	  mkdir -p $(HANDOFF)/$$level && \
 	  cp $(call results,$$level)/6_final.gds $(call results,$$level)/6_final.v $(call results,$$level)/6_final.spef \
 	    $(HANDOFF)/$$level/ && \
-	  cp $(PROJECT)/constraints/$$level.func.sdc $(PROJECT)/constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  cp $(PROJECT)/constraints/$$level.func.sdc $(PROJECT)/constraints/$$level.shift.sdc $(HANDOFF)/$$level/ && \
+	  cp $(call reports,$$level)/scan_chains.txt $(HANDOFF)/$$level/ || exit 1; \
 	done
 	cp $(TILE_VIEWS)/kgre_tile.lef $(TILE_VIEWS)/kgre_tile_*.lib $(HANDOFF)/kgre_tile/
 	cp $(TOP_VIEWS)/kgre_top.lef $(TOP_VIEWS)/kgre_top_*.lib $(HANDOFF)/kgre_top/
@@ -222,7 +224,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_STEP = CI_RECORD=$(SIGNOFF_OUT)/steps.txt $(PROJECT)/flow/ci_step.sh
 OWN_CHECKS ?= scan-sim-tile scan-sim-top reset-x check-layout-tile check-layout-top check-ir \
-  flat-timing clock-tree-tile clock-tree-top accumulate-slack
+  flat-timing clock-tree-tile clock-tree-top read-views accumulate-slack
 .PHONY: signoff-kgre_tile signoff-kgre_top
 signoff-kgre_tile signoff-kgre_top: signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
