@@ -1,0 +1,474 @@
+Kenema-GRE integration notes
+============================
+
+You place Kenema-GRE as one hard block, ``kgre_top``, of 651.888 x 314.28 um on ASAP7. It
+holds its 16 evaluator tiles, its six SRAMs, its clock trees and its power grid, and it meets
+your design at its pins, its M9 supply straps and its clock insertion delay. It runs on a core
+clock of 943 ps and an AHB-Lite fabric clock of 2.5 ns, and it is scanned at 100 MHz. The
+ports, formats and registers are in the specification, and what is seen at the ports is in
+the interface description.
+
+The block is not signed off. Every figure below names the run that made it. Run R1 is the
+first routed pass of both levels (see the run record "R1: first routed pass of both levels"),
+and the figures will be replaced by those of the clean sign-off run when it has been made.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/kgre_top`` and
+``build/handoff/kgre_tile``. You need only the top's. The tile's views are there because the
+top's GDS and netlist contain the tile, and for a flat analysis.
+
+============================== ==============================================================
+File                           Contents
+============================== ==============================================================
+``6_final.gds``                Layout with the tiles merged in, and an empty cell for each
+                               SRAM (below)
+``kgre_top.lef``               Abstract: outline, pins, M9 supply straps and obstructions
+``kgre_top_slow.lib``          Timing view at SS, 0.63 V, 100 C
+``kgre_top_typical.lib``       Timing view at TT, 0.70 V, 25 C
+``kgre_top_fast.lib``          Timing view at FF, 0.77 V, 0 C
+``6_final.v``                  Routed netlist, with the tiles and SRAMs as instances
+``6_final.spef``               Extracted parasitics (ASAP7 has one set of rules for every
+                               corner)
+``kgre_top.func.sdc``          Constraints of the functional mode
+``kgre_top.shift.sdc``         Constraints of the scan shift mode
+============================== ==============================================================
+
+Each timing view is written in a session of its own corner from the finished layout, with the
+functional clocks, no clock relation between them and no driver on the clock ports. There is
+no view per mode: the views keep every arc, those of the scan paths included, and you select
+the mode with your own constraints, as the two SDC files do.
+
+Some figures rest on a model that is not characterized, and are estimates:
+
+- The SRAMs (``fakeram_256x128``) have a typical timing view only. The slow and fast corners
+  read it too, with twice the derate of the cells, so every figure of a path through an SRAM
+  at SS or FF is an estimate. The SRAMs have no layout, so their cells in the GDS are empty
+  and must be filled by the memories that you use, which must match their abstract. They
+  have no power view and count as 2 mW each, so power and IR drop are estimates.
+- At the top, every tile is its own abstract and timing view. Flat timing, with every tile
+  as its routed netlist, checks the top's timing against it (own check ``flat-timing``).
+- The top's own timing view is an abstract of its routed layout. The figures of the read-back
+  below come from it.
+
+Instantiating the block
+-----------------------
+
+Instantiate ``kgre_top`` once and connect every port. ``scripts/kgre_top_wrapper.v`` is such
+an instance, with the port names and widths of the specification. The streams and the scan
+chains of the tiles are on ``core_clk``, and only the AHB-Lite slave and chain 16 are on
+``fab_clk``. No stream passes a synchronizer, so the channel estimator, the scheduler and the
+result sink must run on the core clock of the same tree. Hold ``scan_en`` and ``test_mode``
+low in functional mode.
+
+Clocks
+------
+
+The port budgets count from the mean clock arrival at the block's registers, so your
+registers at the ports must see the clock at that time. Balance your tree so that the clock
+reaches them that long after it reaches the ``core_clk`` pin (and likewise for ``fab_clk``).
+The table gives the insertion delays that the clock tree checks measured. They are the same
+in both modes.
+
+.. list-table:: Clock insertion delay from the block's clock pin (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - core_clk at the top's registers, mean (the balance point)
+     - 417.8
+     - 309.5
+     - 248.4
+     - R1
+   * - core_clk at the top's registers, min to max
+     - 400.4 to 437.3
+     - 297.6 to 331.9
+     - 238.1 to 271.8
+     - R1
+   * - core_clk at the top's port registers, mean and skew
+     - 413.7, 25.5
+     - 309.6, 23.3
+     - 250.9, 22.9
+     - R1
+   * - core_clk at the tiles' clock pins, min to max
+     - 233.0 to 251.4
+     - 177.3 to 190.0
+     - 146.5 to 158.8
+     - R1
+   * - core_clk inside a tile, mean
+     - 186.2
+     - 133.3
+     - 104.5
+     - R1
+   * - core_clk at the tiles' registers, mean (flat timing)
+     - 411.5
+     - not run
+     - 250.0
+     - R1
+   * - core_clk at the SRAMs, min to max
+     - 408.7 to 428.6
+     - 306.8 to 315.8
+     - 249.6 to 251.9
+     - R1
+   * - fab_clk at the fabric registers, mean and skew
+     - 103.7, 1.7
+     - 74.1, 4.4
+     - 57.9, 5.7
+     - R1
+   * - core_clk clock tree path of the timing view, min to max at 0 ps slew
+     - 362.5 to 433.4
+     - 275.2 to 329.7
+     - 226.9 to 270.5
+     - R1
+
+The timing views carry the same insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin, which a tree builder can read. Time the block
+with propagated clocks. With an ideal clock, OpenSTA 3.1 takes the view's clock tree path out
+of every arc of the block, so your own registers must then have no latency either.
+
+The fabric clock serves only the AHB-Lite slave, the fabric side of the crossings and scan
+chain 16. It is asynchronous to the core clock, and the two may run at any ratio, which the
+minimum length of the core reset below allows for.
+
+Crossings
+~~~~~~~~~
+
+Only the crossings in the table pass between the clocks, each through its own two flops or
+under a handshake. Nothing else crosses.
+
+=================== =============================================================================
+Scheme              Signals
+=================== =============================================================================
+Synchronizer        Request and acknowledge of the configuration handshake, the status levels
+                    (GRAM_VALID, BUILD_BUSY), the sticky error flags and the Gray-coded result
+                    count
+Qualified           Held CTRL.GRP_EN, SCALE, NOISE, RATE_CAP and the error clear mask, stable
+                    while a request is open
+Reset               ``core_rst_n`` and ``fab_rst_n``, each into its own reset synchronizer, and
+                    the core's running flag into the fabric's copy of the core reset
+=================== =============================================================================
+
+Across them you may not assume a fixed latency or a cycle relation. A register write reaches
+the core after a handshake of about 9 fab_clk cycles, while STATUS.CFG_BUSY is set. A NOISE or
+SCALE write acts at the next build, and which groups near a RATE_CAP write get the new cap is
+free. STATUS, ERROR and RESULT_COUNT reach the fabric a few fab_clk cycles after the event,
+and RESULT_COUNT may lag the result stream by as much.
+
+Resets
+------
+
+Both resets are active low and may change at any time. Each domain enters and leaves reset on
+its own clock edges, and both clocks must run while a reset is asserted.
+
+=============== ======================================== ===============================================
+Reset           Minimum assertion                        Alone, it does this
+=============== ======================================== ===============================================
+``core_rst_n``  16 core_clk cycles, and at least 4       Drops every group in the block without a
+                fab_clk cycles plus 4 core_clk cycles    result and invalidates the Gram, so you must
+                                                         load a subband before groups are taken. The
+                                                         AHB-Lite registers keep their values and are
+                                                         sent to the core again after the reset.
+``fab_rst_n``   4 fab_clk cycles                         Returns the AHB-Lite registers to their reset
+                                                         values and clears the error flags. Work in the
+                                                         core goes on, and the reset values reach it in
+                                                         the next configuration transfer.
+=============== ======================================== ===============================================
+
+While a domain is in reset its ports accept nothing. ``chan_tready`` and ``ahb_hreadyout`` are
+low from the first synchronized reset cycle, and ``grp_tready`` and ``res_tvalid`` from the
+second. ``chan_tready`` is high again in the first core_clk cycle after release, and
+``ahb_hreadyout`` one fab_clk cycle after release. The interface description, section "Where
+requests meet", gives the cases of each reset in mid-traffic.
+
+Ports and pins
+--------------
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive
+4 fF, clocks included. The budgets are the time outside the block, counted from the balance
+point above, with a minimum of 0 ps outside in every case.
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional
+     - Scan shift
+   * - Channel stream (``chan_*``), in and out
+     - core_clk
+     - 470 ps
+     - 3 ns
+   * - Group stream (``grp_*``), in and out
+     - core_clk
+     - 380 ps
+     - 3 ns
+   * - Result stream (``res_*``), in and out
+     - core_clk
+     - 425 ps
+     - 3 ns
+   * - AHB-Lite (``ahb_*``), in and out
+     - fab_clk
+     - 1.0 ns
+     - 3 ns
+   * - ``scan_in[15:0]`` and ``scan_out[15:0]``
+     - core_clk
+     - 100 ps
+     - 3 ns
+   * - ``scan_in[16]`` and ``scan_out[16]``
+     - fab_clk
+     - 1.0 ns
+     - 3 ns
+   * - ``core_rst_n`` and ``fab_rst_n``
+     - own clock
+     - one period of the clock, no hold check
+     - as in functional mode
+
+The scan budgets in the functional mode are the core chains' 100 ps, because no scan output is
+read there. ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not read, and ``ahb_hresp`` is tied
+low.
+
+The pins are 0.024 x 0.084 um shapes at the die edge, on the kit's tracks.
+
+.. list-table:: Pin placement
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um)
+     - Pins
+     - Run
+   * - West
+     - Channel and group streams, from ``chan_tvalid`` to ``grp_tdata[63]``
+     - M4
+     - y 128.928 to 185.376, pitch 0.288
+     - 197
+     - R1
+   * - East
+     - Result stream, from ``res_tvalid`` to ``res_tdata[31]``
+     - M4
+     - y 152.352 to 161.856, pitch 0.288
+     - 34
+     - R1
+   * - South
+     - ``scan_in``, ``scan_en``, ``test_mode``, resets, clocks, AHB-Lite, ``scan_out``
+     - M5
+     - x 301.92 to 349.92, pitch 0.384 (``core_clk`` at 309.6)
+     - 126
+     - R1
+
+The west and east pins sit on the channel between tile rows 2 and 3, and the south pins under
+the middle of the hub.
+
+Keep-out
+--------
+
+A square of 60 x 60 um at the northeast corner (x from 591.888 to 651.888 um, y from 254.28 to
+314.28 um) is left for the die's process and thermal monitor and its analog supply. The block
+has no shape in it on any layer, in its DEF and on every GDS layer (own check
+``check-layout-top``, R1), and its M9 straps over that column end 1 um below it.
+
+The abstract shows the keep-out as free. The router writes an obstruction over the whole
+outline on every layer, so the flow cuts the keep-out, taken from the placement blockage of the
+final DEF, out of each obstruction before the abstract is handed off. The abstract of R1 was
+written before this step and obstructs the keep-out too.
+
+Power
+-----
+
+The top's grid joins the tiles' M6 supply pins and the SRAMs' M4 pins to a mesh on M8 and M9.
+Your supply connects to the M9 straps, which are the block's supply pins. No layer has metal
+in the keep-out.
+
+======== ============================================= ====================================
+Layer    Shapes                                        Where
+======== ============================================= ====================================
+M1, M2   Rails, 0.018 um at 0.54 um                    Hub and channels
+M5, M6   Straps at 5.4 um                              Hub and channels
+M7       Straps of 0.544 um at 10.8 um                 Everywhere, over the tiles' M6 pins
+M8       Straps of 1.6 um at 21.6 um, VDD and VSS      Everywhere
+         10.8 um apart
+M9       Straps of 1.6 um at 21.6 um, VDD and VSS      Everywhere, as the supply pins
+         10.8 um apart, running north to south
+======== ============================================= ====================================
+
+Connect every M9 strap along its length. The drop was computed with ideal supplies over the
+whole of every M9 pin shape, 30 for VDD and 30 for VSS, so the drop from your bumps to the
+straps, and along the straps between them, is not in it. The static drop of 3% per rail is
+shared as 0.75% inside a tile and 2.25% at the top.
+
+.. list-table:: Static drop and power at TT
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - Drop inside a tile, worst rail
+     - 0.75%
+     - 0.352%
+     - R1
+   * - Drop at the top, VDD
+     - 2.25%
+     - 0.750% (5.25 mV, at tile 10)
+     - R1
+   * - Drop at the top, VSS
+     - 2.25%
+     - 0.695% (4.86 mV, at tile 5)
+     - R1
+   * - Drop of both levels (own check ``check-ir``)
+     - 3%
+     - 1.103%
+     - R1
+   * - Power of the workload at 943 ps, estimate
+     - none
+     - 147.3 mW, 138.2 mW of it in the tiles and SRAMs
+     - R1
+
+Scan
+----
+
+Every flop is a scan flop, and there are 17 chains. In shift mode you run both clocks at
+10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high, and ``test_mode`` opens every clock
+gate. Chain k (0 to 15) enters at ``scan_in[k]``, runs through both chains of tile k and then
+through a share of the top's core flops to ``scan_out[k]``. Chain 16 holds the fabric flops.
+No chain mixes the clocks or ends on a synchronizer's first stage. Every flop inverts (the
+kit's scan flop has only an inverted output), and the order of each chain, from its scan input
+to its scan output, is in the layout's report ``scan_chains.txt`` of each level.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Run
+   * - 2, 5, 11, 12, 15
+     - core_clk
+     - 5,812 (two tile chains of 2,638 and 536 top flops)
+     - R1
+   * - 0, 1, 3, 4, 6 to 10, 13, 14
+     - core_clk
+     - 5,811 (two tile chains of 2,638 and 535 top flops)
+     - R1
+   * - 16
+     - fab_clk
+     - 198
+     - R1
+
+A pattern was shifted through every chain of the routed netlists, with each tile as its own
+netlist (own check ``scan-sim-top``, R1, pass). In functional mode a scan output follows the
+last flop of its chain and has no defined value.
+
+Reading the views back
+----------------------
+
+``make read-views`` reads the top's views as you would. It links
+``scripts/kgre_top_wrapper.v`` to the timing view of each corner in OpenSTA, constrains it with
+the budgets above from virtual clocks at the balance point of that corner, and reports the
+worst setup and hold path of each port group with propagated clocks. It then reads the kit's
+technology and cells and the abstract in OpenROAD, links the wrapper, places the block in a
+die of its own and checks its outline, the edge of every pin, the supply pins and the
+obstructions over the keep-out. It fails on a pin that the wrapper and a view do not share, on
+a port that no constraint reaches, on a negative slack, on a pin off its edge or in the
+keep-out, and on any shape over the keep-out. By default it reads ``build/handoff/kgre_top``
+and the figures of ``make clock-tree-top``.
+
+.. list-table:: Worst port slack of the read-back, setup / hold (ps)
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Channel inputs
+     - 136.5 / 131.9
+     - 232.1 / 93.8
+     - 284.6 / 70.0
+     - R1
+   * - ``chan_tready``
+     - 159.8 / 240.2
+     - 232.7 / 175.2
+     - 274.7 / 138.1
+     - R1
+   * - Group inputs
+     - 155.7 / 146.3
+     - 275.4 / 102.0
+     - 341.0 / 76.1
+     - R1
+   * - ``grp_tready``
+     - 200.5 / 298.4
+     - 283.7 / 218.5
+     - 331.7 / 174.2
+     - R1
+   * - ``res_tready``
+     - 137.5 / 160.5
+     - 242.3 / 115.6
+     - 296.7 / 85.8
+     - R1
+   * - Result outputs
+     - 162.0 / 177.4
+     - 263.8 / 127.5
+     - 319.7 / 99.1
+     - R1
+   * - AHB-Lite inputs
+     - 798.8 / 65.0
+     - 1,032.0 / 43.1
+     - 1,158.9 / 29.6
+     - R1
+   * - AHB-Lite outputs
+     - 1,290.8 / 126.5
+     - 1,354.1 / 82.7
+     - 1,389.5 / 56.3
+     - R1
+   * - Core scan inputs / outputs
+     - 162.4 / 252.8, 266.4 / 111.4
+     - 371.3 / 164.2, 446.4 / 73.6
+     - 491.4 / 113.0, 547.4 / 52.4
+     - R1
+   * - Fabric scan input / output
+     - 1,337.1 / 90.8, 1,268.6 / 172.3
+     - 1,385.9 / 51.6, 1,336.2 / 115.3
+     - 1,409.8 / 31.0, 1,374.2 / 82.5
+     - R1
+
+The read-back of R1 found the following:
+
+- Every view has the 357 pin bits of the wrapper, and every port but the clocks, the resets,
+  the scan controls and the four unused AHB-Lite pins reaches a check. Every group meets its
+  budget at every corner.
+- The balance point matters. With your registers clocked when the clock reaches ``core_clk``,
+  the same run misses hold by up to 286 ps at SS and 178 ps at FF at the stream inputs, and
+  setup by up to 258 ps at the outputs.
+- The abstract has the frozen outline, class BLOCK, 197 pins on the west edge and 34 on the
+  east on M4, 126 on the south edge on M5, and 30 VDD and 30 VSS straps on M9, none in the
+  keep-out.
+- The abstract of R1 obstructs the whole outline on all 16 of its layers, from the threshold
+  layers through M1 to M9 and the Pad layer, and over the keep-out this fails the read-back. A
+  copy with the keep-out cut out by the flow's step passes. Over the rest of the block the
+  obstructions also cover M9 and the Pad layer above the supply pins, so your tools will see
+  the straps only at their pin shapes.
+
+What was not checked
+--------------------
+
+- DRC ran on the windows that the sign-off command draws, 36 of 84 in the tile and 423 of
+  2,112 in the top (R1). Markers of the ten rules that stock ASAP7 blocks break too were not
+  judged.
+- ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted
+  no device.
+- The SRAMs have no layout, no power view and a typical timing view only (above).
+- The IR drop is static, with ideal supplies on every M9 strap, and no bump or package was
+  modelled. No electromigration check was made.
+- The workload power comes from a simulation without cell delays, so glitch power is left
+  out.
+- R1 was not one ``make signoff`` from a clean checkout, and its mutant bars at both levels
+  are open. The channels beside the tile in the hub column's north slot are 16.4 um against
+  12 um.
+- The read-back uses the timing views alone. It applies no on-chip variation derate, because
+  a derate on a whole arc of the block would also scale its clock insertion.
