@@ -411,7 +411,10 @@ Floorplan
 
 The die is a rectangle of five slot columns by four slot rows. Every slot holds a tile, but
 the hub takes the lower three slots of the third column, and the keep-out takes the
-northeast corner.
+northeast corner. The north row does not line up with the columns below it. Its four tiles
+stand at the tile pitch from the west margin. Each keeps the column of the bus stage that
+serves it, but the third stands at the hub's west edge and the fourth 9.072 um west of the
+fourth column.
 
 ================= ========== ========== ========== ==========
 Column            North row  Row 2      Row 3      South row
@@ -432,6 +435,9 @@ Tile, 114.912 x 64.26 um       4,062 um2 of cells with scan flops at 58% gives a
                                7,000 um2 (112.752 x 61.56 um at 1.8:1), inside a 1.08 um rim
                                (1.62 um on the pin edge)
 Channels, 11.664 and 11.88 um  The widest multiple of the pitches under the 12 um limit
+North row                      Four tiles and three channels from the west margin end at
+                               505.44 um, and the 9.072 um by which the hub column is wider
+                               than a tile goes to the open corner beside the keep-out
 Hub column, 123.984 um         5,490 um2 of cells with scan flops and 8,427 um2 of SRAMs at 52%
                                over the hub's height of three rows and two channels (216.54 um)
 Die, 651.888 x 314.28 um       Four tile columns, the hub column, four channels and two 10.8 um
@@ -449,8 +455,14 @@ the streams arrive along the channel from the west edge, then the builder, the G
 dispatch, and result collection on its east side. The bus to the tiles leaves the hub through
 the channels between rows 1 and 2 and between rows 3 and 4, with a register stage in each
 column, and every tile has its pins on the long edge that faces its bus channel, so the rows
-alternate between R0 and MX. Because the hub column is 9 um wider than a tile, the channels
-beside the tile in its north slot are 16.4 um wide.
+alternate between R0 and MX.
+
+Every channel between two tiles that face each other, and between a tile and the hub, is
+at most 12 um wide. In run P5 the placed top has 11.664 um between tiles side by side (in
+the north row too) and 11.88 um between rows and between the north row and the hub. The open
+corner west of the keep-out (86.448 um from the fourth north tile) and south of it
+(26.94 um from the tile below) is the part of the keep-out's slot that the 60 um square
+leaves free. It has rows for the top's cells, and the 12 um limit does not apply to it.
 
 =============================== ============ ================================================
 Ports                           Edge         Note

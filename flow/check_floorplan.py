@@ -377,41 +377,73 @@ def check_macros(block):
     report("macro orientation", not wrong, text)
 
 
+# Gap from a box to one east or north of it that faces it
+def facing_gap(first, second):
+    if first[1] < second[3] and second[1] < first[3] and second[0] >= first[2]:
+        return (first[2], max(first[1], second[1]), second[0], min(first[3], second[3])), "across"
+    if first[0] < second[2] and second[0] < first[2] and second[1] >= first[3]:
+        return (max(first[0], second[0]), first[3], min(first[2], second[2]), second[1]), "up"
+    return None, None
+
+
 def measure_channels(block, settings):
-    tiles = [corners(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getName() == TILE_MASTER]
+    # A channel is the clear strip between a tile and a tile or the hub that
+    # faces it across one edge. Gaps with another block inside them are no
+    # channels, and neither is the corner beside the keep-out, which only
+    # measure_corner reports.
     scale = block.getDbUnitsPerMicron()
+    tiles = [corners(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getName() == TILE_MASTER]
     hub = tuple(round(value * scale) for value in hub_box(settings))
-    widest = {"across": (0.0, None), "up": (0.0, None)}
-    for first in tiles:
-        for second in tiles:
-            if first == second:
+    blocks = [(box, "tile") for box in tiles] + [(hub, "hub")]
+    widest = {"across": (0.0, None), "up": (0.0, None), "hub": (0.0, None)}
+    for first, first_kind in blocks:
+        for second, second_kind in blocks:
+            if first == second or first_kind == second_kind == "hub":
                 continue
-            if first[1] < second[3] and second[1] < first[3] and second[0] >= first[2]:
-                gap = (first[2], max(first[1], second[1]), second[0], min(first[3], second[3]))
-                direction = "across"
-            elif first[0] < second[2] and second[0] < first[2] and second[1] >= first[3]:
-                gap = (max(first[0], second[0]), first[3], min(first[2], second[2]), second[1])
-                direction = "up"
-            else:
+            gap, direction = facing_gap(first, second)
+            if gap is None or any(overlaps(gap, other) for other, _ in blocks):
                 continue
-            if overlaps(gap, hub) or any(overlaps(gap, other) for other in tiles):
-                continue
-            width = (gap[2] - gap[0]) if direction == "across" else (gap[3] - gap[1])
-            width /= scale
-            if width > widest[direction][0]:
-                widest[direction] = (width, (round(first[0] / scale, 1), round(first[1] / scale, 1)))
+            width = ((gap[2] - gap[0]) if direction == "across" else (gap[3] - gap[1])) / scale
+            kind = "hub" if "hub" in (first_kind, second_kind) else direction
+            tile = first if first_kind == "tile" else second
+            if width > widest[kind][0]:
+                widest[kind] = (width, (round(tile[0] / scale, 3), round(tile[1] / scale, 3)))
     return widest, len(tiles)
 
 
+def measure_corner(block):
+    # The open corner west of and below the keep-out is part of the slot that
+    # the keep-out takes, so it is reported here but not held to the channel limit.
+    scale = block.getDbUnitsPerMicron()
+    region = keep_out_region(block)
+    tiles = [corners(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getName() == TILE_MASTER]
+    gaps = []
+    for tile in tiles:
+        gap, direction = facing_gap(tile, region)
+        if gap is None or any(overlaps(gap, other) for other in tiles):
+            continue
+        width = ((gap[2] - gap[0]) if direction == "across" else (gap[3] - gap[1])) / scale
+        side = "west" if direction == "across" else "south"
+        gaps.append(f"{width:.3f} um {side} of it from the tile at "
+                    f"({round(tile[0] / scale, 3)}, {round(tile[1] / scale, 3)})")
+    return "; ".join(gaps) if gaps else "no tile faces it"
+
+
+def channels_text(widest):
+    labels = (("across", "between tiles side by side"), ("up", "between tiles one above the other"),
+              ("hub", "between a tile and the hub"))
+    return ", ".join(f"{label} {widest[kind][0]:.3f} um (tile at {widest[kind][1]})" for kind, label in labels)
+
+
 def check_channels(block, settings):
-    widest, _ = measure_channels(block, settings)
+    widest, tiles = measure_channels(block, settings)
     settings_width = max(float(settings["CHANNEL_X"]), float(settings["CHANNEL_Y"]))
-    passed = (all(width <= CHANNEL_MAX_UM for width, _ in widest.values()) and settings_width <= CHANNEL_MAX_UM)
-    text = (f"widest between tiles side by side {widest['across'][0]:.3f} um (east of the tile at "
-            f"{widest['across'][1]}), one above the other {widest['up'][0]:.3f} um (north of the tile at "
-            f"{widest['up'][1]}); settings {settings['CHANNEL_X']} and {settings['CHANNEL_Y']} um; "
-            f"limit {CHANNEL_MAX_UM:.0f} um")
+    passed = (tiles > 1 and all(origin is not None and width <= CHANNEL_MAX_UM for width, origin in widest.values())
+              and settings_width <= CHANNEL_MAX_UM)
+    text = (f"widest {channels_text(widest)}; settings {settings['CHANNEL_X']} and "
+            f"{settings['CHANNEL_Y']} um; limit {CHANNEL_MAX_UM:.0f} um")
     report("channels", passed, text)
+    print(f"NOTE  keep-out corner, not a channel: {measure_corner(block)}", flush=True)
 
 
 def layer_level(tech, name):
@@ -640,15 +672,14 @@ def final_slvt(level, block):
 
 
 def final_channels(block, settings):
-    # The open row on the channels is the wide one beside the hub column's north
-    # tile, so a miss one above the other has a key of its own and fails.
     widest, tiles = measure_channels(block, settings)
-    for direction, label, key in (("across", "side by side", "top_floorplan_channels"),
-                                  ("up", "one above the other", "top_layout_channels_up")):
-        width, origin = widest[direction]
-        figure(key, f"top_channel_{direction}_um", f"{width:.3f}", f"<={CHANNEL_MAX_UM:.1f}",
-               tiles > 1 and width <= CHANNEL_MAX_UM,
-               f"widest plain channel between {tiles} tiles {label}, beside the tile at {origin} um")
+    for kind, label in (("across", "between tiles side by side"), ("up", "between tiles one above the other"),
+                        ("hub", "between a tile and the hub")):
+        width, origin = widest[kind]
+        figure("top_layout_channels", f"top_channel_{kind}_um", f"{width:.3f}", f"<={CHANNEL_MAX_UM:.1f}",
+               tiles > 1 and origin is not None and width <= CHANNEL_MAX_UM,
+               f"widest plain channel {label} among {tiles} tiles, beside the tile at {origin} um")
+    print(f"  keep-out corner, not a channel: {measure_corner(block)}", flush=True)
 
 
 def final_keep_out(block):

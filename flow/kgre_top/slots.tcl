@@ -32,18 +32,34 @@ foreach row {4 3 2 1} {
 set hub_box [list [lindex $column_x 2] [lindex $row_y 3] \
   [expr {[lindex $column_x 2] + [lindex $column_width 2]}] [expr {[lindex $row_y 1] + $tile_height}]]
 
+# Step row 1 at the tile pitch from the west margin
+# Row 1 has four tiles and no hub, so its tiles do not follow the columns
+# below. The hub column's extra width then lands east of the fourth tile,
+# beside the keep-out, and no channel in row 1 is wider than the others.
+set row_one_x {}
+set x $margin
+foreach column {1 2 3 4} {
+  lappend row_one_x $x
+  set x [expr {$x + $tile_width + $channel_x}]
+}
+set row_one_east [expr {[lindex $row_one_x end] + $tile_width}]
+set keep_out_west [expr {[lindex $column_x end] + $tile_width + $margin - $keep_out}]
+if {$row_one_east + $channel_x > $keep_out_west} {
+  error "slots: row 1 ends at $row_one_east um, less than a channel west of the keep-out at $keep_out_west um"
+}
+
 # Slots for tiles, each {column row x y orientation}
 # Rows 1 and 3 face the bus channel below them (R0, pins south); rows 2 and 4
-# face the one above them (MX, pins north). Column 3 row 1 holds a tile over
-# the hub, and column 5 row 1 is the keep-out.
+# face the one above them (MX, pins north). A column keeps its number in row
+# 1, where column 3 stands over the hub; column 5 row 1 is the keep-out.
 set tile_slots {}
 foreach column {1 2 3 4 5} {
   foreach row {1 2 3 4} {
     if {$column == 3 && $row > 1} continue
     if {$column == 5 && $row == 1} continue
     set x [lindex $column_x [expr {$column - 1}]]
-    if {$column == 3} {
-      set x [expr {$x + 0.432 * round(($hub_width - $tile_width) / 2 / 0.432)}]
+    if {$row == 1} {
+      set x [lindex $row_one_x [expr {$column - 1}]]
     }
     set orientation [expr {$row % 2 ? "R0" : "MX"}]
     lappend tile_slots [list $column $row $x [lindex $row_y [expr {$row - 1}]] $orientation]
