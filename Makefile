@@ -222,13 +222,15 @@ handoff: $(TILE)/abstract.done $(TOP)/views.done
 SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# Sign-off's own jobs, which leave the layout's thread count alone
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STEP = CI_RECORD=$(SIGNOFF_OUT)/steps.txt $(PROJECT)/flow/ci_step.sh
 OWN_CHECKS ?= scan-sim-tile scan-sim-top reset-x check-layout-tile check-layout-top check-ir \
   flat-timing clock-tree-tile clock-tree-top read-views accumulate-slack
 .PHONY: signoff-kgre_tile signoff-kgre_top
 signoff-kgre_tile signoff-kgre_top: signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	cd $(PROJECT) && signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS) \
+	cd $(PROJECT) && signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	tail -3 $(SIGNOFF_OUT)/$*.log; tail -1 $(SIGNOFF_OUT)/$*.log | grep -q 'SIGNOFF PASS'
 
