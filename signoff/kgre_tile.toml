@@ -69,3 +69,40 @@ reason = "the schedule table selects a root as the second operand only for colum
 module = "kgre_tile_schedule"
 text = ["default: word = 35'h000000000;"]
 reason = "the step counter restarts after step 253, so no other step is looked up"
+
+# Faults of the project's own checks on the finished tile
+# A build step rewrites a copied file of the finished tile, or a patch breaks
+# the RTL, and the check then runs on the copy.
+[[fault]]
+name = "scan_chain_skips_a_flop"
+build = "python3 tests/faults/scan_netlist.py skip build/kgre_tile/results/asap7/kgre_tile/base/6_final.v build/kgre_tile/reports/asap7/kgre_tile/base/scan_chains.txt 0 3"
+command = "make scan-sim-tile"
+says = "chain 0: FAIL, its pattern shows after 2637 cycles inverted"
+needs = ["build/kgre_tile/results/asap7/kgre_tile/base/6_final.v"]
+
+[[fault]]
+name = "result_toggle_without_reset"
+patch = "tests/faults/reset_x_result_toggle.patch"
+command = "make reset-x"
+says = "reset-x kgre_tile: FAIL"
+
+[[fault]]
+name = "half_the_cells_slvt"
+build = "python3 tests/faults/def_fault.py slvt build/kgre_tile/results/asap7/kgre_tile/base/6_final.def"
+command = "make check-layout-tile"
+says = "<=28.0 fail"
+needs = ["build/kgre_tile/results/asap7/kgre_tile/base/6_final.def"]
+
+[[fault]]
+name = "clock_leaf_without_parasitics"
+build = "python3 tests/faults/spef_fault.py drop build/kgre_tile/results/asap7/kgre_tile/base/6_final.spef --net clknet_leaf_0_core_clk"
+command = "make clock-tree-tile"
+says = "drivers have no parasitics, first clkbuf_leaf_0_core_clk/Y"
+needs = ["build/kgre_tile/results/asap7/kgre_tile/base/6_final.odb", "build/kgre_tile/results/asap7/kgre_tile/base/6_final.spef"]
+
+[[fault]]
+name = "accumulator_output_detour"
+build = "python3 tests/faults/spef_fault.py load build/kgre_tile/results/asap7/kgre_tile/base/6_final.spef --pin 'u_cmac.acc_re[0]/QN' --ff 30"
+command = "make accumulate-slack"
+says = "the accumulator loop misses setup by"
+needs = ["build/kgre_tile/results/asap7/kgre_tile/base/6_final.odb", "build/kgre_tile/results/asap7/kgre_tile/base/6_final.spef"]
