@@ -107,6 +107,26 @@ foreach clock [all_clocks] {
   }
 }
 
+# Count the registers that no clock reaches
+# A sink cut off the tree drops out of every clock's list above, so it is
+# found only against the design's whole list of registers.
+set clocked {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+  }
+}
+set lost {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    lappend lost [get_full_name $pin]
+  }
+}
+figure registers_without_clock [llength $lost]
+if {[llength $lost] > 0} {
+  miss "[llength $lost] registers have no clock in $mode mode, first [lindex $lost 0]"
+}
+
 # Measure the slew at every pin of the clock tree
 # The walk goes from each clock source over its nets, and through every cell
 # but registers and macros (buffers, inverters, clock gates and muxes).
