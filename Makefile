@@ -354,8 +354,8 @@ ci-top-input:
 # Hold the placed top to the floorplan and scan targets
 ci-top-floorplan:
 	@if [ ! -f $(TOP)/3_place.def ]; then \
-	  echo "top: not placed, so its floorplan is not checked"; \
-	  exit 0; \
+	  echo "top: FAIL, no placement, so its floorplan cannot be checked"; \
+	  exit 1; \
 	fi; \
 	$(OPENROAD) -python -no_splash -exit $(PROJECT)/flow/check_floorplan.py --level top \
 	  --settings $(TOP)/settings.txt --floorplan $(TOP)/2_floorplan.def --placed $(TOP)/3_place.def \

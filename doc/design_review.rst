@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
-plan, and a second reading of the plan and the requirements added R15 to R19. Each row gives
+plan, and a second reading of the plan and the requirements added R15 to R19. R20 comes from
+a reading of the north-row floorplan change (run P5) by a reviewer who had not worked on it. Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that
 covers it. A test name is a bench run (``top:`` or ``tile:`` and its ``+test`` name), a model
 script, or a flow check. Where a cell says "planned", the test is written but its result is
@@ -149,3 +150,19 @@ not yet recorded here.
      - The user with the lower index is always conjugated before rounding, and the other copy
        is the exact conjugate.
      - Model case ``half_lsb`` in ``top:frame`` and ``tile:cases``
+   * - R20
+     - The hub column is 9.072 um wider than a tile so that the hub starts at 52%, so a north
+       tile centred over the hub leaves channels of 16.0 and 16.4 um beside it against the
+       12 um limit. The reading also found that the slot script did not hold a north tile
+       over the column whose bus stage serves it, that the specification's account of the
+       open strip beside the keep-out was wrong, and that the top's placement check passed
+       when no placement existed.
+     - Moderate
+     - The north row, which has no hub, steps its four tiles at the tile pitch from the west
+       margin, and the extra width goes to the open strip beside the keep-out, which no tile
+       faces across a channel. Each tile keeps its column's bus stage, and the slot script
+       stops if a north tile overlaps its column by less than half a tile. The specification
+       gives the strip's parts, and the placement check fails without a placement.
+     - The floorplan check in continuous integration and the layout check of the finished top
+       (channels between facing tiles and between a tile and the hub), run P5, and the
+       closing sign-off run

@@ -459,10 +459,12 @@ alternate between R0 and MX.
 
 Every channel between two tiles that face each other, and between a tile and the hub, is
 at most 12 um wide. In run P5 the placed top has 11.664 um between tiles side by side (in
-the north row too) and 11.88 um between rows and between the north row and the hub. The open
-corner west of the keep-out (86.448 um from the fourth north tile) and south of it
-(26.94 um from the tile below) is the part of the keep-out's slot that the 60 um square
-leaves free. It has rows for the top's cells, and the 12 um limit does not apply to it.
+the north row too) and 11.88 um between rows and between the north row and the hub. The
+open area around the keep-out is no channel between blocks, so the 12 um limit does not apply
+to it. It is the strip of 86.448 um between the fourth north tile and the keep-out (the hub
+column's extra 9.072 um, a channel and the 65.712 um of column 5's slot west of the square)
+and the 26.94 um between the keep-out and the tile below it. It has rows for the top's
+cells.
 
 =============================== ============ ================================================
 Ports                           Edge         Note

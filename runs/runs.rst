@@ -71,6 +71,16 @@ something.
      - none
      - tile 0; top 0 (windows drawn by sign-off)
      - tile 4,505, top 8,280
+   * - P5
+     - f1d7214
+     - top
+     - GDS, timed by the flow's extraction (no sign-off run)
+     - placed -205.7, final 0 (+33.9 worst)
+     - 0 (final)
+     - +14.9
+     - none
+     - 0 router violations
+     - not read
 
 Runs of the first routed pass that changed something before R1 (record
 ``r1_first_routed.rst``, section "Runs on the way"):
@@ -145,6 +155,12 @@ Benches and mutants:
      - Tile 8 of 8 runs, 100% of lines and branches, mutants 24 of 30 (all, open) and 17 of 20,
        gate-level 16 of 16 items; top 12 of 12 runs (466 s), 100% of lines and branches,
        mutants 24 of 30 (all, fail, listed) and 19 of 20, gate-level 24 of 24 items
+   * - M4
+     - 7f98d34
+     - Top bench with ERROR read after every clear and RESULT_COUNT across its wrap, each
+       surviving mutant of R1 planted by hand
+     - Catches the crossing's idle in error_hidden and the Gray counter's lowest-one term;
+       five survivors missed by every run
 
 Records
 -------
@@ -156,6 +172,8 @@ Records
    p1_tile_first_placement
    p3_top_first_placement
    p4_top_placement
+   p5_top_row_one
    b1_top_bench_time
    m2_tile_mutants
+   m4_top_mutants
    signoff_excerpts

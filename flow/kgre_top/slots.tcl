@@ -42,6 +42,15 @@ foreach column {1 2 3 4} {
   lappend row_one_x $x
   set x [expr {$x + $tile_width + $channel_x}]
 }
+# Keep each north tile over its own column, whose bus stage serves it
+foreach column {1 2 3 4} left $row_one_x {
+  set column_left [lindex $column_x [expr {$column - 1}]]
+  set column_right [expr {$column_left + [lindex $column_width [expr {$column - 1}]]}]
+  set overlap [expr {min($left + $tile_width, $column_right) - max($left, $column_left)}]
+  if {$overlap < $tile_width / 2} {
+    error "slots: the north tile of column $column overlaps its column by $overlap um only"
+  }
+}
 set row_one_east [expr {[lindex $row_one_x end] + $tile_width}]
 set keep_out_west [expr {[lindex $column_x end] + $tile_width + $margin - $keep_out}]
 if {$row_one_east + $channel_x > $keep_out_west} {
