@@ -1,5 +1,6 @@
 include = "signoff/kgre_tile.limits.toml"
 design = "designs/kgre_tile.json"
+patience = 30
 
 [files]
 synth = "build/kgre_tile/synth/kgre_tile.v"
