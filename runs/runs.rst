@@ -155,6 +155,12 @@ Benches and mutants:
      - Tile 8 of 8 runs, 100% of lines and branches, mutants 24 of 30 (all, open) and 17 of 20,
        gate-level 16 of 16 items; top 12 of 12 runs (466 s), 100% of lines and branches,
        mutants 24 of 30 (all, fail, listed) and 19 of 20, gate-level 24 of 24 items
+   * - M3
+     - 4743ade
+     - Tile bench with every result output checked in every cycle and runs quiet, mixed,
+       reset_steps and tables, through the sign-off command's mutant check with patience 30
+     - 24 of 30 (all, open) and 17 of 20 (control, pass); the prover decides none of the nine
+       survivors, and each was missed by three runs aimed at it
    * - M4
      - 7f98d34
      - Top bench with ERROR read after every clear and RESULT_COUNT across its wrap, each
@@ -175,5 +181,6 @@ Records
    p5_top_row_one
    b1_top_bench_time
    m2_tile_mutants
+   m3_tile_mutants
    m4_top_mutants
    signoff_excerpts
