@@ -468,7 +468,7 @@ What was not checked
 - The workload power comes from a simulation without cell delays, so glitch power is left
   out.
 - R1 was not one ``make signoff`` from a clean checkout, and its mutant bars at both levels
-  are open. The channels beside the tile in the hub column's north slot are 16.4 um against
-  12 um.
+  are open. The top's north row has moved since R1 (run P5), and the sign-off command has not
+  yet run on the moved layout, so the top's figures from R1 belong to the earlier layout.
 - The read-back uses the timing views alone. It applies no on-chip variation derate, because
   a derate on a whole arc of the block would also scale its clock insertion.

@@ -183,4 +183,5 @@ Records
    m2_tile_mutants
    m3_tile_mutants
    m4_top_mutants
+   d1_tile_drc_draws
    signoff_excerpts

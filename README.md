@@ -9,16 +9,20 @@ and has an AHB-Lite register slave on a 400 MHz fabric clock.
 
 ![Finished top level: 16 tiles around the hub with its six SRAMs, keep-out at the northeast corner](doc/layout_top.png)
 
-The picture is the finished top level of run R1 in [runs/](runs/runs.rst), drawn by
-`make picture` from its final DEF: cell and tile outlines in blue (the hub and channels are
-filled), the tiles' M6 supply pins and the SRAMs in yellow, the 60 x 60 um keep-out in red.
+The picture is the finished top level of run P5 in [runs/](runs/runs.rst), drawn by
+`make picture` from its final DEF, which a fresh clone at commit 9579231 rebuilds byte for
+byte: cell and tile outlines in blue (the hub and channels are filled), the tiles' M6 supply
+pins and the SRAMs in yellow, the 60 x 60 um keep-out in red.
 
-**Status: not signed off.** Both levels are routed to GDS at full size (16 tiles) and have been
-through the sign-off command in both modes. The tile's run says SIGNOFF OPEN: every check
-passes but mutants, which is on the pending list. The top's run says SIGNOFF FAIL: 27 checks
-pass, its mutants miss the bar (24 of 30 caught, now on the pending list) and its levels check
-stays open while the tile is open. The RTL is frozen as of commit 8c4a0c6, with the outline
-below.
+**Status: not signed off.** Both levels are routed to GDS at full size (16 tiles). The last
+sign-off runs of both levels are those of R1: the tile's says SIGNOFF OPEN (every check passes
+but mutants, which is on the pending list), and the top's says SIGNOFF FAIL (27 checks pass,
+its mutants missed the bar and its levels check stays open while the tile is open). Since R1
+the north row of tiles stands at the tile pitch (P5), so every channel is under 12 um, the
+benches check more (M3, M4), each own check has a planted fault in the sign-off
+configurations, and the integration notes are written. No single `make signoff` from a clean
+checkout has been run on this state yet. The RTL is frozen as of commit 8c4a0c6, with the
+outline below.
 
 ## Targets and results
 
@@ -27,7 +31,10 @@ sign-off command's runs on the routed layouts that the flow scripts of commit 43
 and that commit e538a56 rebuilds unchanged, with the benches of commit 7b25344 at the top.
 Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and 8 ps hold
 uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR drop come from
-the workload run on the final netlist at the typical corner, with each SRAM at 2 mW.
+the workload run on the final netlist at the typical corner, with each SRAM at 2 mW. Where the
+Run column names another run, the figure is that run's. The top's layout has changed since R1
+(P5), so the top's figures from R1 belong to the earlier north row; the flow's own extraction
+gives P5's finished top +33.9 ps setup and +14.9 ps hold (record P5).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -46,49 +53,63 @@ the workload run on the final netlist at the typical corner, with each SRAM at 2
 | Static IR drop, tile + top | 0.75% + 2.25%, 3% per rail | tile 0.35%, top 0.75% (VDD) and 0.69% (VSS) | R1 |
 | Workload power at 943 ps (TT) | within budget | tile 6.76 mW, top 147.3 mW with 16 tiles at 6.76 mW and six SRAMs at 2 mW | R1 |
 | Clock skew at port registers | 5% of the period or 30 ps | tile 6.6 ps, top 25.5 ps (SS) | R1 |
-| Channels between tiles | at most 12 um | 11.88 um between rows, 16.4 um beside the hub column's north tile (open) | R1 |
+| Channels between tiles | at most 12 um | 11.664 um side by side, 11.88 um between rows and to the hub | P5 (own layout check on its final DEF) |
 | Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer | R1 |
 | Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | R1, CI |
-| Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open) and 17 of 20; top 24 of 30 (open) and 19 of 20 | R1 |
-| DRC, LVS, routing | clean | tile DRC 0 on 36 of 84 windows (17,423 markers of stock rules not judged), LVS and routing pass; top DRC 0 on 423 of 2,112 windows (239,382 stock-rule markers not judged), LVS and routing pass | R1 |
+| Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open) and 17 of 20 (M3); top 24 of 30 (open) and 19 of 20 (R1), 26 of 30 expected with the bench of M4 by planting, not yet confirmed by a mutant run | M3, R1, M4 |
+| DRC, LVS, routing | clean | tile DRC 0 on 79 of 84 windows over five draws (D1; markers of ten stock rules not judged), LVS and routing pass (R1); top DRC 0 on 423 of 2,112 windows (239,382 stock-rule markers not judged), LVS and routing pass | R1, D1 |
 | Scan shift, every chain | passes | 2 tile chains of 2,638 flops; 16 top chains of 5,811 or 5,812 flops and one of 198 | R1 |
 | Outline | about 2:1, frozen | die 651.888 x 314.28 um (2.07:1), tile 114.912 x 64.26 um | frozen |
 
 ## What is closed and what is open
 
 Closed:
-- The specification ([doc/spec.rst](doc/spec.rst)), the interface ([doc/interface.rst](doc/interface.rst))
-  and the review table ([doc/design_review.rst](doc/design_review.rst)).
-- The bit-exact reference model in `model/`, its case generator and tests, and the gather
-  search.
+- The specification ([doc/spec.rst](doc/spec.rst)), the interface ([doc/interface.rst](doc/interface.rst)),
+  the review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes
+  for the SoC ([doc/integration.rst](doc/integration.rst)).
+- The bit-exact reference model in `model/` ([model/README.rst](model/README.rst)), its case
+  generator and tests, and the gather search.
 - The whole RTL at full size (16 tiles), frozen as of 8c4a0c6, bit-exact against the model in
   both testbenches, with 100% line and branch coverage at both levels.
 - Scan stitching by location, clock trees, routing, a scripted repair on the routed wires,
   fill and GDS at both levels, with the tiles' GDS merged into the top's, and the hand-off
-  views (`make handoff`: GDS, LEF, Liberty of each corner, netlist, SPEF and both modes'
-  constraints of each level).
-- The sign-off command on both levels in both modes, and the project's own checks: scan
+  views (`make handoff`: GDS, LEF, Liberty of each corner, netlist, SPEF, both modes'
+  constraints and the scan chain order of each level). The top's abstract leaves the keep-out
+  free, and `make read-views` reads the top's views back as an integrator would.
+- The floorplan: every channel between facing tiles and between a tile and the hub is under
+  12 um since the north row steps at the tile pitch (P5, review R20).
+- The sign-off command on both levels in both modes (R1), and the project's own checks: scan
   shift through every chain, four-state reset, flat timing, clock insertion and skew at every
-  corner and mode, the accumulate loop's slack, utilization, SLVT share, channels, keep-out
-  and the IR drop of both levels together.
+  corner and mode (with registers that no clock reaches counted), the accumulate loop's slack,
+  utilization, SLVT share, channels, keep-out, the IR drop of both levels together and the
+  read-back of the views. Each own check but the IR split and the read-back has a planted fault
+  in the level's sign-off configuration (`tests/faults/`), which the sign-off run shows failing.
 
-Open (each stands in [signoff/pending](signoff/pending)):
-- `kgre_tile:mutants`: 24 of 30 caught in the draw over all modules (bar 26). The six
-  survivors are equivalent or change no port value (record M2), and the prover decides none
-  within its time.
-- `kgre_top:mutants`: 24 of 30 caught (bar 26), 19 of 20 in control logic. The six survivors
-  have no better test yet (record R1). The top's levels check is open while the tile is.
-- `top_floorplan_channels`: 16.4 um beside the tile in the hub column's north slot against
-  12 um, because the hub column is 9 um wider than a tile so that the hub starts at 52%. The
-  frozen outline keeps it.
-- The top bench takes about 465 s in the simulator that sign-off uses against the 40 s aim
-  (1,900 gated clocks across 16 tiles), so a whole top sign-off run takes about two hours, most
-  of it mutants and DRC. CI runs the top's bench and coverage only.
-- DRC runs on windows that the sign-off command draws: 36 of 84 in the tile and 423 of 2,112 in
-  the top. Markers of the ten rules that stock ASAP7 blocks break too are not judged.
-- R1 ran its steps one at a time by hand and through `make signoff`, not as one `make signoff`
-  from a clean checkout. Commit e538a56's clean rebuild gave the same final DEF, netlist, SPEF
-  and GDS geometry.
+Open (the mutant items stand in [signoff/pending](signoff/pending)):
+- No single `make signoff` from a clean checkout has run on this state. A fresh clone at
+  commit 9579231 rebuilt both levels (the tile byte for byte as in R1, the top as in P5), but
+  the sign-off runs of both levels and the own checks on it have not been made, so R1 stays the
+  last sign-off.
+- `kgre_tile:mutants`: 24 of 30 caught in the draw over all modules (bar 26). The six survivors
+  are argued equivalent or without port effect, none proved: the prover decides none, also
+  with `patience = 30`, and each was missed by three runs aimed at it (M3).
+- `kgre_top:mutants`: 24 of 30 in R1 (bar 26), 19 of 20 in control logic. The bench of M4
+  catches two more survivors when they are planted by hand, but no mutant run has confirmed
+  it. The other four are argued to change no port value. The top's levels check is open while
+  the tile is.
+- The top bench takes about 450 s in the simulator that sign-off uses against the 40 s aim,
+  and 200 s more since M4's run across a wrap of RESULT_COUNT. Record B1 gives the cause: the
+  1,918 gated clocks of 16 idle tiles are evaluated at every clock edge during the 21 Gram
+  builds of 67,210 cycles, and no change to the clock-gate wrapper can reach the sign-off
+  command's own model of the cell. A whole top sign-off run takes about two hours or more.
+- DRC runs on windows that the sign-off command draws: 79 of the tile's 84 over five draws
+  (D1), 423 of the top's 2,112 in one. Markers of the ten rules that stock ASAP7 blocks break
+  too are not judged.
+- The IR split check and the read-back of the views have no planted fault in the sign-off
+  configuration, because each reads a result that only exists after the sign-off run (the
+  top's report and the clock tree figures). Both were seen to fail on bad inputs by hand.
+- The column bus registers stand far from some of their columns (tiles in rows 3 and 4 are fed
+  over 200 to 280 um with up to 13 buffers). Timing is met, so the placement was left as it is.
 
 ## Using the repository
 
@@ -117,6 +138,8 @@ empty home folder it passed 7 of 7 steps in 15 minutes at commit 5e55c7c.
 
 `make signoff` runs outside continuous integration. Its own checks are `scan-sim-tile`,
 `scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top` and
-`check-ir` (in `mk/checks.mk`), and `flat-timing`, `clock-tree-tile`, `clock-tree-top` and
-`accumulate-slack` (in `mk/timing.mk`); each can also run alone on the layouts in `build/`.
+`check-ir` (in `mk/checks.mk`), `flat-timing`, `clock-tree-tile`, `clock-tree-top` and
+`accumulate-slack` (in `mk/timing.mk`), and `read-views` (in `mk/handoff.mk`). Each can also
+run alone on the layouts in `build/`. `SIGNOFF_JOBS` sets the sign-off command's jobs apart
+from the layout's `THREADS`.
 Only SIGNOFF PASS at both levels, with these checks passing, is signed off.
