@@ -122,6 +122,24 @@ Runs of the first routed pass that changed something before R1 (record
      - Gate-level runs failed from random starts at core cycle 2, before reset acted; bench
        fixed in 7b25344
 
+After R1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+   * - S5
+     - 9579231
+     - Both levels rebuilt in a fresh clone with an empty build folder, then the sign-off
+       command on the top with ``--only slack,electrical,grid,routing,ir,lvs``
+     - Tile final DEF byte for byte R1's, top final DEF byte for byte P5's; grid 7 of 7,
+       electrical 13 of 13, slack 36 of 36 (worst setup +48.6 ps at SS, worst hold +14.4 ps at
+       FF, read from the slack reports), LVS 7 of 7, routing 6 of 6; IR not finished when
+       the record was written
+
 Benches and mutants:
 
 .. list-table::

@@ -33,8 +33,10 @@ Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and 8 ps h
 uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR drop come from
 the workload run on the final netlist at the typical corner, with each SRAM at 2 mW. Where the
 Run column names another run, the figure is that run's. The top's layout has changed since R1
-(P5), so the top's figures from R1 belong to the earlier north row; the flow's own extraction
-gives P5's finished top +33.9 ps setup and +14.9 ps hold (record P5).
+(P5), so the top's figures from R1 belong to the earlier north row. On P5's layout, rebuilt in
+a fresh clone at commit 9579231, the sign-off command's slack check passes with +48.6 ps setup
+at SS and +14.4 ps hold at FF, and its grid, electrical, LVS and routing checks pass (run S5,
+a partial run).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
