@@ -137,8 +137,8 @@ After R1:
        command on the top with ``--only slack,electrical,grid,routing,ir,lvs``
      - Tile final DEF byte for byte R1's, top final DEF byte for byte P5's; grid 7 of 7,
        electrical 13 of 13, slack 36 of 36 (worst setup +48.6 ps at SS, worst hold +14.4 ps at
-       FF, read from the slack reports), LVS 7 of 7, routing 6 of 6; IR not finished when
-       the record was written
+       FF), LVS 7 of 7, routing 6 of 6, IR 2 of 2 (0.64% of VDD, static); SIGNOFF PARTIAL
+       in 28 minutes
 
 Benches and mutants:
 

@@ -35,8 +35,8 @@ the workload run on the final netlist at the typical corner, with each SRAM at 2
 Run column names another run, the figure is that run's. The top's layout has changed since R1
 (P5), so the top's figures from R1 belong to the earlier north row. On P5's layout, rebuilt in
 a fresh clone at commit 9579231, the sign-off command's slack check passes with +48.6 ps setup
-at SS and +14.4 ps hold at FF, and its grid, electrical, LVS and routing checks pass (run S5,
-a partial run).
+at SS and +14.4 ps hold at FF, the static IR drop is 0.64%, and its grid, electrical, LVS and
+routing checks pass (run S5, a partial run).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -136,7 +136,7 @@ mutants and both levels' coverage through the sign-off command, runs every bench
 four states with the four-state reset check, and takes the tile through placement with its
 constraint, placement and supply checks, an equivalence proof against the RTL, the early
 sign-off of both levels, and the floorplan and scan chain check. In a fresh clone with an
-empty home folder it passed 7 of 7 steps in 15 minutes at commit 5e55c7c.
+empty home folder it passed 7 of 7 steps in 26 minutes at commit 04b7223, with a sign-off run on the same machine beside it (the top bench step took 695 s and the flow 1,558 s).
 
 `make signoff` runs outside continuous integration. Its own checks are `scan-sim-tile`,
 `scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top` and
