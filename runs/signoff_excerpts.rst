@@ -74,3 +74,26 @@ Top (``signoff run signoff/kgre_top.toml -j 10 --record``)::
            fail kgre_tile: build/signoff/kgre_tile/report.json says OPEN [open: listed at the block's level]
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF FAIL kgre_top (not signed off): 27 passed; failed: mutants; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+S5: the top on P5's layout, partial run
+---------------------------------------
+
+From a fresh clone at commit 9579231 with an empty build folder, after ``make handoff``,
+``signoff run signoff/kgre_top.toml --only slack,electrical,grid,routing,ir,lvs -j 10``
+(lines cut at 110 characters)::
+
+   PASS  grid         7 of 7 items passed, 555 s
+   PASS  electrical   13 of 13 items passed, 593 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        36 of 36 items passed, 595 s
+           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: kgre_tile
+   PASS  lvs          7 of 7 items passed, 957 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+           note: traced to their pins, and not checked inside: kgre_tile
+   PASS  routing      6 of 6 items passed, 1040 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 1678 s
+           note: static, with ideal supplies: VDD over its 30 pin shapes on M9; VSS over its 30 pin shapes on M9
+   SIGNOFF PARTIAL kgre_top (not signed off): 6 passed; not run: lock, design, bench, coverage, mutants, gatesim,
