@@ -386,6 +386,10 @@ def facing_gap(first, second):
     return None, None
 
 
+def gap_width(gap, direction, scale):
+    return ((gap[2] - gap[0]) if direction == "across" else (gap[3] - gap[1])) / scale
+
+
 def measure_channels(block, settings):
     # A channel is the clear strip between a tile and a tile or the hub that
     # faces it across one edge. Gaps with another block inside them are no
@@ -403,7 +407,7 @@ def measure_channels(block, settings):
             gap, direction = facing_gap(first, second)
             if gap is None or any(overlaps(gap, other) for other, _ in blocks):
                 continue
-            width = ((gap[2] - gap[0]) if direction == "across" else (gap[3] - gap[1])) / scale
+            width = gap_width(gap, direction, scale)
             kind = "hub" if "hub" in (first_kind, second_kind) else direction
             tile = first if first_kind == "tile" else second
             if width > widest[kind][0]:
@@ -412,8 +416,8 @@ def measure_channels(block, settings):
 
 
 def measure_corner(block):
-    # The open corner west of and below the keep-out is part of the slot that
-    # the keep-out takes, so it is reported here but not held to the channel limit.
+    # The open area west of and below the keep-out faces no block across it, so
+    # it is reported here but not held to the channel limit.
     scale = block.getDbUnitsPerMicron()
     region = keep_out_region(block)
     tiles = [corners(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getName() == TILE_MASTER]
@@ -422,7 +426,7 @@ def measure_corner(block):
         gap, direction = facing_gap(tile, region)
         if gap is None or any(overlaps(gap, other) for other in tiles):
             continue
-        width = ((gap[2] - gap[0]) if direction == "across" else (gap[3] - gap[1])) / scale
+        width = gap_width(gap, direction, scale)
         side = "west" if direction == "across" else "south"
         gaps.append(f"{width:.3f} um {side} of it from the tile at "
                     f"({round(tile[0] / scale, 3)}, {round(tile[1] / scale, 3)})")
