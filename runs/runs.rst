@@ -139,6 +139,20 @@ After R1:
        electrical 13 of 13, slack 36 of 36 (worst setup +48.6 ps at SS, worst hold +14.4 ps at
        FF), LVS 7 of 7, routing 6 of 6, IR 2 of 2 (0.64% of VDD, static); SIGNOFF PARTIAL
        in 28 minutes
+   * - F1
+     - 606c423 (faults), on R1's layouts
+     - The sign-off command's faults check alone on each level, with a planted fault for each
+       own check
+     - Tile 5 of 5; top 4 of 5: the keep-out fault's clean copy failed on R1's 16.4 um
+       channel, which P5 removes; not yet run on P5's layout
+   * - D1
+     - 9579231 (the tile of R1)
+     - The tile's DRC with seeds 2 to 5
+     - 0 judged markers in every draw, 79 of 84 windows over five draws
+   * - C2
+     - 04b7223
+     - Continuous integration in a fresh clone with an empty home folder
+     - 7 of 7 steps in 26 minutes, beside S5 on the same machine
 
 Benches and mutants:
 
@@ -173,6 +187,11 @@ Benches and mutants:
      - Tile 8 of 8 runs, 100% of lines and branches, mutants 24 of 30 (all, open) and 17 of 20,
        gate-level 16 of 16 items; top 12 of 12 runs (466 s), 100% of lines and branches,
        mutants 24 of 30 (all, fail, listed) and 19 of 20, gate-level 24 of 24 items
+   * - B1 again
+     - b25e4cd
+     - The top bench through the sign-off command, timed per run and profiled
+     - 12 of 12 pass in 451.6 s, about 3,370 core cycles a second; most time goes to idle tiles
+       during Gram builds, and no fix inside the frozen RTL was found
    * - M3
      - 4743ade
      - Tile bench with every result output checked in every cycle and runs quiet, mixed,

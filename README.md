@@ -107,6 +107,8 @@ Open (the mutant items stand in [signoff/pending](signoff/pending)):
 - DRC runs on windows that the sign-off command draws: 79 of the tile's 84 over five draws
   (D1), 423 of the top's 2,112 in one. Markers of the ten rules that stock ASAP7 blocks break
   too are not judged.
+- The top's faults check passed 4 of 5 on R1's layouts (F1), because the keep-out fault's clean
+  copy failed on R1's 16.4 um channel. It has not been run on P5's layout.
 - The IR split check and the read-back of the views have no planted fault in the sign-off
   configuration, because each reads a result that only exists after the sign-off run (the
   top's report and the clock tree figures). Both were seen to fail on bad inputs by hand.
