@@ -20,7 +20,7 @@ flat_spef = $(subst CORNER,$(TIMING_CORNER_NAME_$(2)),$(1))
 SIGNOFF_TOP_REPORT ?= $(PROJECT)/build/signoff/kgre_top/report.json
 TIMING_RUN = python3 $(PROJECT)/scripts/timing_checks.py session --session '$(TIMING_SESSION)'
 
-.PHONY: flat-timing clock-tree-tile clock-tree-top accumulate-slack
+.PHONY: flat-timing flat-timing-sessions clock-tree-tile clock-tree-top accumulate-slack
 
 # Liberty files of each level at every corner, as the flow reads them
 $(TIMING_BUILD)/libs_%.txt: FORCE
@@ -44,12 +44,21 @@ flat_session = $(TIMING_RUN) --label "flat $(1)" --script $(PROJECT)/flow/flat_t
   --env TIMING_SDC=$(TIMING_CONSTRAINTS)/kgre_top.func.sdc --env 'TIMING_CHECKS=$(2)' \
   --env TIMING_OUT=$(FLAT) --log $(FLAT)/$(1).log --figures $(FLAT)/$(1).txt
 
+# The two corners' sessions, which fail on a missed slack or an unread wire
+flat_sessions = status=0; { rm -rf $(FLAT) && mkdir -p $(FLAT); } || status=1; \
+  $(call flat_session,slow,setup hold) || status=1; \
+  $(call flat_session,fast,hold) || status=1
+
+# flat-timing-sessions times the die alone. It needs no sign-off report, so
+# the sign-off run's fault on flat timing runs it while its report is unwritten.
+flat-timing-sessions: $(TIMING_BUILD)/libs_kgre_top.txt
+	@$(flat_sessions); \
+	if [ $$status -ne 0 ]; then echo "flat-timing-sessions: FAIL"; else echo "flat-timing-sessions: PASS"; fi; \
+	exit $$status
+
+# flat-timing also compares the flat figures with the top's sign-off report.
 flat-timing: $(TIMING_BUILD)/libs_kgre_top.txt
-	@rm -rf $(FLAT)
-	@mkdir -p $(FLAT)
-	@status=0; \
-	$(call flat_session,slow,setup hold) || status=1; \
-	$(call flat_session,fast,hold) || status=1; \
+	@$(flat_sessions); \
 	python3 $(PROJECT)/scripts/timing_checks.py compare --flat $(FLAT)/slow.txt --flat $(FLAT)/fast.txt \
 	  --report $(SIGNOFF_TOP_REPORT) --layout $(TIMING_TOP_FINAL).v --layout $(TIMING_TILE_FINAL).v || status=1; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; else echo "flat-timing: PASS"; fi; \

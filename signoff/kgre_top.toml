@@ -137,7 +137,7 @@ needs = ["build/kgre_top/results/asap7/kgre_top/base/6_final.def", "build/kgre_t
 [[fault]]
 name = "tile_result_port_detour"
 build = "python3 tests/faults/spef_fault.py load build/kgre_tile/results/asap7/kgre_tile/base/6_final.spef --net res_toggle --ff 100"
-command = "make flat-timing"
+command = "make flat-timing-sessions"
 says = "flat slow: MISS setup slack"
 needs = ["build/kgre_top/results/asap7/kgre_top/base/6_final.v", "build/kgre_top/results/asap7/kgre_top/base/6_final.spef", "build/kgre_tile/results/asap7/kgre_tile/base/6_final.v", "build/kgre_tile/results/asap7/kgre_tile/base/6_final.spef"]
 
