@@ -8,9 +8,10 @@ clock of 943 ps and an AHB-Lite fabric clock of 2.5 ns, and it is scanned at 100
 ports, formats and registers are in the specification, and what is seen at the ports is in
 the interface description.
 
-The block is not signed off. Every figure below names the run that made it. Run R1 is the
-first routed pass of both levels (see the run record "R1: first routed pass of both levels"),
-and the figures will be replaced by those of the clean sign-off run when it has been made.
+The block is not signed off: the tile's mutant bar is open (see the last section). Every
+figure below names the run that made it. Run R2 is one ``make signoff`` from a clean checkout
+at commit 7bc59dd (see the run record "R2: one clean sign-off of both levels"); run R1 is the
+first routed pass, whose top had an earlier north row of tiles.
 
 Views
 -----
@@ -46,7 +47,9 @@ Some figures rest on a model that is not characterized, and are estimates:
   read it too, with twice the derate of the cells, so every figure of a path through an SRAM
   at SS or FF is an estimate. The SRAMs have no layout, so their cells in the GDS are empty
   and must be filled by the memories that you use, which must match their abstract. They
-  have no power view and count as 2 mW each, so power and IR drop are estimates.
+  have no characterized power: sign-off counts the nominal clock energy and leakage of their
+  Liberty view (about 3.0 mW each in the workload) and 2 mW more for each, so power and IR
+  drop are estimates, and high ones.
 - At the top, every tile is its own abstract and timing view. Flat timing, with every tile
   as its routed netlist, checks the top's timing against it (own check ``flat-timing``).
 - The top's own timing view is an abstract of its routed layout. The figures of the read-back
@@ -80,50 +83,50 @@ in both modes.
      - FF
      - Run
    * - core_clk at the top's registers, mean (the balance point)
-     - 417.8
-     - 309.5
-     - 248.4
-     - R1
+     - 400.6
+     - 298.7
+     - 241.5
+     - R2
    * - core_clk at the top's registers, min to max
-     - 400.4 to 437.3
-     - 297.6 to 331.9
-     - 238.1 to 271.8
-     - R1
+     - 383.0 to 421.5
+     - 283.3 to 315.9
+     - 228.0 to 256.8
+     - R2
    * - core_clk at the top's port registers, mean and skew
-     - 413.7, 25.5
-     - 309.6, 23.3
-     - 250.9, 22.9
-     - R1
+     - 408.1, 25.9
+     - 305.4, 22.8
+     - 247.6, 21.0
+     - R2
    * - core_clk at the tiles' clock pins, min to max
-     - 233.0 to 251.4
-     - 177.3 to 190.0
-     - 146.5 to 158.8
-     - R1
+     - 222.2 to 235.1
+     - 170.8 to 181.9
+     - 140.3 to 152.8
+     - R2
    * - core_clk inside a tile, mean
      - 186.2
      - 133.3
      - 104.5
-     - R1
+     - R2
    * - core_clk at the tiles' registers, mean (flat timing)
-     - 411.5
+     - 396.6
      - not run
-     - 250.0
-     - R1
+     - 243.1
+     - R2
    * - core_clk at the SRAMs, min to max
-     - 408.7 to 428.6
-     - 306.8 to 315.8
-     - 249.6 to 251.9
-     - R1
+     - 393.6 to 402.5
+     - 294.9 to 300.8
+     - 240.1 to 243.9
+     - R2
    * - fab_clk at the fabric registers, mean and skew
-     - 103.7, 1.7
-     - 74.1, 4.4
-     - 57.9, 5.7
-     - R1
+     - 105.3, 5.6
+     - 75.1, 2.9
+     - 58.7, 4.0
+     - R2
    * - core_clk clock tree path of the timing view, min to max at 0 ps slew
-     - 362.5 to 433.4
-     - 275.2 to 329.7
-     - 226.9 to 270.5
-     - R1
+     - 354.3 to 418.6
+     - 270.0 to 314.5
+     - 219.1 to 258.7
+     - R2
 
 The timing views carry the same insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin, which a tree builder can read. Time the block
@@ -247,19 +250,19 @@ The pins are 0.024 x 0.084 um shapes at the die edge, on the kit's tracks.
      - M4
      - y 128.928 to 185.376, pitch 0.288
      - 197
-     - R1
+     - R2
    * - East
      - Result stream, from ``res_tvalid`` to ``res_tdata[31]``
      - M4
      - y 152.352 to 161.856, pitch 0.288
      - 34
-     - R1
+     - R2
    * - South
      - ``scan_in``, ``scan_en``, ``test_mode``, resets, clocks, AHB-Lite, ``scan_out``
      - M5
      - x 301.92 to 349.92, pitch 0.384 (``core_clk`` at 309.6)
      - 126
-     - R1
+     - R2
 
 The west and east pins sit on the channel between tile rows 2 and 3, and the south pins under
 the middle of the hub.
@@ -270,12 +273,11 @@ Keep-out
 A square of 60 x 60 um at the northeast corner (x from 591.888 to 651.888 um, y from 254.28 to
 314.28 um) is left for the die's process and thermal monitor and its analog supply. The block
 has no shape in it on any layer, in its DEF and on every GDS layer (own check
-``check-layout-top``, R1), and its M9 straps over that column end 1 um below it.
+``check-layout-top``, R2), and its M9 straps over that column end 1 um below it.
 
 The abstract shows the keep-out as free. The router writes an obstruction over the whole
 outline on every layer, so the flow cuts the keep-out, taken from the placement blockage of the
-final DEF, out of each obstruction before the abstract is handed off. The abstract of R1 was
-written before this step and obstructs the keep-out too.
+final DEF, out of each obstruction before the abstract is handed off.
 
 Power
 -----
@@ -311,23 +313,24 @@ shared as 0.75% inside a tile and 2.25% at the top.
    * - Drop inside a tile, worst rail
      - 0.75%
      - 0.352%
-     - R1
+     - R2
    * - Drop at the top, VDD
      - 2.25%
      - 0.750% (5.25 mV, at tile 10)
-     - R1
+     - R2
    * - Drop at the top, VSS
      - 2.25%
-     - 0.695% (4.86 mV, at tile 5)
-     - R1
+     - 0.739% (5.17 mV, at tile 0)
+     - R2
    * - Drop of both levels (own check ``check-ir``)
      - 3%
-     - 1.103%
-     - R1
+     - 1.102%
+     - R2
    * - Power of the workload at 943 ps, estimate
      - none
-     - 147.3 mW, 138.2 mW of it in the tiles and SRAMs
-     - R1
+     - 148.0 mW: tiles 108.2 mW (16 x 6.76), SRAMs 30.0 mW (18.0 from
+       their Liberty view and 6 x 2 stated), the top's own cells 9.8 mW
+     - R2
 
 Scan
 ----
@@ -350,18 +353,18 @@ to its scan output, is in the layout's report ``scan_chains.txt`` of each level.
    * - 2, 5, 11, 12, 15
      - core_clk
      - 5,812 (two tile chains of 2,638 and 536 top flops)
-     - R1
+     - R2
    * - 0, 1, 3, 4, 6 to 10, 13, 14
      - core_clk
      - 5,811 (two tile chains of 2,638 and 535 top flops)
-     - R1
+     - R2
    * - 16
      - fab_clk
      - 198
-     - R1
+     - R2
 
 A pattern was shifted through every chain of the routed netlists, with each tile as its own
-netlist (own check ``scan-sim-top``, R1, pass). In functional mode a scan output follows the
+netlist (own check ``scan-sim-top``, R2, pass). In functional mode a scan output follows the
 last flop of its chain and has no defined value.
 
 Reading the views back
@@ -387,88 +390,88 @@ and the figures of ``make clock-tree-top``.
      - FF
      - Run
    * - Channel inputs
-     - 136.5 / 131.9
-     - 232.1 / 93.8
-     - 284.6 / 70.0
-     - R1
+     - 119.9 / 137.1
+     - 215.7 / 98.0
+     - 265.6 / 71.6
+     - R2
    * - ``chan_tready``
-     - 159.8 / 240.2
-     - 232.7 / 175.2
-     - 274.7 / 138.1
-     - R1
+     - 146.6 / 243.1
+     - 214.6 / 186.9
+     - 253.4 / 156.1
+     - R2
    * - Group inputs
-     - 155.7 / 146.3
-     - 275.4 / 102.0
-     - 341.0 / 76.1
-     - R1
+     - 147.8 / 180.9
+     - 267.1 / 126.1
+     - 328.6 / 93.2
+     - R2
    * - ``grp_tready``
-     - 200.5 / 298.4
-     - 283.7 / 218.5
-     - 331.7 / 174.2
-     - R1
+     - 224.0 / 280.9
+     - 305.6 / 201.8
+     - 351.8 / 158.7
+     - R2
    * - ``res_tready``
-     - 137.5 / 160.5
-     - 242.3 / 115.6
-     - 296.7 / 85.8
-     - R1
+     - 146.1 / 147.6
+     - 244.2 / 104.6
+     - 296.9 / 80.7
+     - R2
    * - Result outputs
-     - 162.0 / 177.4
-     - 263.8 / 127.5
-     - 319.7 / 99.1
-     - R1
+     - 166.5 / 225.0
+     - 264.7 / 161.4
+     - 315.0 / 123.2
+     - R2
    * - AHB-Lite inputs
-     - 798.8 / 65.0
-     - 1,032.0 / 43.1
-     - 1,158.9 / 29.6
-     - R1
+     - 807.6 / 68.4
+     - 1,036.7 / 44.1
+     - 1,162.2 / 29.1
+     - R2
    * - AHB-Lite outputs
-     - 1,290.8 / 126.5
-     - 1,354.1 / 82.7
-     - 1,389.5 / 56.3
-     - R1
+     - 1,235.4 / 130.7
+     - 1,319.1 / 84.8
+     - 1,365.2 / 58.1
+     - R2
    * - Core scan inputs / outputs
-     - 162.4 / 252.8, 266.4 / 111.4
-     - 371.3 / 164.2, 446.4 / 73.6
-     - 491.4 / 113.0, 547.4 / 52.4
-     - R1
+     - 248.0 / 257.7, 299.3 / 137.8
+     - 414.3 / 165.5, 469.5 / 90.3
+     - 506.5 / 113.0, 564.6 / 62.2
+     - R2
    * - Fabric scan input / output
-     - 1,337.1 / 90.8, 1,268.6 / 172.3
-     - 1,385.9 / 51.6, 1,336.2 / 115.3
-     - 1,409.8 / 31.0, 1,374.2 / 82.5
-     - R1
+     - 1,348.2 / 80.6, 1,290.1 / 151.6
+     - 1,391.3 / 46.8, 1,351.9 / 99.7
+     - 1,413.1 / 28.8, 1,386.2 / 70.1
+     - R2
 
-The read-back of R1 found the following:
+The read-back of R2 found the following:
 
 - Every view has the 357 pin bits of the wrapper, and every port but the clocks, the resets,
   the scan controls and the four unused AHB-Lite pins reaches a check. Every group meets its
   budget at every corner.
 - The balance point matters. With your registers clocked when the clock reaches ``core_clk``,
-  the same run misses hold by up to 286 ps at SS and 178 ps at FF at the stream inputs, and
-  setup by up to 258 ps at the outputs.
+  the read-back of R1's views misses hold by up to 286 ps at SS and 178 ps at FF at the
+  stream inputs, and setup by up to 258 ps at the outputs.
 - The abstract has the frozen outline, class BLOCK, 197 pins on the west edge and 34 on the
   east on M4, 126 on the south edge on M5, and 30 VDD and 30 VSS straps on M9, none in the
   keep-out.
-- The abstract of R1 obstructs the whole outline on all 16 of its layers, from the threshold
-  layers through M1 to M9 and the Pad layer, and over the keep-out this fails the read-back. A
-  copy with the keep-out cut out by the flow's step passes. Over the rest of the block the
-  obstructions also cover M9 and the Pad layer above the supply pins, so your tools will see
-  the straps only at their pin shapes.
+- The abstract obstructs the whole outline on all 16 of its layers, from the threshold layers
+  through M1 to M9 and the Pad layer, except the keep-out, which is free on every layer. Over
+  the rest of the block the obstructions also cover M9 and the Pad layer above the supply
+  pins, so your tools will see the straps only at their pin shapes.
 
 What was not checked
 --------------------
 
-- DRC ran on the windows that the sign-off command draws, 36 of 84 in the tile and 423 of
-  2,112 in the top (R1). Markers of the ten rules that stock ASAP7 blocks break too were not
+- DRC ran on the windows that the sign-off command draws: 79 of the tile's 84 over five
+  draws (record D1), and 423 of the top's 2,112 in each draw of the top (R2, record D2). Markers of the ten rules that stock ASAP7 blocks break too were not
   judged.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted
   no device.
-- The SRAMs have no layout, no power view and a typical timing view only (above).
+- The SRAMs have no layout, no characterized power and a typical timing view only (above).
 - The IR drop is static, with ideal supplies on every M9 strap, and no bump or package was
   modelled. No electromigration check was made.
 - The workload power comes from a simulation without cell delays, so glitch power is left
   out.
-- R1 was not one ``make signoff`` from a clean checkout, and its mutant bars at both levels
-  are open. The top's north row has moved since R1 (run P5), and the sign-off command has not
-  yet run on the moved layout, so the top's figures from R1 belong to the earlier layout.
+- The tile's mutant bar is open: 24 of 30 caught against 26, with six survivors argued
+  equivalent or without port effect and none proved by the sign-off command's prover. The
+  top's run of R2 needed two mends after it (a stale pending row and the flat timing fault's
+  clean copy), each checked alone; no whole run has confirmed the top's verdict since.
 - The read-back uses the timing views alone. It applies no on-chip variation derate, because
   a derate on a whole arc of the block would also scale its clock insertion.

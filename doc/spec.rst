@@ -484,7 +484,8 @@ A tile has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and its
 are its supply pins. The top has the same rails and straps in the hub and channels, M7 straps
 at 10.8 um over everything (the tiles' M6 pins included), and an M8 and M9 mesh at 21.6 um,
 with no metal in the keep-out. The static drop of 3% per rail is shared as 0.75% inside a
-tile and 2.25% at the top, and each SRAM counts as 2 mW.
+tile and 2.25% at the top, and each SRAM counts as 2 mW on top of the nominal clock energy
+and leakage of its Liberty view.
 
 The core clock enters at the hub's south edge and is balanced to the tiles' clock pins,
 allowing for each tile's own insertion delay, with the SRAMs on the register tree. The fabric

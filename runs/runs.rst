@@ -4,7 +4,7 @@ Runs
 Every run below is at 943 ps. Timing is at the SS corner with 5% OCV derates and 28 ps of
 setup uncertainty. Up to P4 it is from placement with estimated wires and the SRAMs'
 typical-only view, so each slack is an estimate, and hold, overflow and DRC are not measured.
-R1 is timed by the sign-off command on the routed layouts with extracted wires, hold at FF. Area is
+R1 and R2 are timed by the sign-off command on the routed layouts with extracted wires, hold at FF. Area is
 standard-cell area without macros. The records after the table give the runs that decided
 something.
 
@@ -153,6 +153,14 @@ After R1:
      - 04b7223
      - Continuous integration in a fresh clone with an empty home folder
      - 7 of 7 steps in 26 minutes, beside S5 on the same machine
+   * - R2
+     - 7bc59dd
+     - One ``make signoff`` in a fresh clone with an empty build folder: both levels to GDS,
+       the sign-off command on the tile and the top, and the own checks
+     - Tile SIGNOFF OPEN (mutants 24 of 30); top SIGNOFF FAIL on a stale pending row (its
+       mutants 26 of 30 and 19 of 20 meet both bars) and on the flat timing fault's clean copy,
+       both mended in 47a8004 (faults 4 of 4 on R2's layouts); every own check passes; top
+       setup +48.6 ps (SS), hold +14.4 ps (FF); 2 hours 32 minutes
 
 Benches and mutants:
 
@@ -212,6 +220,7 @@ Records
    :maxdepth: 1
 
    r1_first_routed
+   r2_clean_signoff
    p1_tile_first_placement
    p3_top_first_placement
    p4_top_placement

@@ -20,17 +20,17 @@ kgre_top,bench_group_interval_cycles,15.901
 kgre_top,bench_tiles,16
 kgre_top,bench_workload_end_ns,73850.8
 kgre_top,bench_workload_start_ns,63949.8
-kgre_top,cell_area_um2,8279.97
+kgre_top,cell_area_um2,8245.16
 kgre_top,core_area_um2,202793
 kgre_top,die_area_um2,204875
 kgre_top,excepted_endpoints,324
 kgre_top,exceptions,20
 kgre_top,group_interval_x_tiles,254.416
-kgre_top,hold_slack_ns,0.014288
+kgre_top,hold_slack_ns,0.014414
 kgre_top,max_delays_ns,3.443
 kgre_top,period_ns,0.943
-kgre_top,power_mw,147.253
-kgre_top,setup_slack_ns,0.028001
+kgre_top,power_mw,147.991
+kgre_top,setup_slack_ns,0.048575
 kgre_top,synth_cells,29951
 kgre_top,timed_endpoints,41536
-kgre_top,wire_length_um,741914
+kgre_top,wire_length_um,754424

@@ -1,79 +1,161 @@
 Sign-off report excerpts
 ========================
 
-These lines come from run R1 (see ``r1_first_routed.rst``), the sign-off command on the
-routed layouts of both levels. Notes that only list excluded coverage points are left out.
+These lines come from run R2 (see "R2: one clean sign-off of both levels"), the sign-off
+command on the routed layouts of both levels through ``make signoff`` in a fresh clone at
+commit 7bc59dd with an empty build folder. Lines are cut at 110 characters, and the notes that
+only list excluded coverage points are left out. The lock check has nothing to compare in a
+fresh clone outside the project's folder; ``signoff lock`` in the project says LOCK PASS.
 
-Tile (``signoff run signoff/kgre_tile.toml -j 8 --record``, through ``make signoff``)::
+Tile (``signoff run signoff/kgre_tile.toml -j 12 --record``)::
 
-   PASS  placement    4 of 4 items passed, 30 s
-   PASS  size         2 of 2 items passed, 54 s
-   PASS  design       14 of 14 items passed, 56 s
-   PASS  grid         7 of 7 items passed, 58 s
-   PASS  structure    7 of 7 items passed, 59 s
-   PASS  lvs          7 of 7 items passed, 176 s
-           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  equiv        5 of 5 items passed, 182 s
-   PASS  parasitics   3 of 3 items passed, 210 s
-   PASS  electrical   13 of 13 items passed, 210 s
-   PASS  slack        30 of 30 items passed, 213 s
-   PASS  corners      11 of 11 items passed, 214 s
-   PASS  routing      6 of 6 items passed, 277 s
-   PASS  crossings    2 of 2 items passed, 349 s
-   PASS  bench        11 of 11 items passed, 470 s
-   PASS  coverage     10 of 10 items passed, 626 s
-   PASS  exceptions   3 of 3 items passed, 700 s
-   PASS  constrained  19 of 19 items passed, 701 s
-   PASS  clocks       10 of 10 items passed, 701 s
-   PASS  sdc          20 of 20 items passed, 701 s
-   PASS  gatesim      16 of 16 items passed, 934 s
-   PASS  rtl          6 of 6 items passed, 996 s
-           note: not a full proof: 467 of 15863 compare points rest on 20000 random cycles
-   PASS  drc          3 of 3 items passed, 1031 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 27 s
+   PASS  grid         7 of 7 items passed, 46 s
+   PASS  size         2 of 2 items passed, 57 s
+           note: the design has 24322 of the 52000 cells planned
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 63 s
+           note: constant outputs that are listed: 1
+   PASS  bench        15 of 15 items passed, 110 s
+   PASS  equiv        5 of 5 items passed, 158 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1]
+   PASS  crossings    2 of 2 items passed, 170 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names 
+   PASS  parasitics   3 of 3 items passed, 187 s
+   PASS  electrical   13 of 13 items passed, 187 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        30 of 30 items passed, 190 s
+   PASS  corners      11 of 11 items passed, 191 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  coverage     10 of 10 items passed, 192 s
+   PASS  routing      6 of 6 items passed, 229 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  lvs          7 of 7 items passed, 266 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+   PASS  exceptions   3 of 3 items passed, 438 s
+   PASS  clocks       10 of 10 items passed, 439 s
+   PASS  constrained  19 of 19 items passed, 439 s
+   PASS  sdc          20 of 20 items passed, 439 s
+   PASS  gatesim      24 of 24 items passed, 693 s
+   PASS  drc          3 of 3 items passed, 732 s
            note: the deck ran on 36 of the die's 84 windows; --seed draws others
            note: 17423 markers lie in 10 rules that stock blocks break too, and are not judged
-   PASS  power        3 of 3 items passed, 1113 s
-   OPEN  mutants      1 of 2 items passed, 1121 s
-           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
-   PASS  ir           2 of 2 items passed, 1174 s
+   OPEN  mutants      1 of 2 items passed, 790 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent); see /var/cache/kgre/r2_bui
+           note: survivor 5 (all): rtl/kgre_rsqrt.sv:287: bit 4 of 's3_seed * s3_newton' stuck at 0, in the logic
+           note: survivor 8 (all): rtl/kgre_rate.sv:232: u_rate.p3_product[40] inverted in '{p3_product, 7'd0} >>
+           note: survivor 9 (all): rtl/kgre_tile_regs.sv:314: 'write_valid & ~write_to_w' stuck at 1 in 'write_va
+           note: survivor 10 (all): rtl/kgre_rate.sv:74: bit 0 of a constant inverted in 'if (core_rst) begin', i
+           note: survivor 18 (all): rtl/kgre_tile_regs.sv:138: bit 14 of a constant inverted in 'if (core_rst) be
+           note: survivor 25 (all): rtl/kgre_cmac.sv:90: bit 0 of a constant inverted in 'if (core_rst) begin', i
+           note: survivor 90 (control): rtl/kgre_tile_regs.sv:228: 'root_valid & root_next' stuck at 1 as the con
+           note: survivor 106 (control): rtl/kgre_tile_regs.sv:314: '~write_to_w' stuck at 1 in 'write_valid & ~w
+           note: survivor 107 (control): rtl/kgre_tile_regs.sv:314: u_cmac.write_valid stuck at 1 in 'write_valid
+   PASS  power        3 of 3 items passed, 840 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 906 s
            note: static, with ideal supplies: VDD over its 12 pin shapes on M6; VSS over its 12 pin shapes on M6
-   SIGNOFF OPEN kgre_tile (not signed off): 25 passed; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   PASS  rtl          6 of 6 items passed, 1367 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1]
+           note: not a full proof: 358 of 15863 compare points rest on 20000 random cycles (u_cmac.ac_product_im[
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 55 s
+           note: the project is over 3 GB, so its copies lack 95 built files of over 1 MB; a fault's needs = [pat
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN kgre_tile (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, macros, anten
 
-Top (``signoff run signoff/kgre_top.toml -j 10 --record``)::
+Top (``signoff run signoff/kgre_top.toml -j 12 --record``)::
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 90 s
-   PASS  design       14 of 14 items passed, 114 s
-   PASS  structure    7 of 7 items passed, 115 s
-   PASS  placement    4 of 4 items passed, 130 s
-   PASS  grid         7 of 7 items passed, 256 s
-   PASS  crossings    6 of 6 items passed, 390 s
-   PASS  equiv        6 of 6 items passed, 647 s
-   PASS  parasitics   3 of 3 items passed, 702 s
-   PASS  electrical   13 of 13 items passed, 702 s
-   PASS  slack        36 of 36 items passed, 709 s
-   PASS  corners      11 of 11 items passed, 714 s
-   PASS  bench        16 of 16 items passed, 717 s
-   PASS  lvs          7 of 7 items passed, 1446 s
-   PASS  exceptions   3 of 3 items passed, 1518 s
-   PASS  clocks       16 of 16 items passed, 1518 s
-   PASS  constrained  19 of 19 items passed, 1518 s
-   PASS  sdc          21 of 21 items passed, 1519 s
-   PASS  coverage     10 of 10 items passed, 1787 s
-   PASS  power        4 of 4 items passed, 1802 s
-   PASS  rtl          7 of 7 items passed, 1941 s
-   PASS  macros       11 of 11 items passed, 2093 s
-   PASS  gatesim      24 of 24 items passed, 2794 s
-   PASS  routing      6 of 6 items passed, 2814 s
-   PASS  ir           2 of 2 items passed, 2969 s
-   FAIL  mutants      1 of 2 items passed, 6541 s
-           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside); see /var/cache/kgre/build/signoff/kgre_top/mutants/mutants.csv
-   PASS  drc          3 of 3 items passed, 6949 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 78 s
+           note: cells inside kgre_tile are not counted
+   PASS  structure    7 of 7 items passed, 100 s
+           note: constant outputs that are listed: 1
+           note: unread inputs that are listed: 3
+   PASS  placement    4 of 4 items passed, 100 s
+   PASS  design       14 of 14 items passed, 142 s
+   PASS  grid         7 of 7 items passed, 210 s
+   PASS  equiv        6 of 6 items passed, 297 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 mor
+   PASS  electrical   13 of 13 items passed, 313 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 322 s
+   PASS  slack        36 of 36 items passed, 328 s
+           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: kgre_tile
+   PASS  corners      11 of 11 items passed, 333 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  crossings    6 of 6 items passed, 365 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names 
+           note: listed with a reason, and not verified: static/g_tile[*].u_tile.res_rate[15]
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  coverage     10 of 10 items passed, 1072 s
+   PASS  clocks       16 of 16 items passed, 1080 s
+   PASS  exceptions   3 of 3 items passed, 1081 s
+   PASS  constrained  19 of 19 items passed, 1082 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, fab_rst_n
+   PASS  sdc          21 of 21 items passed, 1084 s
+   PASS  macros       11 of 11 items passed, 1249 s
+   PASS  rtl          7 of 7 items passed, 1287 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 mor
+           note: not a full proof: 139 of 29384 compare points rest on 20000 random cycles (u_builder.u_mac.ii_hi
+   PASS  lvs          7 of 7 items passed, 1322 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+           note: traced to their pins, and not checked inside: kgre_tile
+   PASS  bench        16 of 16 items passed, 1442 s
+           note: the runs took 529 s in all; over 40 s makes gatesim and mutants slow
+   PASS  power        4 of 4 items passed, 2269 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each kgre_tile counts with the 6.761 mW of its own run
+           note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so powe
+   PASS  gatesim      24 of 24 items passed, 2573 s
+   PASS  routing      6 of 6 items passed, 2918 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 3168 s
+           note: static, with ideal supplies: VDD over its 30 pin shapes on M9; VSS over its 30 pin shapes on M9
+   FAIL  mutants      2 of 3 items passed, 6208 s
+           fail pending/*: nothing fails under the pending row kgre_top:mutants: remove the row
+           note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unu
+           note: survivor 4 (all): rtl/kgre_corr_mac.sv:78: u_builder.u_mac.mac_reset stuck at 0 as the condition
+           note: survivor 5 (all): rtl/kgre_tile_seq.sv:149: bit 0 of a constant inverted in 'if (core_rst | ~run
+           note: survivor 9 (all): rtl/kgre_clock_gate.sv:15: g_tile[14].u_tile.u_cmac.u_acc_gate.open_gate stuck
+           note: survivor 27 (all): rtl/kgre_rate.sv:517: bit 9 of a constant inverted in 'sum <= '0;', in the lo
+           note: survivor 102 (control): rtl/kgre_clock_gate.sv:13: g_tile[8].u_tile.reset inverted in 'enable | 
+   PASS  drc          3 of 3 items passed, 6371 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
            note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+           note: 238956 markers lie in 14 rules that stock blocks break too, and are not judged
    OPEN  levels       0 of 1 items passed, 0 s
-           fail kgre_tile: build/signoff/kgre_tile/report.json says OPEN [open: listed at the block's level]
-   PASS  goals        3 of 3 items passed, 0 s
-   SIGNOFF FAIL kgre_top (not signed off): 27 passed; failed: mutants; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+           fail kgre_tile: /var/cache/kgre/r2_build/signoff/kgre_tile/report.json says OPEN [open: listed at the 
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR faults       3 of 4 items passed, 93 s
+           error tile_result_port_detour: the command fails without the fault: make[2]: *** [/var/tmp/signoff-9qh
+           note: the project is over 3 GB, so its copies lack 92 built files of over 1 MB; a fault's needs = [pat
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL kgre_top (not signed off): 26 passed; failed: mutants, faults; open: levels; not applicable: lock
+
+The faults check of the top again on R2's layouts, at commit 47a8004, whose fault on flat
+timing runs the two corners' sessions without the comparison with the sign-off report
+(``signoff run signoff/kgre_top.toml --only faults -j 2``)::
+
+   PASS  faults       4 of 4 items passed, 230 s
+   SIGNOFF PARTIAL kgre_top (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim,
 
 S5: the top on P5's layout, partial run
 ---------------------------------------

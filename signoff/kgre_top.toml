@@ -82,7 +82,8 @@ scheme = "static"
 from = ["g_tile[*].u_tile.res_rate[15]"]
 reason = "the sum rate is saturated to 32,767, so bit 15 is always zero and the tile's timing view gives it no arc"
 
-# The SRAMs have no characterized power; each counts as 2 mW for power and IR drop
+# The SRAMs have no characterized power. Each counts as 2 mW for power and IR drop,
+# which sign-off adds to the nominal clock energy and leakage of their Liberty view.
 [power]
 macro_mw.fakeram_256x128 = 2.0
 

@@ -9,58 +9,55 @@ and has an AHB-Lite register slave on a 400 MHz fabric clock.
 
 ![Finished top level: 16 tiles around the hub with its six SRAMs, keep-out at the northeast corner](doc/layout_top.png)
 
-The picture is the finished top level of run P5 in [runs/](runs/runs.rst), drawn by
-`make picture` from its final DEF, which a fresh clone at commit 9579231 rebuilds byte for
-byte: cell and tile outlines in blue (the hub and channels are filled), the tiles' M6 supply
-pins and the SRAMs in yellow, the 60 x 60 um keep-out in red.
+The picture is the finished top level of run R2 in [runs/](runs/runs.rst), drawn by
+`make picture` from its final DEF (the same layout as run P5): cell and tile outlines in blue
+(the hub and channels are filled), the tiles' M6 supply pins and the SRAMs in yellow, the
+60 x 60 um keep-out in red.
 
-**Status: not signed off.** Both levels are routed to GDS at full size (16 tiles). The last
-sign-off runs of both levels are those of R1: the tile's says SIGNOFF OPEN (every check passes
-but mutants, which is on the pending list), and the top's says SIGNOFF FAIL (27 checks pass,
-its mutants missed the bar and its levels check stays open while the tile is open). Since R1
-the north row of tiles stands at the tile pitch (P5), so every channel is under 12 um, the
-benches check more (M3, M4), each own check has a planted fault in the sign-off
-configurations, and the integration notes are written. No single `make signoff` from a clean
-checkout has been run on this state yet. The RTL is frozen as of commit 8c4a0c6, with the
-outline below.
+**Status: not signed off.** Run R2 is one `make signoff` from a fresh clone at commit 7bc59dd
+with an empty build folder: both levels built to GDS, the sign-off command on the tile and
+then the top, and every own check (2 hours 32 minutes). The tile says SIGNOFF OPEN: every
+check passes but mutants, 24 of 30 against 26, whose six survivors are argued equivalent or
+without port effect and are on the pending list. The top says SIGNOFF FAIL: its mutants meet
+both bars (26 of 30, 19 of 20) but their pending row was still listed, and the fault on flat
+timing failed on its clean copy because it read a sign-off report that a run has not yet
+written. Commit 47a8004 mends both (the top's faults then pass 4 of 4 on R2's layouts), which
+leaves the top's `levels` check open while the tile is; no whole run has confirmed that since.
+Every own check passes in R2. The RTL is frozen as of commit 8c4a0c6, with the outline below.
 
 ## Targets and results
 
-Figures come from run R1 (see [runs/r1_first_routed.rst](runs/r1_first_routed.rst)), the
-sign-off command's runs on the routed layouts that the flow scripts of commit 43e0662 made
-and that commit e538a56 rebuilds unchanged, with the benches of commit 7b25344 at the top.
-Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and 8 ps hold
-uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR drop come from
-the workload run on the final netlist at the typical corner, with each SRAM at 2 mW. Where the
-Run column names another run, the figure is that run's. The top's layout has changed since R1
-(P5), so the top's figures from R1 belong to the earlier north row. On P5's layout, rebuilt in
-a fresh clone at commit 9579231, the sign-off command's slack check passes with +48.6 ps setup
-at SS and +14.4 ps hold at FF, the static IR drop is 0.64%, and its grid, electrical, LVS and
-routing checks pass (run S5, a partial run).
+Figures come from run R2 (see [runs/r2_clean_signoff.rst](runs/r2_clean_signoff.rst)), the
+sign-off command and the own checks through `make signoff` at commit 7bc59dd; later commits
+change no layout. Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and
+8 ps hold uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR drop
+come from the workload run on the final netlist at the typical corner; each SRAM counts at
+the nominal clock energy and leakage of its Liberty view (about 3.0 mW) and 2 mW more. Where
+the Run column names another run, the figure is that run's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS | met at both levels | R1 |
-| Tile setup / hold slack | not negative | +15.2 ps (SS) / +13.6 ps (FF) | R1 |
-| Top setup / hold slack | not negative | +28.0 ps (SS) / +14.3 ps (FF) | R1 |
-| Flat setup / hold, top with 16 tile netlists | not negative | +11.2 ps (SS) / +31.4 ps (SS), +14.2 ps (FF) | R1 |
-| Accumulate loop, worst slack in the tile | reported | +39.1 ps (SS) | R1 |
-| Group rate (interval x tiles) | at most 288 cycles | 15.90 x 16 = 254.4 cycles | R1 (workload run) |
-| Tile initiation interval | at most 270 cycles (schedule target) | 254 cycles | R1 |
-| Tile cells | about 26,000 | 24,326 at synthesis, 28,876 placed | R1 |
-| Top cells | about 15,000 (planned ceiling 30,000) | 29,951 at synthesis (without the 22 macros), 61,827 placed; all levels 419,084 | R1 |
-| Tile utilization | 58% at the floorplan | 58.5% at the floorplan, 64.9% routed | R1 |
-| Top utilization (cells and SRAMs over the hub) | 52% at the floorplan | 51.9% at the floorplan, 62.2% routed | R1 |
-| SLVT share | at most 28% of cells | tile 4.2%, top 10.4% | R1 |
-| Static IR drop, tile + top | 0.75% + 2.25%, 3% per rail | tile 0.35%, top 0.75% (VDD) and 0.69% (VSS) | R1 |
-| Workload power at 943 ps (TT) | within budget | tile 6.76 mW, top 147.3 mW with 16 tiles at 6.76 mW and six SRAMs at 2 mW | R1 |
-| Clock skew at port registers | 5% of the period or 30 ps | tile 6.6 ps, top 25.5 ps (SS) | R1 |
-| Channels between tiles | at most 12 um | 11.664 um side by side, 11.88 um between rows and to the hub | P5 (own layout check on its final DEF) |
-| Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer | R1 |
-| Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | R1, CI |
-| Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open) and 17 of 20 (M3); top 24 of 30 (open) and 19 of 20 (R1), 26 of 30 expected with the bench of M4 by planting, not yet confirmed by a mutant run | M3, R1, M4 |
-| DRC, LVS, routing | clean | tile DRC 0 on 79 of 84 windows over five draws (D1; markers of ten stock rules not judged), LVS and routing pass (R1); top DRC 0 on 423 of 2,112 windows (239,382 stock-rule markers not judged), LVS and routing pass | R1, D1 |
-| Scan shift, every chain | passes | 2 tile chains of 2,638 flops; 16 top chains of 5,811 or 5,812 flops and one of 198 | R1 |
+| Core clock | 943 ps at SS | met at both levels | R2 |
+| Tile setup / hold slack | not negative | +15.2 ps (SS) / +13.6 ps (FF) | R2 |
+| Top setup / hold slack | not negative | +48.6 ps (SS) / +14.4 ps (FF) | R2 |
+| Flat setup / hold, top with 16 tile netlists | not negative | +11.2 ps (SS) / +35.2 ps (SS), +14.2 ps (FF) | R2 |
+| Accumulate loop, worst slack in the tile | reported | +39.1 ps (SS) | R2 |
+| Group rate (interval x tiles) | at most 288 cycles | 15.90 x 16 = 254.4 cycles | R2 (workload run) |
+| Tile initiation interval | at most 270 cycles (schedule target) | 254 cycles | R2 |
+| Tile cells | about 26,000 | 24,326 at synthesis, 28,876 placed | R2 |
+| Top cells | about 15,000 (planned ceiling 30,000) | 29,951 at synthesis (without the 22 macros), 61,909 placed; all levels 419,084 | R2 |
+| Tile utilization | 58% at the floorplan | 58.5% at the floorplan, 64.9% routed | R2 |
+| Top utilization (cells and SRAMs over the hub) | 52% at the floorplan | 51.9% at the floorplan, 62.1% routed | R2 |
+| SLVT share | at most 28% of cells | tile 4.2%, top 12.6% | R2 |
+| Static IR drop, tile + top | 0.75% + 2.25%, 3% per rail | tile 0.352%, top 0.750% (VDD) and 0.739% (VSS); 1.102% together | R2 |
+| Workload power at 943 ps (TT) | within budget | tile 6.76 mW; top 148.0 mW: tiles 108.2, SRAMs 30.0, own cells 9.8 | R2 |
+| Clock skew at port registers | 5% of the period or 30 ps | tile 6.6 ps, top 25.9 ps (SS, own check); sign-off 14.4 ps | R2 |
+| Channels between tiles | at most 12 um | 11.664 um side by side, 11.88 um between rows and to the hub | R2 (own layout check) |
+| Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer; free in the abstract | R2 |
+| Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | R2, CI |
+| Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open) and 17 of 20; top 26 of 30 and 19 of 20 | R2 |
+| DRC, LVS, routing | clean | tile DRC 0 on 79 of 84 windows over five draws (markers of ten stock rules not judged); top DRC 0 on 423 of 2,112 windows in each draw (238,956 markers of 14 stock rules not judged); LVS and routing pass | R2, D1, D2 |
+| Scan shift, every chain | passes | 2 tile chains of 2,638 flops; 16 top chains of 5,811 or 5,812 flops and one of 198 | R2 |
 | Outline | about 2:1, frozen | die 651.888 x 314.28 um (2.07:1), tile 114.912 x 64.26 um | frozen |
 
 ## What is closed and what is open
@@ -68,7 +65,7 @@ routing checks pass (run S5, a partial run).
 Closed:
 - The specification ([doc/spec.rst](doc/spec.rst)), the interface ([doc/interface.rst](doc/interface.rst)),
   the review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes
-  for the SoC ([doc/integration.rst](doc/integration.rst)).
+  for the SoC ([doc/integration.rst](doc/integration.rst)), with R2's figures.
 - The bit-exact reference model in `model/` ([model/README.rst](model/README.rst)), its case
   generator and tests, and the gather search.
 - The whole RTL at full size (16 tiles), frozen as of 8c4a0c6, bit-exact against the model in
@@ -80,35 +77,34 @@ Closed:
   free, and `make read-views` reads the top's views back as an integrator would.
 - The floorplan: every channel between facing tiles and between a tile and the hub is under
   12 um since the north row steps at the tile pitch (P5, review R20).
-- The sign-off command on both levels in both modes (R1), and the project's own checks: scan
-  shift through every chain, four-state reset, flat timing, clock insertion and skew at every
-  corner and mode (with registers that no clock reaches counted), the accumulate loop's slack,
-  utilization, SLVT share, channels, keep-out, the IR drop of both levels together and the
-  read-back of the views. Each own check but the IR split and the read-back has a planted fault
-  in the level's sign-off configuration (`tests/faults/`), which the sign-off run shows failing.
+- One clean `make signoff` (R2): every check of both levels but the tile's mutants passes, or
+  passes after the two mends of 47a8004, and every own check passes: scan shift through every
+  chain, four-state reset, flat timing, clock insertion and skew at every corner and mode
+  (with registers that no clock reaches counted), the accumulate loop's slack, utilization,
+  SLVT share, channels, keep-out, the IR drop of both levels together and the read-back of
+  the views. Each own check but the IR split and the read-back has a planted fault in the
+  level's sign-off configuration (`tests/faults/`): tile 5 of 5 in R2, top 4 of 5 in R2 and
+  4 of 4 at 47a8004.
+- The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2).
 
-Open (the mutant items stand in [signoff/pending](signoff/pending)):
-- No single `make signoff` from a clean checkout has run on this state. A fresh clone at
-  commit 9579231 rebuilt both levels (the tile byte for byte as in R1, the top as in P5), but
-  the sign-off runs of both levels and the own checks on it have not been made, so R1 stays the
-  last sign-off.
-- `kgre_tile:mutants`: 24 of 30 caught in the draw over all modules (bar 26). The six survivors
-  are argued equivalent or without port effect, none proved: the prover decides none, also
-  with `patience = 30`, and each was missed by three runs aimed at it (M3).
-- `kgre_top:mutants`: 24 of 30 in R1 (bar 26), 19 of 20 in control logic. The bench of M4
-  catches two more survivors when they are planted by hand, but no mutant run has confirmed
-  it. The other four are argued to change no port value. The top's levels check is open while
-  the tile is.
-- The top bench takes about 450 s in the simulator that sign-off uses against the 40 s aim,
-  and 200 s more since M4's run across a wrap of RESULT_COUNT. Record B1 gives the cause: the
-  1,918 gated clocks of 16 idle tiles are evaluated at every clock edge during the 21 Gram
-  builds of 67,210 cycles, and no change to the clock-gate wrapper can reach the sign-off
-  command's own model of the cell. A whole top sign-off run takes about two hours or more.
+Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
+- `kgre_tile:mutants`: 24 of 30 caught in the draw over all modules (bar 26), in M3 and R2.
+  Four survivors are argued equivalent (a product bit below the rounding of R, a rate bit that
+  only moves clamped negative rates, two first-term flags set by reset that travel only beside
+  a cleared valid bit) and two without port effect for a sender within the specification. The
+  prover decides none: each proof gets 20 s of processor time, which `patience = 30` did not
+  raise. Each was missed by three runs aimed at it (M3). The top's `levels` check is open
+  while the tile is.
+- The top's verdict after the mends of 47a8004 (expected SIGNOFF OPEN, with `levels` open)
+  has not been confirmed by a whole run, and the release run has not been made.
+- The top bench takes about 530 s in the simulator that sign-off uses against the 40 s aim
+  (R2). Record B1 gives the cause: the 1,918 gated clocks of 16 idle tiles are evaluated at
+  every clock edge during the 21 Gram builds of 67,210 cycles, and no change to the
+  clock-gate wrapper can reach the sign-off command's own model of the cell. A whole top
+  sign-off run takes about 110 minutes at twelve jobs, most of it mutants.
 - DRC runs on windows that the sign-off command draws: 79 of the tile's 84 over five draws
-  (D1), 423 of the top's 2,112 in one. Markers of the ten rules that stock ASAP7 blocks break
-  too are not judged.
-- The top's faults check passed 4 of 5 on R1's layouts (F1), because the keep-out fault's clean
-  copy failed on R1's 16.4 um channel. It has not been run on P5's layout.
+  (D1), and for the top see record D2. Markers of the rules that stock ASAP7 blocks break too
+  are not judged.
 - The IR split check and the read-back of the views have no planted fault in the sign-off
   configuration, because each reads a result that only exists after the sign-off run (the
   top's report and the clock tree figures). Both were seen to fail on bad inputs by hand.
@@ -143,7 +139,7 @@ empty home folder it passed 7 of 7 steps in 26 minutes at commit 04b7223, with a
 `make signoff` runs outside continuous integration. Its own checks are `scan-sim-tile`,
 `scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top` and
 `check-ir` (in `mk/checks.mk`), `flat-timing`, `clock-tree-tile`, `clock-tree-top` and
-`accumulate-slack` (in `mk/timing.mk`), and `read-views` (in `mk/handoff.mk`). Each can also
+`accumulate-slack` (in `mk/timing.mk`, with `flat-timing-sessions` for the two flat sessions alone), and `read-views` (in `mk/handoff.mk`). Each can also
 run alone on the layouts in `build/`. `SIGNOFF_JOBS` sets the sign-off command's jobs apart
 from the layout's `THREADS`.
 Only SIGNOFF PASS at both levels, with these checks passing, is signed off.
