@@ -460,7 +460,7 @@ What was not checked
 --------------------
 
 - DRC ran on the windows that the sign-off command draws: 79 of the tile's 84 over five
-  draws (record D1), and 423 of the top's 2,112 in each draw of the top (R2, record D2). Markers of the ten rules that stock ASAP7 blocks break too were not
+  draws (record D1), and at least 647 of the top's 2,112 over two draws (R2, record D2). Markers of the ten rules that stock ASAP7 blocks break too were not
   judged.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted
   no device.

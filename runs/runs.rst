@@ -161,6 +161,11 @@ After R1:
        mutants 26 of 30 and 19 of 20 meet both bars) and on the flat timing fault's clean copy,
        both mended in 47a8004 (faults 4 of 4 on R2's layouts); every own check passes; top
        setup +48.6 ps (SS), hold +14.4 ps (FF); 2 hours 32 minutes
+   * - D2
+     - 7bc59dd (the layouts of R2)
+     - The top's DRC with seed 2
+     - 0 judged markers, 246,082 stock-rule markers not judged; at least 647 of 2,112 windows
+       over R2's draw and this one
 
 Benches and mutants:
 
@@ -221,6 +226,7 @@ Records
 
    r1_first_routed
    r2_clean_signoff
+   d2_top_drc_draws
    p1_tile_first_placement
    p3_top_first_placement
    p4_top_placement

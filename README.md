@@ -56,7 +56,7 @@ the Run column names another run, the figure is that run's.
 | Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer; free in the abstract | R2 |
 | Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | R2, CI |
 | Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open) and 17 of 20; top 26 of 30 and 19 of 20 | R2 |
-| DRC, LVS, routing | clean | tile DRC 0 on 79 of 84 windows over five draws (markers of ten stock rules not judged); top DRC 0 on 423 of 2,112 windows in each draw (238,956 markers of 14 stock rules not judged); LVS and routing pass | R2, D1, D2 |
+| DRC, LVS, routing | clean | tile DRC 0 on 79 of 84 windows over five draws (markers of ten stock rules not judged); top DRC 0 on at least 647 of 2,112 windows over two draws (markers of 14 stock rules not judged); LVS and routing pass | R2, D1, D2 |
 | Scan shift, every chain | passes | 2 tile chains of 2,638 flops; 16 top chains of 5,811 or 5,812 flops and one of 198 | R2 |
 | Outline | about 2:1, frozen | die 651.888 x 314.28 um (2.07:1), tile 114.912 x 64.26 um | frozen |
 
@@ -103,7 +103,8 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
   clock-gate wrapper can reach the sign-off command's own model of the cell. A whole top
   sign-off run takes about 110 minutes at twelve jobs, most of it mutants.
 - DRC runs on windows that the sign-off command draws: 79 of the tile's 84 over five draws
-  (D1), and for the top see record D2. Markers of the rules that stock ASAP7 blocks break too
+  (D1), and at least 647 of the top's 2,112 over two draws (R2 and D2, 0 judged markers in
+  each). Two more draws of the top, each about 17 processor hours, have not run. Markers of the rules that stock ASAP7 blocks break too
   are not judged.
 - The IR split check and the read-back of the views have no planted fault in the sign-off
   configuration, because each reads a result that only exists after the sign-off run (the
