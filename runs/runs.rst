@@ -161,6 +161,13 @@ After R1:
        mutants 26 of 30 and 19 of 20 meet both bars) and on the flat timing fault's clean copy,
        both mended in 47a8004 (faults 4 of 4 on R2's layouts); every own check passes; top
        setup +48.6 ps (SS), hold +14.4 ps (FF); 2 hours 32 minutes
+   * - R3
+     - be557f2
+     - ``make signoff`` again in a fresh clone with an empty build folder, after the mends
+       of 47a8004
+     - Tile SIGNOFF OPEN (mutants 24 of 30, listed); top SIGNOFF OPEN, 28 checks pass and only
+       ``levels`` is open while the tile is; faults 4 of 4; every own check passes; figures equal
+       R2's; 2 hours 21 minutes
    * - D2
      - 7bc59dd (the layouts of R2)
      - The top's DRC with seed 2
@@ -226,6 +233,7 @@ Records
 
    r1_first_routed
    r2_clean_signoff
+   r3_clean_signoff
    d2_top_drc_draws
    p1_tile_first_placement
    p3_top_first_placement

@@ -157,6 +157,18 @@ timing runs the two corners' sessions without the comparison with the sign-off r
    PASS  faults       4 of 4 items passed, 230 s
    SIGNOFF PARTIAL kgre_top (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim,
 
+R3: the same command after the mends
+------------------------------------
+
+Verdict lines of ``make signoff`` in a fresh clone at commit be557f2 (lines cut at 110
+characters)::
+
+   SIGNOFF OPEN kgre_tile (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, macros, anten
+   PASS  mutants      2 of 2 items passed, 5312 s
+   PASS  faults       4 of 4 items passed, 170 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN kgre_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuil
+
 S5: the top on P5's layout, partial run
 ---------------------------------------
 

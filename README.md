@@ -14,22 +14,22 @@ The picture is the finished top level of run R2 in [runs/](runs/runs.rst), drawn
 (the hub and channels are filled), the tiles' M6 supply pins and the SRAMs in yellow, the
 60 x 60 um keep-out in red.
 
-**Status: not signed off.** Run R2 is one `make signoff` from a fresh clone at commit 7bc59dd
-with an empty build folder: both levels built to GDS, the sign-off command on the tile and
-then the top, and every own check (2 hours 32 minutes). The tile says SIGNOFF OPEN: every
+**Status: not signed off.** Run R3 is one `make signoff` from a fresh clone at commit
+be557f2 with an empty build folder: both levels built to GDS, the sign-off command on the tile
+and then the top, and every own check (2 hours 21 minutes). The tile says SIGNOFF OPEN: every
 check passes but mutants, 24 of 30 against 26, whose six survivors are argued equivalent or
-without port effect and are on the pending list. The top says SIGNOFF FAIL: its mutants meet
-both bars (26 of 30, 19 of 20) but their pending row was still listed, and the fault on flat
-timing failed on its clean copy because it read a sign-off report that a run has not yet
-written. Commit 47a8004 mends both (the top's faults then pass 4 of 4 on R2's layouts), which
-leaves the top's `levels` check open while the tile is; no whole run has confirmed that since.
-Every own check passes in R2. The RTL is frozen as of commit 8c4a0c6, with the outline below.
+without port effect and are on the pending list. The top says SIGNOFF OPEN: 28 checks pass,
+its mutants among them (26 of 30, 19 of 20), and only its `levels` check is open, because the
+tile's run is. Every own check passes. R2, the run before at 7bc59dd, gave the same figures
+but failed at the top on a stale pending row and on the flat timing fault, which 47a8004
+mended. The release run has not been made. The RTL is frozen as of commit 8c4a0c6, with the
+outline below.
 
 ## Targets and results
 
 Figures come from run R2 (see [runs/r2_clean_signoff.rst](runs/r2_clean_signoff.rst)), the
-sign-off command and the own checks through `make signoff` at commit 7bc59dd; later commits
-change no layout. Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and
+sign-off command and the own checks through `make signoff` at commit 7bc59dd, whose sign-off
+figures run R3 at commit be557f2 repeats one for one ([runs/r3_clean_signoff.rst](runs/r3_clean_signoff.rst)). Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and
 8 ps hold uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR drop
 come from the workload run on the final netlist at the typical corner; each SRAM counts at
 the nominal clock energy and leakage of its Liberty view (about 3.0 mW) and 2 mW more. Where
@@ -77,15 +77,14 @@ Closed:
   free, and `make read-views` reads the top's views back as an integrator would.
 - The floorplan: every channel between facing tiles and between a tile and the hub is under
   12 um since the north row steps at the tile pitch (P5, review R20).
-- One clean `make signoff` (R2): every check of both levels but the tile's mutants passes, or
-  passes after the two mends of 47a8004, and every own check passes: scan shift through every
+- One clean `make signoff` (R3, after R2): every check of both levels passes but the tile's
+  mutants and the top's `levels` check that waits on them, and every own check passes: scan shift through every
   chain, four-state reset, flat timing, clock insertion and skew at every corner and mode
   (with registers that no clock reaches counted), the accumulate loop's slack, utilization,
   SLVT share, channels, keep-out, the IR drop of both levels together and the read-back of
   the views. Each own check but the IR split and the read-back has a planted fault in the
-  level's sign-off configuration (`tests/faults/`): tile 5 of 5 in R2, top 4 of 5 in R2 and
-  4 of 4 at 47a8004.
-- The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2).
+  level's sign-off configuration (`tests/faults/`): tile 5 of 5 and top 4 of 4 in R3.
+- The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2, R3).
 
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - `kgre_tile:mutants`: 24 of 30 caught in the draw over all modules (bar 26), in M3 and R2.
@@ -95,10 +94,10 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
   prover decides none: each proof gets 20 s of processor time, which `patience = 30` did not
   raise. Each was missed by three runs aimed at it (M3). The top's `levels` check is open
   while the tile is.
-- The top's verdict after the mends of 47a8004 (expected SIGNOFF OPEN, with `levels` open)
-  has not been confirmed by a whole run, and the release run has not been made.
+- The release run (`signoff run --release` on each level after `make signoff` at one
+  commit) has not been made. With the tile's mutants open it cannot say SIGNOFF PASS.
 - The top bench takes about 530 s in the simulator that sign-off uses against the 40 s aim
-  (R2). Record B1 gives the cause: the 1,918 gated clocks of 16 idle tiles are evaluated at
+  (R2; 618 s in R3 on a loaded machine). Record B1 gives the cause: the 1,918 gated clocks of 16 idle tiles are evaluated at
   every clock edge during the 21 Gram builds of 67,210 cycles, and no change to the
   clock-gate wrapper can reach the sign-off command's own model of the cell. A whole top
   sign-off run takes about 110 minutes at twelve jobs, most of it mutants.
