@@ -472,6 +472,7 @@ What was not checked
 - The tile's mutant bar is open: 24 of 30 caught against 26, with six survivors argued
   equivalent or without port effect and none proved by the sign-off command's prover. The
   top's run of R2 needed two mends after it (a stale pending row and the flat timing fault's
-  clean copy), each checked alone; no whole run has confirmed the top's verdict since.
+  clean copy); run R3 at commit be557f2 then said SIGNOFF OPEN at both levels, with only the
+  tile's mutants and the top's levels check that waits on them open.
 - The read-back uses the timing views alone. It applies no on-chip variation derate, because
   a derate on a whole arc of the block would also scale its clock insertion.
