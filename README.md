@@ -29,8 +29,10 @@ outline below.
 
 Figures come from run R2 (see [runs/r2_clean_signoff.rst](runs/r2_clean_signoff.rst)), the
 sign-off command and the own checks through `make signoff` at commit 7bc59dd, whose sign-off
-figures run R3 at commit be557f2 repeats one for one ([runs/r3_clean_signoff.rst](runs/r3_clean_signoff.rst)). Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and
-8 ps hold uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR drop
+figures run R3 at commit be557f2 repeats one for one
+([runs/r3_clean_signoff.rst](runs/r3_clean_signoff.rst)). Timing is at 943 ps with extracted
+parasitics, 5% OCV and 28 ps setup and 8 ps hold uncertainty; setup is at SS and hold at SS
+and FF, in both modes. Power and IR drop
 come from the workload run on the final netlist at the typical corner; each SRAM counts at
 the nominal clock energy and leakage of its Liberty view (about 3.0 mW) and 2 mW more. Where
 the Run column names another run, the figure is that run's.
@@ -78,8 +80,8 @@ Closed:
 - The floorplan: every channel between facing tiles and between a tile and the hub is under
   12 um since the north row steps at the tile pitch (P5, review R20).
 - One clean `make signoff` (R3, after R2): every check of both levels passes but the tile's
-  mutants and the top's `levels` check that waits on them, and every own check passes: scan shift through every
-  chain, four-state reset, flat timing, clock insertion and skew at every corner and mode
+  mutants and the top's `levels` check that waits on them, and every own check passes: scan
+  shift through every chain, four-state reset, flat timing, clock insertion and skew at every corner and mode
   (with registers that no clock reaches counted), the accumulate loop's slack, utilization,
   SLVT share, channels, keep-out, the IR drop of both levels together and the read-back of
   the views. Each own check but the IR split and the read-back has a planted fault in the
@@ -87,7 +89,7 @@ Closed:
 - The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2, R3).
 
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
-- `kgre_tile:mutants`: 24 of 30 caught in the draw over all modules (bar 26), in M3 and R2.
+- `kgre_tile:mutants`: 24 of 30 caught in the draw over all modules (bar 26), in M3, R2 and R3.
   Four survivors are argued equivalent (a product bit below the rounding of R, a rate bit that
   only moves clamped negative rates, two first-term flags set by reset that travel only beside
   a cleared valid bit) and two without port effect for a sender within the specification. The
@@ -97,14 +99,14 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - The release run (`signoff run --release` on each level after `make signoff` at one
   commit) has not been made. With the tile's mutants open it cannot say SIGNOFF PASS.
 - The top bench takes about 530 s in the simulator that sign-off uses against the 40 s aim
-  (R2; 618 s in R3 on a loaded machine). Record B1 gives the cause: the 1,918 gated clocks of 16 idle tiles are evaluated at
-  every clock edge during the 21 Gram builds of 67,210 cycles, and no change to the
+  (R2; 618 s in R3 on a loaded machine). Record B1 gives the cause: the 1,918 gated clocks of
+  16 idle tiles are evaluated at every clock edge during the 21 Gram builds of 67,210 cycles, and no change to the
   clock-gate wrapper can reach the sign-off command's own model of the cell. A whole top
   sign-off run takes about 110 minutes at twelve jobs, most of it mutants.
 - DRC runs on windows that the sign-off command draws: 79 of the tile's 84 over five draws
   (D1), and at least 647 of the top's 2,112 over two draws (R2 and D2, 0 judged markers in
-  each). Two more draws of the top, each about 17 processor hours, have not run. Markers of the rules that stock ASAP7 blocks break too
-  are not judged.
+  each). Two more draws of the top, each about 17 processor hours, have not run. Markers of
+  the rules that stock ASAP7 blocks break too are not judged.
 - The IR split check and the read-back of the views have no planted fault in the sign-off
   configuration, because each reads a result that only exists after the sign-off run (the
   top's report and the clock tree figures). Both were seen to fail on bad inputs by hand.
@@ -139,7 +141,8 @@ empty home folder it passed 7 of 7 steps in 26 minutes at commit 04b7223, with a
 `make signoff` runs outside continuous integration. Its own checks are `scan-sim-tile`,
 `scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top` and
 `check-ir` (in `mk/checks.mk`), `flat-timing`, `clock-tree-tile`, `clock-tree-top` and
-`accumulate-slack` (in `mk/timing.mk`, with `flat-timing-sessions` for the two flat sessions alone), and `read-views` (in `mk/handoff.mk`). Each can also
+`accumulate-slack` (in `mk/timing.mk`, with `flat-timing-sessions` for the two flat sessions
+alone), and `read-views` (in `mk/handoff.mk`). Each can also
 run alone on the layouts in `build/`. `SIGNOFF_JOBS` sets the sign-off command's jobs apart
 from the layout's `THREADS`.
 Only SIGNOFF PASS at both levels, with these checks passing, is signed off.
