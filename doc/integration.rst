@@ -8,10 +8,14 @@ clock of 943 ps and an AHB-Lite fabric clock of 2.5 ns, and it is scanned at 100
 ports, formats and registers are in the specification, and what is seen at the ports is in
 the interface description.
 
-The block is not signed off: the tile's mutant bar is open (see the last section). Every
-figure below names the run that made it. Run R2 is one ``make signoff`` from a clean checkout
-at commit 7bc59dd (see the run record "R2: one clean sign-off of both levels"); run R1 is the
-first routed pass, whose top had an earlier north row of tiles.
+This is release 1.0, commit 50ced88, and it is not signed off: the tile's mutant bar is open
+(see the last section). Every figure below names the run that made it. Run R2 is one ``make
+signoff`` from a clean checkout at commit 7bc59dd (see the run record "R2: one clean sign-off
+of both levels"); run R1 is the first routed pass, whose top had an earlier north row of
+tiles. The release run V1 (see "V1: the release run of release 1.0") rebuilt the release from
+a clean checkout: its layouts and hand-off views are R2's (byte for byte, the GDS in
+geometry), and every figure of its sign-off runs and own checks equals R2's, so R2's figures
+are release 1.0's.
 
 Views
 -----
@@ -460,7 +464,8 @@ What was not checked
 --------------------
 
 - DRC ran on the windows that the sign-off command draws: 79 of the tile's 84 over five
-  draws (record D1), and at least 647 of the top's 2,112 over two draws (R2, record D2). Markers of the ten rules that stock ASAP7 blocks break too were not
+  draws (record D1), and at least 647 of the top's 2,112 over two draws (R2, record D2), on
+  the layouts of release 1.0. Markers of the rules that stock ASAP7 blocks break too were not
   judged.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted
   no device.
@@ -473,6 +478,7 @@ What was not checked
   equivalent or without port effect and none proved by the sign-off command's prover. The
   top's run of R2 needed two mends after it (a stale pending row and the flat timing fault's
   clean copy); run R3 at commit be557f2 then said SIGNOFF OPEN at both levels, with only the
-  tile's mutants and the top's levels check that waits on them open.
+  tile's mutants and the top's levels check that waits on them open, and so did the release
+  run V1 at 50ced88, whose runs with the release bars therefore say SIGNOFF FAIL.
 - The read-back uses the timing views alone. It applies no on-chip variation derate, because
   a derate on a whole arc of the block would also scale its clock insertion.

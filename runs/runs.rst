@@ -173,6 +173,14 @@ After R1:
      - The top's DRC with seed 2
      - 0 judged markers, 246,082 stock-rule markers not judged; at least 647 of 2,112 windows
        over R2's draw and this one
+   * - V1
+     - 50ced88 (release 1.0)
+     - The release run: ``make signoff`` in a fresh clone with an empty build folder, then the
+       sign-off command with ``--release`` on each level
+     - ``make signoff``: tile SIGNOFF OPEN (mutants 24 of 30, listed), top SIGNOFF OPEN (29
+       checks pass, only ``levels`` open); every own check passes; layouts, views and figures
+       those of R2. Release bars: tile SIGNOFF FAIL on mutants, top SIGNOFF FAIL on
+       ``levels`` alone; 1.0 not signed off
 
 Benches and mutants:
 
@@ -234,6 +242,7 @@ Records
    r1_first_routed
    r2_clean_signoff
    r3_clean_signoff
+   v1_release_1_0
    d2_top_drc_draws
    p1_tile_first_placement
    p3_top_first_placement

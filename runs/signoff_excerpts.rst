@@ -6,6 +6,8 @@ command on the routed layouts of both levels through ``make signoff`` in a fresh
 commit 7bc59dd with an empty build folder. Lines are cut at 110 characters, and the notes that
 only list excluded coverage points are left out. The lock check has nothing to compare in a
 fresh clone outside the project's folder; ``signoff lock`` in the project says LOCK PASS.
+The release run V1 at commit 50ced88 gives the same figures; its verdicts and its runs with
+the release bars are in the section V1 below.
 
 Tile (``signoff run signoff/kgre_tile.toml -j 12 --record``)::
 
@@ -168,6 +170,170 @@ characters)::
    PASS  faults       4 of 4 items passed, 170 s
    OPEN  levels       0 of 1 items passed, 0 s
    SIGNOFF OPEN kgre_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuil
+
+V1: the release run of release 1.0
+----------------------------------
+
+From a fresh clone at commit 50ced88 with an empty build folder (see "V1: the release run of
+release 1.0"). Verdict lines of ``make signoff THREADS=8 SIGNOFF_JOBS=14`` (lines cut at 110
+characters)::
+
+   SIGNOFF OPEN kgre_tile (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, macros, anten
+   PASS  mutants      2 of 2 items passed, 7812 s
+   PASS  faults       4 of 4 items passed, 197 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN kgre_top (not signed off): 29 passed; open: levels; not applicable: lock, frozen, antenna, rebuil
+
+Tile with the release bars (``signoff run signoff/kgre_tile.toml --release -j 3 --out
+RELEASE/kgre_tile``, with ``RELEASE`` a folder outside the clone; notes that only list
+excluded coverage points are left out)::
+
+   signoff 1.6d: kgre_tile (block, asap7); logs in RELEASE/kgre_tile
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 33 s
+   PASS  size         2 of 2 items passed, 55 s
+           note: the design has 24322 of the 52000 cells planned
+   PASS  structure    7 of 7 items passed, 60 s
+           note: constant outputs that are listed: 1
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  lvs          7 of 7 items passed, 207 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+   PASS  equiv        5 of 5 items passed, 248 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1]
+   PASS  crossings    2 of 2 items passed, 718 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names 
+   PASS  routing      6 of 6 items passed, 843 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  grid         7 of 7 items passed, 874 s
+   PASS  bench        15 of 15 items passed, 1530 s
+   PASS  parasitics   3 of 3 items passed, 1868 s
+   PASS  electrical   13 of 13 items passed, 1868 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  corners      11 of 11 items passed, 1870 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  slack        30 of 30 items passed, 1870 s
+   PASS  rtl          6 of 6 items passed, 2241 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1]
+           note: not a full proof: 358 of 15863 compare points rest on 20000 random cycles (u_cmac.ac_product_im[
+   PASS  coverage     10 of 10 items passed, 2351 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   PASS  power        3 of 3 items passed, 2355 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 2451 s
+           note: static, with ideal supplies: VDD over its 12 pin shapes on M6; VSS over its 12 pin shapes on M6
+   PASS  exceptions   3 of 3 items passed, 2707 s
+   PASS  constrained  19 of 19 items passed, 2707 s
+   PASS  clocks       10 of 10 items passed, 2708 s
+   PASS  sdc          20 of 20 items passed, 2708 s
+   PASS  drc          3 of 3 items passed, 2984 s
+           note: the deck ran on 36 of the die's 84 windows; --seed draws others
+           note: 17423 markers lie in 10 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 3020 s
+   FAIL  mutants      1 of 2 items passed, 3322 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent); see /var/cache/kgre/rel_re
+           note: survivor 5 (all): rtl/kgre_rsqrt.sv:287: bit 4 of 's3_seed * s3_newton' stuck at 0, in the logic
+           note: survivor 8 (all): rtl/kgre_rate.sv:232: u_rate.p3_product[40] inverted in '{p3_product, 7'd0} >>
+           note: survivor 9 (all): rtl/kgre_tile_regs.sv:314: 'write_valid & ~write_to_w' stuck at 1 in 'write_va
+           note: survivor 10 (all): rtl/kgre_rate.sv:74: bit 0 of a constant inverted in 'if (core_rst) begin', i
+           note: survivor 18 (all): rtl/kgre_tile_regs.sv:138: bit 14 of a constant inverted in 'if (core_rst) be
+           note: survivor 25 (all): rtl/kgre_cmac.sv:90: bit 0 of a constant inverted in 'if (core_rst) begin', i
+           note: survivor 90 (control): rtl/kgre_tile_regs.sv:228: 'root_valid & root_next' stuck at 1 as the con
+           note: survivor 106 (control): rtl/kgre_tile_regs.sv:314: '~write_to_w' stuck at 1 in 'write_valid & ~w
+           note: survivor 107 (control): rtl/kgre_tile_regs.sv:314: u_cmac.write_valid stuck at 1 in 'write_valid
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 84 s
+           note: the project is over 3 GB, so its copies lack 95 built files of over 1 MB; a fault's needs = [pat
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_tile_initiation_interval=254 bench_cycles=1.6261e+05 bench_workload_start_ns=16 bench_workload_
+   SIGNOFF FAIL kgre_tile (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, macros, ant
+
+Top with the release bars (``signoff run signoff/kgre_top.toml --release -j 8 --out
+RELEASE/kgre_top``)::
+
+   signoff 1.6d: kgre_top (block, asap7); logs in RELEASE/kgre_top
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 93 s
+           note: cells inside kgre_tile are not counted
+   PASS  structure    7 of 7 items passed, 123 s
+           note: constant outputs that are listed: 1
+           note: unread inputs that are listed: 3
+   PASS  placement    4 of 4 items passed, 141 s
+   PASS  design       14 of 14 items passed, 146 s
+   PASS  crossings    6 of 6 items passed, 264 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names 
+           note: listed with a reason, and not verified: static/g_tile[*].u_tile.res_rate[15]
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  equiv        6 of 6 items passed, 301 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 mor
+   PASS  grid         7 of 7 items passed, 338 s
+   PASS  bench        16 of 16 items passed, 2056 s
+           note: the runs took 717 s in all; over 40 s makes gatesim and mutants slow
+   PASS  lvs          7 of 7 items passed, 2080 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+           note: traced to their pins, and not checked inside: kgre_tile
+   PASS  electrical   13 of 13 items passed, 2103 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 2107 s
+   PASS  slack        36 of 36 items passed, 2112 s
+           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: kgre_tile
+   PASS  corners      11 of 11 items passed, 2114 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  coverage     10 of 10 items passed, 2362 s
+           note: 4 points in constant functions, or in code that constants switch off, are not counted
+   PASS  rtl          7 of 7 items passed, 2546 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 mor
+           note: not a full proof: 218 of 29384 compare points rest on 20000 random cycles (u_builder.u_mac.ii_hi
+   PASS  power        4 of 4 items passed, 2824 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each kgre_tile counts with the 6.761 mW of its own run
+           note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so powe
+   PASS  macros       11 of 11 items passed, 3402 s
+   PASS  exceptions   3 of 3 items passed, 3781 s
+   PASS  clocks       16 of 16 items passed, 3782 s
+   PASS  constrained  19 of 19 items passed, 3782 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, fab_rst_n
+   PASS  sdc          21 of 21 items passed, 3782 s
+   PASS  routing      6 of 6 items passed, 4200 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 5336 s
+           note: static, with ideal supplies: VDD over its 30 pin shapes on M9; VSS over its 30 pin shapes on M9
+   PASS  gatesim      24 of 24 items passed, 5702 s
+   PASS  mutants      2 of 2 items passed, 10980 s
+           note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unu
+           note: survivor 4 (all): rtl/kgre_corr_mac.sv:78: u_builder.u_mac.mac_reset stuck at 0 as the condition
+           note: survivor 5 (all): rtl/kgre_tile_seq.sv:149: bit 0 of a constant inverted in 'if (core_rst | ~run
+           note: survivor 9 (all): rtl/kgre_clock_gate.sv:15: g_tile[14].u_tile.u_cmac.u_acc_gate.open_gate stuck
+           note: survivor 27 (all): rtl/kgre_rate.sv:517: bit 9 of a constant inverted in 'sum <= '0;', in the lo
+           note: survivor 102 (control): rtl/kgre_clock_gate.sv:13: g_tile[8].u_tile.reset inverted in 'enable | 
+   PASS  drc          3 of 3 items passed, 12008 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+           note: 238956 markers lie in 14 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kgre_tile: RELEASE/kgre_tile/report.json says FAIL
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 204 s
+           note: the project is over 3 GB, so its copies lack 93 built files of over 1 MB; a fault's needs = [pat
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_cycles=78422 bench_workload_start_ns=63950 bench_workload_end_ns=73851 bench_group_interval_cyc
+   SIGNOFF FAIL kgre_top (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, antenna, rebu
 
 S5: the top on P5's layout, partial run
 ---------------------------------------
