@@ -117,7 +117,8 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
   the rules that stock ASAP7 blocks break too are not judged.
 - The IR split check and the read-back of the views have no planted fault in the sign-off
   configuration, because each reads a result that only exists after the sign-off run (the
-  top's report and the clock tree figures). Both were seen to fail on bad inputs by hand.
+  top's report and the clock tree figures). Both were seen to fail on bad inputs in scratch
+  builds.
 - The column bus registers stand far from some of their columns (tiles in rows 3 and 4 are fed
   over 200 to 280 um with up to 13 buffers). Timing is met, so the placement was left as it is.
 
