@@ -181,6 +181,11 @@ After R1:
        checks pass, only ``levels`` open); every own check passes; layouts, views and figures
        those of R2. Release bars: tile SIGNOFF FAIL on mutants, top SIGNOFF FAIL on
        ``levels`` alone; 1.0 not signed off
+   * - D3
+     - 7bc59dd (the layouts of R2 and V1)
+     - The top's DRC with seed 3, beside V1
+     - Stopped after about an hour, 27 windows in, so that V1 had the machine; no report, no
+       result kept
 
 Benches and mutants:
 

@@ -4,8 +4,8 @@
 The tile's rsqrt unit (rtl/kgre_rsqrt.sv) forms R from a clamped pivot D in [256, 2^17 - 1]
 in four steps: the seed table, the mantissa times the squared seed in two halves, the Newton
 factor u, and the seed times u with a rounding bit, shifted by 14 - k. This script follows
-those steps with the RTL's own widths and its own seed table, read from the RTL source, for
-every clamped pivot, and checks first that it gives the reference model's R for each one.
+those steps with the RTL's own widths and its own seed table, read from the RTL source (the
+normalization is the model's, which the RTL's priority chain equals), for every clamped pivot, and checks first that it gives the reference model's R for each one.
 It then holds the chosen product bit at 0 and counts the pivots whose root changes.
 
 Exit 0 when no pivot's root changes (the bit cannot reach R), 1 when some do, 2 when the
@@ -21,10 +21,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from kgre import rsqrt as model  # noqa: E402
+from kgre.fixed import clamp  # noqa: E402
 
-PIVOT_MIN = 256
-PIVOT_MAX = (1 << 17) - 1
-ROOT_MAX = (1 << 17) - 1
+PIVOT_MIN = model.D_MIN
+PIVOT_MAX = model.D_MAX
+ROOT_MAX = model.R_MAX
 NEWTON_THREE = 3 << 16
 
 
@@ -42,18 +43,8 @@ def mask(width):
 
 
 def rtl_root(table, clamped, stuck_bit=None):
-    # Normalize by powers of 4 into [2^16, 2^18), as the priority chain on bit pairs does
-    if clamped >> 16 & 1:
-        shift = 0
-    elif clamped >> 14 & 3:
-        shift = 1
-    elif clamped >> 12 & 3:
-        shift = 2
-    elif clamped >> 10 & 3:
-        shift = 3
-    else:
-        shift = 4
-    mantissa = (clamped << (2 * shift)) & mask(18)
+    # The priority chain on bit pairs gives the model's k and mantissa
+    shift, mantissa = model.normalize(clamped)
     seed, square = table[mantissa >> 12]
 
     # Mantissa times the squared seed in two halves, the low half's bottom 10 bits dropped
@@ -67,12 +58,7 @@ def rtl_root(table, clamped, stuck_bit=None):
     if stuck_bit is not None:
         product &= ~(1 << stuck_bit)
     refined = (product + (1 << (13 - shift))) & mask(28)
-    rounded = refined >> (14 - shift)
-    if rounded > ROOT_MAX:
-        return ROOT_MAX
-    if rounded == 0:
-        return 1
-    return rounded
+    return clamp(refined >> (14 - shift), 1, ROOT_MAX)
 
 
 def main():

@@ -22,24 +22,22 @@ SIGNOFF OPEN, with every check passing but its mutants (24 of 30 against 26), an
 SIGNOFF OPEN, with 29 checks passing and only its `levels` check open, because the tile's run
 is; every own check passes. The release bars let nothing stay open, so the release runs say
 SIGNOFF FAIL: the tile on its mutants, the top on `levels`. Release 1.0 is therefore not
-signed off, for one miss: the tile's mutant bar, whose six survivors are four equivalent
-mutants and two without port effect for a sender within the specification (each argued in the
+signed off, for one miss: the tile's mutant bar, whose six survivors are four argued equivalent
+and two without port effect for a sender within the specification (each argued in the
 run record, one shown by enumeration, none proved by the sign-off command), on the pending
-list. V1's layouts and views are those of R2 and R3 (byte for byte, the GDS in geometry), and so
-are its figures. The RTL is frozen
-as of commit 8c4a0c6, with the outline below.
+list. V1's layouts and views are those of R2 and R3 (byte for byte, the GDS in geometry),
+and so are its figures. The RTL is frozen as of commit 8c4a0c6, with the outline below.
 
 ## Targets and results
 
 Figures come from the release run V1 at commit 50ced88 (see
 [runs/v1_release_1_0.rst](runs/v1_release_1_0.rst)): the sign-off command and the own checks
 through `make signoff`, whose figures repeat those of R2 at 7bc59dd and R3 at be557f2 one for
-one. Timing is at 943 ps with extracted
-parasitics, 5% OCV and 28 ps setup and 8 ps hold uncertainty; setup is at SS and hold at SS
-and FF, in both modes. Power and IR drop
-come from the workload run on the final netlist at the typical corner; each SRAM counts at
-the nominal clock energy and leakage of its Liberty view (about 3.0 mW) and 2 mW more. Where
-the Run column names another run, the figure is that run's.
+one. Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and 8 ps hold
+uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR drop come from
+the workload run on the final netlist at the typical corner; each SRAM counts at the nominal
+clock energy and leakage of its Liberty view (about 3.0 mW) and 2 mW more. Where the Run
+column names another run, the figure is that run's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -113,7 +111,7 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - DRC runs on windows that the sign-off command draws: 79 of the tile's 84 over five draws
   (D1), and at least 647 of the top's 2,112 over two draws (R2 and D2, 0 judged markers in
   each; V1's layouts are R2's). Two more draws of the top, each about 17 processor hours,
-  have not run: a third was started beside V1 and stopped for it. Markers of
+  have not run: a third (D3) was started beside V1 and stopped for it. Markers of
   the rules that stock ASAP7 blocks break too are not judged.
 - The IR split check and the read-back of the views have no planted fault in the sign-off
   configuration, because each reads a result that only exists after the sign-off run (the
