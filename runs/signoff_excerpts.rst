@@ -13,7 +13,6 @@ Tile (``signoff run signoff/kgre_tile.toml -j 12 --record``)::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    N/A   macros       the layout holds no macro
    PASS  placement    4 of 4 items passed, 27 s
@@ -77,7 +76,6 @@ Tile (``signoff run signoff/kgre_tile.toml -j 12 --record``)::
 
 Top (``signoff run signoff/kgre_top.toml -j 12 --record``)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
@@ -191,7 +189,6 @@ excluded coverage points are left out)::
 
    signoff 1.6d: kgre_tile (block, asap7); logs in RELEASE/kgre_tile
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    N/A   macros       the layout holds no macro
@@ -262,7 +259,6 @@ RELEASE/kgre_top``)::
    signoff 1.6d: kgre_top (block, asap7); logs in RELEASE/kgre_top
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 93 s
            note: cells inside kgre_tile are not counted
