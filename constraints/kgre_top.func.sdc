@@ -1,7 +1,13 @@
 # Kenema-GRE top, functional mode
 
 # Core clock
-create_clock -name core_clk -period 943 [get_ports core_clk]
+# The period is the 1.06 GHz grade's, unless the settings of another speed
+# grade, read before this file, set it. The port budgets below are the same in
+# every grade.
+if {![info exists core_period]} {
+  set core_period 943
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -32,20 +38,20 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # The configuration handshake passes held data under a request that crosses
 # through two flops, so its data need only settle within a core period before
 # the request is seen. No hold check applies across the asynchronous clocks.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # The acknowledge, the status and error flags, the reset flag and the Gray-coded
 # result counter cross through two flops. One core period bounds the skew
 # between the counter's bits to less than one count. No hold check applies
 # across the asynchronous clocks.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # Asynchronous resets
 # Each reset may change at any time and enters a reset synchronizer of its own
 # clock, so its wire is bounded to one period of that clock and not held.
-set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]

@@ -83,6 +83,35 @@ with every other group in the block.
 ``chan_tready`` is high again in the first cycle after the core reset is released, and
 ``ahb_hreadyout`` one fab_clk cycle after the fabric reset is released.
 
+Speed grades
+------------
+
+One layout of each level serves two speed grades. The 1.06 GHz grade is this
+specification's; the 1.10 GHz grade runs the core clock faster and changes nothing else.
+
+=============== ========== ================================= ====================
+Grade           core_clk   Port budgets of ``kgre_top``      Tile port budget
+=============== ========== ================================= ====================
+1.06 GHz        943 ps     470, 380 and 425 ps; AHB-Lite 1.0 450 ps in and out
+1.10 GHz        909 ps     the same                          440 ps in and out
+=============== ========== ================================= ====================
+
+Both grades are at SS 0.63 V 100 C with the uncertainty and derates above; fab_clk stays at
+2.5 ns and scan shift at 10 ns. The top's port budgets are absolute, so at 1.10 GHz the
+inside of each port path has 34 ps less.
+
+The tile's port budget comes from the top's bus register stages. Every tile input is
+launched and every output captured by the stage of its column. The outside needs about
+190 ps: 76 ps from the stage's clock to its output at SS, an inverter, up to 120 um of
+buffered channel wire and 30 ps of skew between the stage and the tile's registers. The
+inside needs about 125 ps: a port buffer and the fan-out to the first flop, or a flop's
+output through a port buffer. Each side gets half of what the period leaves after 28 ps of
+uncertainty, rounded down to 10 ps: 450 ps of 915 ps at 943 ps, and 440 ps of 881 ps at
+909 ps. Both sides keep more than twice what they need at either grade.
+
+The crossings' bounds are one core period of the grade. The core reset's minimum of 16
+core_clk cycles still covers the crossing at 1.10 GHz: 13.6 ns against 14.5 ns.
+
 Ports of kgre_top
 -----------------
 

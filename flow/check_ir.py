@@ -22,6 +22,9 @@ LAYOUT_SUFFIXES = (".def", ".gds")
 results = []
 listed = []
 
+# Suffix of a speed grade's configuration names, empty for the 1.06 GHz grade
+grade_suffix = ""
+
 
 def read_pending(path):
     keys = set()
@@ -88,8 +91,9 @@ def read_report(level, path):
         report = json.load(handle)
     name = report.get("name", "unnamed")
     status = report.get("checks", {}).get("ir", {}).get("status", "not run")
-    whole = name == DESIGN[level] and not report.get("early", False)
-    figure("ir_reports", f"{level}_ir_report", name, f"={DESIGN[level]}", whole,
+    expected = DESIGN[level] + grade_suffix
+    whole = name == expected and not report.get("early", False)
+    figure("ir_reports", f"{level}_ir_report", name, f"={expected}", whole,
            f"{path}: verdict {report.get('verdict', 'none')}, ir check {status}"
            + ("" if whole else ", which is an early run or another design"))
 
@@ -121,6 +125,8 @@ def read_config(path, seen=None):
             for key, value in child.items():
                 if isinstance(value, dict) and isinstance(config.get(key), dict):
                     config[key] = {**value, **config[key]}
+                elif isinstance(value, list) and isinstance(config.get(key), list):
+                    config[key] = value + config[key]
                 else:
                     config.setdefault(key, value)
     return config
@@ -153,7 +159,10 @@ def main():
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--tile-config", required=True)
     parser.add_argument("--top-config", required=True)
+    parser.add_argument("--grade", default="", help="a speed grade other than 1.06 GHz, such as 1g10")
     args = parser.parse_args()
+    global grade_suffix
+    grade_suffix = f"_{args.grade}" if args.grade else ""
 
     # Configurations
     print("check_ir: configurations", flush=True)

@@ -9,18 +9,20 @@ check_annotation $out/annotation_${mode}_$corner.txt
 
 # Read the clock slew limit, if the constraints set one
 set slew_limit ""
-set channel [open $::env(TIMING_SDC)]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*set_max_transition\s} $line] && [string match "*-clock_path*" $line]} {
-    foreach word [lrange $line 1 end] {
-      if {[string is double -strict $word]} {
-        set slew_limit [expr {$slew_limit eq "" ? $word : min($slew_limit, $word)}]
-        break
+foreach file $::env(TIMING_SDC) {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_max_transition\s} $line] && [string match "*-clock_path*" $line]} {
+      foreach word [lrange $line 1 end] {
+        if {[string is double -strict $word]} {
+          set slew_limit [expr {$slew_limit eq "" ? $word : min($slew_limit, $word)}]
+          break
+        }
       }
     }
   }
+  close $channel
 }
-close $channel
 figure clock_slew_limit_ps [expr {$slew_limit eq "" ? "none" : $slew_limit}]
 
 # Find the registers at the ports

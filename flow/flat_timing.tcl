@@ -55,9 +55,8 @@ check_annotation $out/annotation_$corner.txt
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints measure only with the clocks propagated and the parasitics read.
 # Flat, that mean takes in the tiles' registers too.
-step "reading [file tail $::env(TIMING_SDC)]"
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+read_constraints $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 # Measure the clock's mean insertion at top and tile registers
@@ -138,6 +137,7 @@ foreach check $::env(TIMING_CHECKS) {
   figure ${check}_tns_ps [format_ps $total]
 
   report_worst_paths $side 5 $out/flat_${corner}_${check}.txt
+  write_failing_paths $side $out/failing_${corner}_${check}.txt
   if {$worst < 0} {
     miss "$check slack [format_ps $worst] ps at the $corner corner"
   }

@@ -32,6 +32,8 @@ proc format_ps {value} {
 }
 
 # Load a saved layout with its parasitics and one mode's constraints
+# The constraints are a list of files, read in order: a speed grade's
+# settings come before the mode's constraints that read them.
 proc load_layout {corner odb spef sdc} {
   step "reading [llength $::env(TIMING_LIBS)] Liberty files of the $corner corner"
   foreach lib $::env(TIMING_LIBS) {
@@ -44,10 +46,20 @@ proc load_layout {corner odb spef sdc} {
   # Read the constraints with the tree built
   # The port budgets count from the registers' mean clock arrival, which the
   # constraints measure only with the clocks propagated and the parasitics read.
-  step "reading [file tail $sdc]"
   set ::clock_tree_built 1
-  read_sdc $sdc
+  read_constraints $sdc
   set_propagated_clock [all_clocks]
+}
+
+# Read each constraint file of a list in order
+proc read_constraints {files} {
+  if {[llength $files] == 0} {
+    fail "no constraint file was given"
+  }
+  foreach file $files {
+    step "reading [file tail $file]"
+    read_sdc $file
+  }
 }
 
 # Count the drivers without parasitics
@@ -138,4 +150,17 @@ proc report_worst_paths {side count file} {
   if {$listed == 0} {
     fail "no $side path was found"
   }
+}
+
+# Every endpoint that misses, its worst path's slack and startpoint, into a file
+# Lines read "SLACK_PS STARTPOINT ENDPOINT", worst first; the count is a figure.
+proc write_failing_paths {side file} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+  set channel [open $file w]
+  foreach path $ends {
+    puts $channel "[format_ps [get_property $path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+  }
+  close $channel
+  figure [expr {$side eq "max" ? "setup" : "hold"}]_failing_paths_listed [llength $ends]
 }

@@ -6,8 +6,8 @@ CHECK_TILE_DEF ?= $(BUILD)/kgre_tile/results/asap7/kgre_tile/base/6_final.def
 CHECK_TOP_DEF ?= $(BUILD)/kgre_top/results/asap7/kgre_top/base/6_final.def
 CHECK_TOP_GDS ?= $(BUILD)/kgre_top/results/asap7/kgre_top/base/6_final.gds
 CHECK_HUB_BOX ?= $(BUILD)/kgre_top/hub_box.txt
-CHECK_IR_TILE_REPORT ?= $(BUILD)/signoff/kgre_tile/report.json
-CHECK_IR_TOP_REPORT ?= $(BUILD)/signoff/kgre_top/report.json
+CHECK_IR_TILE_REPORT ?= $(BUILD)/signoff/kgre_tile$(grade_suffix)/report.json
+CHECK_IR_TOP_REPORT ?= $(BUILD)/signoff/kgre_top$(grade_suffix)/report.json
 CHECK_KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CHECK_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_AREA CORE_AREA TILE_WIDTH TILE_HEIGHT CHANNEL_X CHANNEL_Y \
   EDGE_MARGIN HUB_WIDTH KEEP_OUT
@@ -40,10 +40,12 @@ check-layout-top:
 	cat $(LAYOUT_CHECKS)/top_gds.log; \
 	exit $$status
 
-# Static drop of both levels per rail, and the SRAMs' power
+# Static drop of both levels per rail, and the SRAMs' power, at the speed grade
+# that GRADE names (mk/timing.mk)
 check-ir:
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 $(PROJECT)/flow/check_ir.py --tile-report $(CHECK_IR_TILE_REPORT) --top-report $(CHECK_IR_TOP_REPORT) \
-	  --tile-config $(PROJECT)/signoff/kgre_tile.toml --top-config $(PROJECT)/signoff/kgre_top.toml \
-	  > $(LAYOUT_CHECKS)/ir.log 2>&1; \
-	status=$$?; cat $(LAYOUT_CHECKS)/ir.log; exit $$status
+	  --tile-config $(PROJECT)/signoff/kgre_tile$(grade_suffix).toml \
+	  --top-config $(PROJECT)/signoff/kgre_top$(grade_suffix).toml $(if $(GRADE),--grade $(GRADE)) \
+	  > $(LAYOUT_CHECKS)/ir$(grade_suffix).log 2>&1; \
+	status=$$?; cat $(LAYOUT_CHECKS)/ir$(grade_suffix).log; exit $$status
