@@ -188,7 +188,8 @@ finish: finish-tile finish-top
 # Hand-off views
 # The top's views come from its finished layout as the tile's do; the folder
 # holds each level's GDS, LEF, Liberty of every corner, netlist, SPEF and the
-# constraints of both modes.
+# constraints of both modes. The functional constraints of the 1.10 GHz grade
+# are its settings followed by the 1.06 GHz grade's file, in one file.
 TOP_VIEWS := $(TOP)/views
 HANDOFF := $(BUILD)/handoff
 .PHONY: views-top handoff signoff
@@ -209,6 +210,8 @@ handoff: $(TILE)/abstract.done $(TOP)/views.done
 	  cp $(call results,$$level)/6_final.gds $(call results,$$level)/6_final.v $(call results,$$level)/6_final.spef \
 	    $(HANDOFF)/$$level/ && \
 	  cp $(PROJECT)/constraints/$$level.func.sdc $(PROJECT)/constraints/$$level.shift.sdc $(HANDOFF)/$$level/ && \
+	  cat $(PROJECT)/constraints/$$level.grade_1g10.sdc $(PROJECT)/constraints/$$level.func.sdc \
+	    > $(HANDOFF)/$$level/$$level.func_1g10.sdc && \
 	  cp $(call reports,$$level)/scan_chains.txt $(HANDOFF)/$$level/ || exit 1; \
 	done
 	cp $(TILE_VIEWS)/kgre_tile.lef $(TILE_VIEWS)/kgre_tile_*.lib $(HANDOFF)/kgre_tile/
@@ -217,8 +220,10 @@ handoff: $(TILE)/abstract.done $(TOP)/views.done
 
 # Sign-off
 # Both levels are built to GDS, the tile is signed off first and then the top,
-# whose levels check reads the tile's run. The project's own scripts follow.
-# Every step runs even after another has failed; only SIGNOFF PASS passes.
+# whose levels check reads the tile's run of the same speed grade. The two
+# grades of a level run side by side. The project's own scripts follow, and
+# those that depend on the period run again at the 1.10 GHz grade. Every step
+# runs even after another has failed; only SIGNOFF PASS passes.
 SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -227,8 +232,10 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STEP = CI_RECORD=$(SIGNOFF_OUT)/steps.txt $(PROJECT)/flow/ci_step.sh
 OWN_CHECKS ?= scan-sim-tile scan-sim-top reset-x check-layout-tile check-layout-top check-ir \
   flat-timing clock-tree-tile clock-tree-top read-views accumulate-slack
-.PHONY: signoff-kgre_tile signoff-kgre_top
-signoff-kgre_tile signoff-kgre_top: signoff-%:
+GRADE_CHECKS ?= check-ir flat-timing clock-tree-tile clock-tree-top accumulate-slack
+SIGNOFF_GRADE = 1g10
+.PHONY: signoff-kgre_tile signoff-kgre_top signoff-kgre_tile_1g10 signoff-kgre_top_1g10
+signoff-kgre_tile signoff-kgre_top signoff-kgre_tile_1g10 signoff-kgre_top_1g10: signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	cd $(PROJECT) && signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_OUT)/$*.log 2>&1; \
@@ -237,8 +244,17 @@ signoff-kgre_tile signoff-kgre_top: signoff-%:
 signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@$(SIGNOFF_STEP) --begin
-	@for step in signoff-kgre_tile signoff-kgre_top $(OWN_CHECKS); do \
+	@for level in kgre_tile kgre_top; do \
+	  for config in $$level $${level}_$(SIGNOFF_GRADE); do \
+	    $(SIGNOFF_STEP) signoff-$$config $(MAKE) --no-print-directory signoff-$$config & \
+	  done; \
+	  wait; \
+	done
+	@for step in $(OWN_CHECKS); do \
 	  $(SIGNOFF_STEP) $$step $(MAKE) --no-print-directory $$step || true; \
+	done
+	@for step in $(GRADE_CHECKS); do \
+	  $(SIGNOFF_STEP) $$step-$(SIGNOFF_GRADE) $(MAKE) --no-print-directory $$step GRADE=$(SIGNOFF_GRADE) || true; \
 	done
 	@$(SIGNOFF_STEP) --summary
 

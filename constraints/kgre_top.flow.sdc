@@ -1,7 +1,9 @@
 # Kenema-GRE top, synthesis and layout
 
 # Core clock
-create_clock -name core_clk -period 943 [get_ports core_clk]
+# The layout closes at the 1.10 GHz grade's 909 ps and is signed off at both
+# grades; the port budgets are the same in both.
+create_clock -name core_clk -period 909 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -28,20 +30,20 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # The configuration handshake passes held data under a request that crosses
 # through two flops, so its data need only settle within a core period before
 # the request is seen. No hold check applies across the asynchronous clocks.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # The acknowledge, the status and error flags, the reset flag and the Gray-coded
 # result counter cross through two flops. One core period bounds the skew
 # between the counter's bits to less than one count. No hold check applies
 # across the asynchronous clocks.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # Asynchronous resets
 # Each reset may change at any time and enters a reset synchronizer of its own
 # clock, so its wire is bounded to one period of that clock and not held.
-set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
