@@ -9,7 +9,10 @@ ports, formats and registers are in the specification, and what is seen at the p
 the interface description.
 
 This is release 1.0, commit 50ced88, and it is not signed off: the tile's mutant bar is open
-(see the last section). Every figure below names the run that made it. Run R2 is one ``make
+(see the last section). Every figure in these notes is release 1.0's and belongs to its
+1.06 GHz grade (943 ps), unless a figure says otherwise. Release 1.0 has no 1.10 GHz grade.
+The layouts that the project builds after release 1.0 are closed at 909 ps for release 1.1,
+whose figures are not in these notes yet. Every figure below names the run that made it. Run R2 is one ``make
 signoff`` from a clean checkout at commit 7bc59dd (see the run record "R2: one clean sign-off
 of both levels"); run R1 is the first routed pass, whose top had an earlier north row of
 tiles. The release run V1 (see "V1: the release run of release 1.0") rebuilt the release from
@@ -36,9 +39,18 @@ File                           Contents
 ``6_final.v``                  Routed netlist, with the tiles and SRAMs as instances
 ``6_final.spef``               Extracted parasitics (ASAP7 has one set of rules for every
                                corner)
-``kgre_top.func.sdc``          Constraints of the functional mode
+``kgre_top.func.sdc``          Constraints of the functional mode, 1.06 GHz grade
+``kgre_top.func_1g10.sdc``     Constraints of the functional mode, 1.10 GHz grade
 ``kgre_top.shift.sdc``         Constraints of the scan shift mode
 ============================== ==============================================================
+
+The functional constraints come in two speed grades (Kenema-GRE specification, Speed
+grades). ``kgre_top.func.sdc`` is the 1.06 GHz grade, with ``core_clk`` at 943 ps.
+``kgre_top.func_1g10.sdc`` is the 1.10 GHz grade: the grade's settings, which set the period
+to 909 ps, followed by the same functional constraints. The port budgets are the same in both.
+The scan shift constraints serve both grades. The timing views, the abstract, the netlist and
+the parasitics do not depend on the grade, so you time either grade with the same views and
+your own constraints at its period.
 
 Each timing view is written in a session of its own corner from the finished layout, with the
 functional clocks, no clock relation between them and no driver on the clock ports. There is

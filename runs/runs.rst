@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below is at 943 ps. Timing is at the SS corner with 5% OCV derates and 28 ps of
+Every run up to D3 is at 943 ps; from G0 on, runs are at the 1.10 GHz grade's 909 ps, at
+943 ps, or at both, as each says. Timing is at the SS corner with 5% OCV derates and 28 ps of
 setup uncertainty. Up to P4 it is from placement with estimated wires and the SRAMs'
 typical-only view, so each slack is an estimate, and hold, overflow and DRC are not measured.
 R1 and R2 are timed by the sign-off command on the routed layouts with extracted wires, hold at FF. Area is
@@ -186,6 +187,18 @@ After R1:
      - The top's DRC with seed 3, beside V1
      - Stopped after about an hour, 27 windows in, so that V1 had the machine; no report, no
        result kept
+   * - G0
+     - cae4f1c, on V1's layouts
+     - Release 1.0's layouts timed at 909 ps with the 1.10 GHz grade's constraints
+     - Tile setup -18.8 ps at sign-off (33 endpoints; 73 in 20 classes on the flow's
+       extraction, all in the tile's datapath); top +14.6 ps; flat -22.8 ps, paths through the
+       tile ports +47.4 ps; accumulate loop +5.1 ps
+   * - G1
+     - 1c99045
+     - Both levels rebuilt with synthesis and layout at 909 ps and the 440 ps tile budget
+     - Tile +20.8 ps at 909 ps and +54.8 ps at 943 ps, top +46.8 and +80.8 ps (sign-off,
+       ``--only slack,electrical``), hold +14.0 ps; flat +13.2 and +47.2 ps; SLVT tile 2.7%,
+       top 10.8%
 
 Benches and mutants:
 
@@ -237,6 +250,12 @@ Benches and mutants:
        surviving mutant of R1 planted by hand
      - Catches the crossing's idle in error_hidden and the Gray counter's lowest-one term;
        five survivors missed by every run
+   * - M5
+     - 731e258 without ``patience``, beside V1's tile release run
+     - The tile's release run without ``patience = 30``, its command lines set beside V1's;
+       then the own proofs of survivors 8, 9, 10 and 25
+     - Every time-out the same (54 proofs at ``prlimit --cpu=20``), verdicts the same; own
+       proofs: 8, 10 and 25 equivalent, 9 undecided
 
 Records
 -------
@@ -248,6 +267,7 @@ Records
    r2_clean_signoff
    r3_clean_signoff
    v1_release_1_0
+   g1_grade_1g10
    d2_top_drc_draws
    p1_tile_first_placement
    p3_top_first_placement
@@ -257,5 +277,6 @@ Records
    m2_tile_mutants
    m3_tile_mutants
    m4_top_mutants
+   m5_tile_mutant_time_outs
    d1_tile_drc_draws
    signoff_excerpts

@@ -42,6 +42,8 @@ def main():
         ("gather_search", "python3 model/gather_search.py"),
         ("tile_schedule", "python3 model/tile_schedule.py --output build/check/kgre_tile_schedule.sv"
                           " && cmp build/check/kgre_tile_schedule.sv rtl/kgre_tile_schedule.sv"),
+        ("configurations", " && ".join(f"signoff validate signoff/{name}.toml"
+                                       for name in ("kgre_tile", "kgre_tile_1g10", "kgre_top", "kgre_top_1g10"))),
     ]
 
     # Long steps, side by side at four threads each

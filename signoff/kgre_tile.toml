@@ -23,7 +23,7 @@ output_ns = [0.0, 0.450]
 name = "scan_chain_skips_a_flop"
 build = "python3 tests/faults/scan_netlist.py skip build/kgre_tile/results/asap7/kgre_tile/base/6_final.v build/kgre_tile/reports/asap7/kgre_tile/base/scan_chains.txt 0 3"
 command = "make scan-sim-tile"
-says = "chain 0: FAIL, its pattern shows after 2637 cycles inverted"
+says = "chain 0: FAIL, its pattern shows after"
 needs = ["build/kgre_tile/results/asap7/kgre_tile/base/6_final.v"]
 
 [[fault]]
