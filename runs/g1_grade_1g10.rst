@@ -58,32 +58,34 @@ starts near the limit. The bus stages were left where they are, since their path
 Results
 -------
 
-========================================== ================== ==================
-Figure                                     V1 / G0 (1.0)      G1
-========================================== ================== ==================
-Tile setup, sign-off, 909 ps / 943 ps      -18.8 / +15.2 ps   +20.8 / +54.8 ps
-Tile hold, sign-off (FF)                   +13.6 ps           +14.1 ps
-Top setup, sign-off, 909 ps / 943 ps       +14.6 / +48.6 ps   +46.8 / +80.8 ps
-Top hold, sign-off (FF)                    +14.4 ps           +14.0 ps
-Flat setup, 909 ps / 943 ps                -22.8 / +11.2 ps   +13.2 / +47.2 ps
-Flat paths through the tile ports, 909 ps  +47.4 ps           +104.0 ps
-Flat hold, SS / FF                         +35.2 / +14.2 ps   +32.5 / +14.5 ps
-Accumulate loop, 909 ps / 943 ps           +5.1 / +39.1 ps    +13.2 / +47.2 ps
-Tile cells, synthesis / final              24,326 / 28,876    24,702 / 28,967
-Tile SLVT cells, final                     1,184 (4.2%)       762 (2.7%)
-Tile buffers / clock buffers / hold cells  3,964 / 386 / 2,715  3,896 / 395 / 2,645
-Top cells, synthesis / final               29,951 / 61,909    30,651 / 61,014
-Top SLVT cells, final                      7,698 (12.6%)      6,528 (10.8%)
-Top buffers / clock buffers / hold cells   31,754 / 687 / 7,425 30,300 / 636 / 7,807
-Tile / top cell area                       4,505 / 8,245 um2  4,522 / 8,190 um2
-========================================== ================== ==================
+========================================= ==================== ====================
+Figure                                    V1 / G0 (1.0)        G1
+========================================= ==================== ====================
+Tile setup, sign-off, 909 ps / 943 ps     -18.8 / +15.2 ps     +20.8 / +54.8 ps
+Tile hold, sign-off (FF)                  +13.6 ps             +14.1 ps
+Top setup, sign-off, 909 ps / 943 ps      +14.6 / +48.6 ps     +46.8 / +80.8 ps
+Top hold, sign-off (FF)                   +14.4 ps             +14.0 ps
+Flat setup, 909 ps / 943 ps               -22.8 / +11.2 ps     +13.2 / +47.2 ps
+Flat paths through the tile ports, 909 ps +47.4 ps             +104.0 ps
+Flat hold, SS / FF                        +35.2 / +14.2 ps     +32.5 / +14.5 ps
+Accumulate loop, 909 ps / 943 ps          +5.1 / +39.1 ps      +13.2 / +47.2 ps
+Tile cells, synthesis / final             24,326 / 28,876      24,702 / 28,967
+Tile SLVT cells, final                    1,184 (4.2%)         762 (2.7%)
+Tile buffers / clock buffers / hold cells 3,964 / 386 / 2,715  3,896 / 395 / 2,645
+Top cells, synthesis / final              29,951 / 61,909      30,651 / 61,014
+Top SLVT cells, final                     7,698 (12.6%)        6,528 (10.8%)
+Top buffers / clock buffers / hold cells  31,754 / 687 / 7,425 30,300 / 636 / 7,807
+Tile / top cell area                      4,505 / 8,245 um2    4,522 / 8,190 um2
+========================================= ==================== ====================
 
 The flat setup and accumulate figures are on the flow's extraction, the rest at sign-off.
 Buffers count every BUF cell of the final netlist, clock buffers the tree's and hold cells
 the repairs' hold buffers. The 1.10 GHz grade costs the tile 376 cells at synthesis and 91
 placed, and 17 um2 of cell area. The top, synthesized against the new tile views at 909 ps,
 came out 895 cells smaller than 1.0's, with fewer buffers, clock buffers and SLVT cells and
-382 more hold cells. Power is measured by the sign-off runs of both grades.
+382 more hold cells. The tile's clock skew at its port registers rose from 6.6 to 16.2 ps
+(own check at SS), within the 30 ps limit. Power is measured by the sign-off runs of both
+grades in run S1.
 
 Not run here: DRC, LVS, the benches and every other sign-off check, which the full sign-off
 runs of both grades cover, and the top's clock tree checks.

@@ -199,6 +199,19 @@ After R1:
      - Tile +20.8 ps at 909 ps and +54.8 ps at 943 ps, top +46.8 and +80.8 ps (sign-off,
        ``--only slack,electrical``), hold +14.0 ps; flat +13.2 and +47.2 ps; SLVT tile 2.7%,
        top 10.8%
+   * - S1
+     - 1c99045 (the layouts of G1)
+     - ``make signoff`` with ``--record`` in the project's build folder: both grades of the
+       tile side by side, then both grades of the top, then the own checks at both grades
+     - Every timing, layout, power and bench check passes at both grades; the tile fails its
+       scan fault (a chain one flop longer) and, at 1.10 GHz, its mutants under a row of the
+       1.06 GHz name only, and the tops fail ``levels`` on those runs; all mended in 66c3710.
+       Power: tile 6.73 and 6.98 mW, top 146.8 and 151.8 mW
+   * - D4
+     - 1c99045 (the layouts of G1)
+     - The top's DRC with seed 3, beside S1
+     - 0 judged markers on 423 windows, 240,998 stock-rule markers not judged; 14,419 s at
+       three jobs
 
 Benches and mutants:
 
@@ -268,6 +281,7 @@ Records
    r3_clean_signoff
    v1_release_1_0
    g1_grade_1g10
+   s1_grades_signoff
    d2_top_drc_draws
    p1_tile_first_placement
    p3_top_first_placement

@@ -9,68 +9,70 @@ and has an AHB-Lite register slave on a 400 MHz fabric clock.
 
 ![Finished top level: 16 tiles around the hub with its six SRAMs, keep-out at the northeast corner](doc/layout_top.png)
 
-The picture is the finished top level of run R2 in [runs/](runs/runs.rst), drawn by
-`make picture` from its final DEF (the same layout as run P5 and as release 1.0): cell and
-tile outlines in blue (the hub and channels are filled), the tiles' M6 supply pins and the
-SRAMs in yellow, the 60 x 60 um keep-out in red.
+The picture is the finished top level of run G1 in [runs/](runs/runs.rst), drawn by
+`make picture` from its final DEF: cell and tile outlines in blue (the hub and channels are
+filled), the tiles' M6 supply pins and the SRAMs in yellow, the 60 x 60 um keep-out in red.
 
-**Status: release 1.0, not signed off.** Release 1.0 is commit 50ced88. Its release run V1
-([runs/v1_release_1_0.rst](runs/v1_release_1_0.rst)) is one `make signoff` from a fresh
-clone at that commit with an empty build folder (3 hours on a loaded machine), then the
-sign-off command with the release bars on each level. In `make signoff` the tile says
-SIGNOFF OPEN, with every check passing but its mutants (24 of 30 against 26), and the top says
-SIGNOFF OPEN, with 29 checks passing and only its `levels` check open, because the tile's run
-is; every own check passes. The release bars let nothing stay open, so the release runs say
-SIGNOFF FAIL: the tile on its mutants, the top on `levels`. Release 1.0 is therefore not
-signed off, for one miss: the tile's mutant bar, whose six survivors are four argued equivalent
-and two without port effect for a sender within the specification (each argued in the
-run record, one shown by enumeration, none proved by the sign-off command), on the pending
-list. V1's layouts and views are those of R2 and R3 (byte for byte, the GDS in geometry),
-and so are its figures. The RTL is frozen as of commit 8c4a0c6, with the outline below.
+**Status: release 1.0 is out and not signed off; release 1.1 is closed at both speed grades
+but has no release run yet.** Release 1.0 is commit 50ced88, at the specification's 1.06 GHz
+grade (943 ps); its release run V1 ([runs/v1_release_1_0.rst](runs/v1_release_1_0.rst)) says
+SIGNOFF FAIL at both levels, the tile on its mutant bar and the top on `levels`, which waits
+on the tile. It stays buildable from its commit. Release 1.1 adds a 1.10 GHz grade (909 ps)
+of the same RTL, outline and floorplan: one layout of each level, closed at 909 ps, goes
+through the sign-off command at both clocks (doc/spec.rst, Speed grades). Its layouts are
+those of run G1 ([runs/g1_grade_1g10.rst](runs/g1_grade_1g10.rst)), and run S1 is one
+`make signoff` of both grades at both levels on them in the project's build folder. In S1
+every timing, layout, power, DRC, LVS and bench check and every own check passed at both
+grades. The runs still said SIGNOFF FAIL, on the tile's mutants and on three items of the
+configuration of 1c99045 (a planted fault's message and a pending row's name, and the tops'
+`levels` checks that read those tile runs), which 66c3710 mends. The release run from a fresh
+clone and the top's DRC draw with seed 4 on these layouts are still to come, so 1.1 is not
+released. It will not be signed off either while the tile's mutant row stands (see
+below). The RTL is frozen as of commit 8c4a0c6, with the outline below.
 
 ## Targets and results
 
-Figures come from the release run V1 at commit 50ced88 (see
-[runs/v1_release_1_0.rst](runs/v1_release_1_0.rst)): the sign-off command and the own checks
-through `make signoff`, whose figures repeat those of R2 at 7bc59dd and R3 at be557f2 one for
-one. Timing is at 943 ps with extracted parasitics, 5% OCV and 28 ps setup and 8 ps hold
-uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR drop come from
-the workload run on the final netlist at the typical corner; each SRAM counts at the nominal
-clock energy and leakage of its Liberty view (about 3.0 mW) and 2 mW more. Where the Run
-column names another run, the figure is that run's.
+Figures of both grades come from run S1 at commit 1c99045 (`make signoff SIGNOFF_ARGS=--record`,
+see [runs/s1_grades_signoff.rst](runs/s1_grades_signoff.rst)), on the layouts of G1, unless
+the Run column names another run. Timing is with extracted parasitics, 5% OCV and 28 ps setup
+and 8 ps hold uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR
+drop come from the workload run on the final netlist at the typical corner, at the grade's
+period; each SRAM counts at the nominal clock energy and leakage of its Liberty view and 2 mW
+more. Release 1.0's figures are in its run record V1.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock | 943 ps at SS | met at both levels | V1 |
-| Tile setup / hold slack | not negative | +15.2 ps (SS) / +13.6 ps (FF) | V1 |
-| Top setup / hold slack | not negative | +48.6 ps (SS) / +14.4 ps (FF) | V1 |
-| Flat setup / hold, top with 16 tile netlists | not negative | +11.2 ps (SS) / +35.2 ps (SS), +14.2 ps (FF) | V1 |
-| Accumulate loop, worst slack in the tile | reported | +39.1 ps (SS) | V1 |
-| Group rate (interval x tiles) | at most 288 cycles | 15.90 x 16 = 254.4 cycles | V1 (workload run) |
-| Tile initiation interval | at most 270 cycles (schedule target) | 254 cycles | V1 |
-| Tile cells | about 26,000 | 24,326 at synthesis, 28,876 placed | V1 |
-| Top cells | about 15,000 (planned ceiling 30,000) | 29,951 at synthesis (without the 22 macros), 61,909 placed; all levels 419,084 | V1 |
-| Tile utilization | 58% at the floorplan | 58.5% at the floorplan, 64.9% routed | V1 |
-| Top utilization (cells and SRAMs over the hub) | 52% at the floorplan | 51.9% at the floorplan, 62.1% routed | V1 |
-| SLVT share | at most 28% of cells | tile 4.2%, top 12.6% | V1 |
-| Static IR drop, tile + top | 0.75% + 2.25%, 3% per rail | tile 0.352%, top 0.750% (VDD) and 0.739% (VSS); 1.102% together | V1 |
-| Workload power at 943 ps (TT) | within budget | tile 6.76 mW; top 148.0 mW: tiles 108.2, SRAMs 30.0, own cells 9.8 | V1 |
-| Clock skew at port registers | 5% of the period or 30 ps | tile 6.6 ps, top 25.9 ps (SS, own check); sign-off 14.4 ps | V1 |
-| Channels between tiles | at most 12 um | 11.664 um side by side, 11.88 um between rows and to the hub | V1 (own layout check) |
-| Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer; free in the abstract | V1 |
-| Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | V1, CI |
-| Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open) and 17 of 20; top 26 of 30 and 19 of 20 | V1 |
-| DRC, LVS, routing | clean | tile DRC 0 on 79 of 84 windows over five draws (markers of ten stock rules not judged); top DRC 0 on at least 647 of 2,112 windows over two draws (markers of 14 stock rules not judged); LVS and routing pass | V1, D1, D2 |
-| Scan shift, every chain | passes | 2 tile chains of 2,638 flops; 16 top chains of 5,811 or 5,812 flops and one of 198 | V1 |
-| Outline | about 2:1, frozen | die 651.888 x 314.28 um (2.07:1), tile 114.912 x 64.26 um | frozen |
+| Target | Required | 1.06 GHz grade (943 ps) | 1.10 GHz grade (909 ps) | Run |
+|---|---|---|---|---|
+| Core clock at SS | 943 ps; 909 ps for the faster grade | met at both levels | met at both levels | S1 |
+| Tile setup / hold slack | not negative | +54.8 ps (SS) / +14.1 ps (FF) | +20.8 ps (SS) / +14.1 ps (FF) | S1 |
+| Top setup / hold slack | not negative | +80.8 ps (SS) / +14.0 ps (FF) | +46.8 ps (SS) / +14.0 ps (FF) | S1 |
+| Flat setup / hold, top with 16 tile netlists | not negative | +47.2 ps (SS) / +32.5 ps (SS), +14.5 ps (FF) | +13.2 ps (SS) / +32.5 ps (SS), +14.5 ps (FF) | S1 |
+| Accumulate loop, worst slack in the tile | reported | +47.2 ps (SS) | +13.2 ps (SS) | S1 |
+| Tile port budget | 450 ps; 440 ps | met (SDC 450 ps) | met (SDC 440 ps) | S1 |
+| Group rate (interval x tiles) | at most 288 cycles | 15.90 x 16 = 254.4 cycles | the same | S1 (workload run) |
+| Tile initiation interval | at most 270 cycles (schedule target) | 254 cycles | the same | S1 |
+| Tile cells | about 26,000 | 24,702 at synthesis, 28,967 placed | one layout | G1 |
+| Top cells | about 15,000 (planned ceiling 30,000) | 30,651 at synthesis (without the 22 macros), 61,014 placed; all levels 425,800 | one layout | G1, S1 |
+| Tile utilization | 58% at the floorplan | 58.5% at the floorplan, 65.1% routed | one layout | G1 |
+| Top utilization (cells and SRAMs over the hub) | 52% at the floorplan | 51.9% at the floorplan, 61.9% routed | one layout | G1 |
+| SLVT share | at most 28% of cells | tile 2.7%, top 10.8% | one layout | G1, S1 (own layout check) |
+| Static IR drop, tile + top | 0.75% + 2.25%, 3% per rail | tile 0.341%, top 0.747%; 1.09% together | tile 0.354%, top 0.775%; 1.13% together | S1 |
+| Workload power (TT) | reported; the specification sets no budget | tile 6.73 mW; top 146.8 mW: tiles 107.7, SRAMs 30.0, own cells 9.1 | tile 6.98 mW; top 151.8 mW: tiles 111.7, SRAMs 30.7, own cells 9.5 | S1 |
+| Clock skew at port registers | 5% of the period or 30 ps | tile 16.2 ps, top 27.2 ps (SS, own check); sign-off 12.0 ps tile, 15.5 ps top | the same skew | S1 |
+| Channels between tiles | at most 12 um | 11.664 um side by side, 11.88 um between rows and to the hub | one layout | S1 (own layout check) |
+| Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer; free in the abstract | one layout | S1 |
+| Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | the same | S1 |
+| Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open, `tool:` row) and 17 of 20; top 26 of 30 and 19 of 20 | the same | S1 |
+| DRC, LVS, routing | clean | tile DRC 0 on 36 of 84 windows (markers of ten stock rules not judged); top DRC 0 on two draws of 423 of 2,112 windows, S1's and seed 3's (markers of 14 stock rules not judged); LVS and routing pass | one layout | S1, D4 |
+| Scan shift, every chain | passes | 2 tile chains of 2,639 flops; 16 top chains of 5,813 or 5,814 flops and one of 198 | one layout | S1 |
+| Outline | about 2:1, frozen | die 651.888 x 314.28 um (2.07:1), tile 114.912 x 64.26 um | frozen | frozen |
 
 ## What is closed and what is open
 
 Closed:
-- The specification ([doc/spec.rst](doc/spec.rst)), the interface ([doc/interface.rst](doc/interface.rst)),
-  the review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes
-  for the SoC ([doc/integration.rst](doc/integration.rst)), with R2's figures, which V1
-  repeats.
+- The specification ([doc/spec.rst](doc/spec.rst)) with both speed grades and the tile's port
+  budget at each, the interface ([doc/interface.rst](doc/interface.rst)), the review table
+  ([doc/design_review.rst](doc/design_review.rst)) and the integration notes for the SoC
+  ([doc/integration.rst](doc/integration.rst)), whose figures are still release 1.0's.
 - The bit-exact reference model in `model/` ([model/README.rst](model/README.rst)), its case
   generator and tests, and the gather search.
 - The whole RTL at full size (16 tiles), frozen as of 8c4a0c6, bit-exact against the model in
@@ -78,47 +80,50 @@ Closed:
 - Scan stitching by location, clock trees, routing, a scripted repair on the routed wires,
   fill and GDS at both levels, with the tiles' GDS merged into the top's, and the hand-off
   views (`make handoff`: GDS, LEF, Liberty of each corner, netlist, SPEF, both modes'
-  constraints and the scan chain order of each level). The top's abstract leaves the keep-out
-  free, and `make read-views` reads the top's views back as an integrator would.
+  constraints, the functional constraints of the 1.10 GHz grade, and the scan chain order of
+  each level). The top's abstract leaves the keep-out free, and `make read-views` reads the
+  top's views back as an integrator would.
 - The floorplan: every channel between facing tiles and between a tile and the hub is under
   12 um since the north row steps at the tile pitch (P5, review R20).
-- The release run of release 1.0 (V1 at 50ced88, after R2 and R3): `make signoff` from a
-  fresh clone rebuilds the release; every check of both levels passes but the tile's
-  mutants and the top's `levels` check that waits on them, and every own check passes: scan
-  shift through every chain, four-state reset, flat timing, clock insertion and skew at every corner and mode
-  (with registers that no clock reaches counted), the accumulate loop's slack, utilization,
-  SLVT share, channels, keep-out, the IR drop of both levels together and the read-back of
-  the views. Each own check but the IR split and the read-back has a planted fault in the
-  level's sign-off configuration (`tests/faults/`): tile 5 of 5 and top 4 of 4 in V1.
-- The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2, R3, V1).
+- The 1.10 GHz grade's sign-off: a configuration of each level at 909 ps
+  (`signoff/kgre_tile_1g10.toml`, `signoff/kgre_top_1g10.toml`) shares everything but the
+  period, the tile's port budget, the workload's period and its faults with the 1.06 GHz
+  grade's, and a goal fails it if its clock is left slower than 909 ps. `make signoff` runs
+  both grades of a level side by side and the period's own checks at both clocks.
+- Closing at 909 ps (G0, G1): at 909 ps release 1.0's layouts missed only inside the tile's
+  datapath (-18.8 ps); with synthesis and layout at 909 ps both levels meet both grades.
+- The release run of release 1.0 (V1) and its record.
+- The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2, R3, V1, S1).
 
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
-- Release 1.0 is not signed off: its release run V1 says SIGNOFF FAIL at both levels, the tile
-  on its mutants and the top on `levels`, which waits on the tile.
-- `kgre_tile:mutants`: 24 of 30 caught in the draw over all modules (bar 26), in M3, R2, R3
-  and V1. Four survivors are argued equivalent (a product bit below the rounding of R, which
-  `tests/mutants/rsqrt_product_bit.py` shows changes R at none of the 130,816 clamped pivots;
-  a rate bit that only moves clamped negative rates; two first-term flags set by reset that
-  travel only beside a cleared valid bit) and two without port effect for a sender within the
-  specification. The prover decides none: each proof gets 20 s of processor time, which
-  `patience = 30` did not raise. Each was missed by three runs aimed at it (M3). The top's
-  `levels` check is open while the tile is.
-- The top bench takes about 530 s in the simulator that sign-off uses against the 40 s aim
-  (R2; 618 s in R3 and 651 s in V1 on a loaded machine). Record B1 gives the cause: the 1,918 gated clocks of
-  16 idle tiles are evaluated at every clock edge during the 21 Gram builds of 67,210 cycles, and no change to the
-  clock-gate wrapper can reach the sign-off command's own model of the cell. A whole top
-  sign-off run takes about 110 minutes at twelve jobs, most of it mutants.
-- DRC runs on windows that the sign-off command draws: 79 of the tile's 84 over five draws
-  (D1), and at least 647 of the top's 2,112 over two draws (R2 and D2, 0 judged markers in
-  each; V1's layouts are R2's). Two more draws of the top, each about 17 processor hours,
-  have not run: a third (D3) was started beside V1 and stopped for it. Markers of
-  the rules that stock ASAP7 blocks break too are not judged.
+- Release 1.1 has no release run: `make signoff` with the release bars from a fresh clone at
+  one commit, with both grades at both levels, and its record.
+- `kgre_tile*:mutants`, a `tool:` row: 24 of 30 caught in the draw over all modules (bar 26)
+  at both grades. The sign-off command gives each proof 20 s of processor time whatever
+  `patience` says (M5: the command lines of a run with `patience = 30` and of one without it
+  are the same). Own checks decide four of the six survivors: survivor 5 by enumeration of all
+  130,816 clamped pivots (`tests/mutants/rsqrt_product_bit.py`), and 8, 10 and 25 proved
+  equivalent in their units from reset (`tests/mutants/prove_survivors.py`, M5). Survivor 9
+  stays argued, since its own proof is undecided after 600 s, and survivor 18 is a real
+  difference that only data beats without a header reach, which the specification does not
+  allow. While the row stands, the tile's runs say SIGNOFF OPEN, its release runs SIGNOFF
+  FAIL, and the top's `levels` check is open at both grades.
+- DRC of the top on 1.1's layouts: the draw of S1's runs and seed 3 (D4), 0 judged markers in
+  each; seed 4 has not run. The tile has its draws of S1. Markers of the rules that stock ASAP7 blocks
+  break too are not judged.
+- The integration notes still give release 1.0's figures, at 943 ps.
+- The top bench takes about 530 to 650 s in the simulator that sign-off uses against the 40 s
+  aim (B1: the 1,918 gated clocks of 16 idle tiles are evaluated at every clock edge during
+  the Gram builds, and no change to the clock-gate wrapper reaches the sign-off command's own
+  model of the cell).
 - The IR split check and the read-back of the views have no planted fault in the sign-off
   configuration, because each reads a result that only exists after the sign-off run (the
   top's report and the clock tree figures). Both were seen to fail on bad inputs in scratch
   builds.
+- The survivor proofs' wall time is not a hard bound (survivor 9 took 680 s against 600 s).
 - The column bus registers stand far from some of their columns (tiles in rows 3 and 4 are fed
-  over 200 to 280 um with up to 13 buffers). Timing is met, so the placement was left as it is.
+  over 200 to 280 um with up to 13 buffers). Their paths keep over 100 ps at 909 ps, so the
+  placement was left as it is.
 
 ## Using the repository
 
@@ -134,11 +139,14 @@ versions and the steps they run.
 | `make place` | Synthesizes and places both levels under `build/` |
 | `make finish` | Takes both levels on to GDS (clock tree, routing, repair, fill, final report) |
 | `make handoff` | Writes the hand-off views of both levels into `build/handoff/` |
-| `make signoff` | Builds both levels to GDS, runs the sign-off command on the tile and then the top, and runs the project's own checks |
+| `make signoff` | Builds both levels to GDS, runs the sign-off command on the tile and then the top, each at both speed grades side by side, and runs the project's own checks |
+| `make failing-paths-tile GRADE=1g10` | Lists every failing endpoint of the finished tile by class (`failing-paths-top` for the top) |
+| `python3 tests/mutants/prove_survivors.py` | Proves the tile's surviving mutants 8, 9, 10 and 25 against the RTL from reset |
 | `make picture` | Draws `doc/layout_top.png` from the finished top |
 
 The test command is `make check`. It runs the model tests and the gather search, checks that
-the committed tile schedule is the one its script generates, runs both benches with the tile's
+the committed tile schedule is the one its script generates, reads the four sign-off
+configurations, runs both benches with the tile's
 mutants and both levels' coverage through the sign-off command, runs every bench run again in
 four states with the four-state reset check, and takes the tile through placement with its
 constraint, placement and supply checks, an equivalence proof against the RTL, the early
@@ -150,6 +158,9 @@ empty home folder it passed 7 of 7 steps in 26 minutes at commit 04b7223, with a
 `check-ir` (in `mk/checks.mk`), `flat-timing`, `clock-tree-tile`, `clock-tree-top` and
 `accumulate-slack` (in `mk/timing.mk`, with `flat-timing-sessions` for the two flat sessions
 alone), and `read-views` (in `mk/handoff.mk`). Each can also
-run alone on the layouts in `build/`. `SIGNOFF_JOBS` sets the sign-off command's jobs apart
-from the layout's `THREADS`.
+run alone on the layouts in `build/`. `check-ir`, `flat-timing`, `clock-tree-tile`,
+`clock-tree-top` and `accumulate-slack` run again with `GRADE=1g10`, which reads the 1.10 GHz
+grade's settings before the functional constraints and writes into folders of its own.
+`SIGNOFF_JOBS` sets the jobs of each sign-off run apart from the layout's `THREADS`; two runs
+go side by side.
 Only SIGNOFF PASS at both levels, with these checks passing, is signed off.
