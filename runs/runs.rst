@@ -207,6 +207,12 @@ After R1:
        scan fault (a chain one flop longer) and, at 1.10 GHz, its mutants under a row of the
        1.06 GHz name only, and the tops fail ``levels`` on those runs; all mended in 66c3710.
        Power: tile 6.73 and 6.98 mW, top 146.8 and 151.8 mW
+   * - S6
+     - 66c3710 (the layouts of G1)
+     - ``make signoff-kgre_tile`` and ``signoff-kgre_tile_1g10`` side by side, then each
+       top's ``levels`` check alone (``--only levels``), after the mends of S1's failures
+     - Both tile grades SIGNOFF OPEN, 28 checks pass, the record included, and only the
+       listed mutants open; both tops' ``levels`` OPEN, not failed
    * - D4
      - 1c99045 (the layouts of G1)
      - The top's DRC with seed 3, beside S1

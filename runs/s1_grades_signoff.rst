@@ -38,7 +38,11 @@ Three of the four failures come from the configuration of 1c99045, and are mende
 All 16 steps of own checks passed, the period's five at both grades: scan shift, four-state
 reset, both layout checks, the IR split (1.088% and 1.129% together), flat timing (+47.2 and
 +13.2 ps), the clock trees, the accumulate loop (+47.2 and +13.2 ps) and the read-back of the
-views. The whole run took 15,031 s. Every other sign-off check passed at both grades and
+views. The whole run took 15,031 s. Run S6 at 66c3710 ran both tile grades again and each top's ``levels`` check alone: both
+tiles said SIGNOFF OPEN with 28 checks passing and only the listed mutants open, and both
+``levels`` checks were open, not failed.
+
+Every other sign-off check passed at both grades and
 both levels: 29 of the top's and 27 of the
 tile's, DRC, LVS, routing, timing, power, IR, benches, coverage and gate-level runs
 included. The tops' mutants caught 26 of 30 and 19 of 20 at both grades.

@@ -25,7 +25,8 @@ those of run G1 ([runs/g1_grade_1g10.rst](runs/g1_grade_1g10.rst)), and run S1 i
 every timing, layout, power, DRC, LVS and bench check and every own check passed at both
 grades. The runs still said SIGNOFF FAIL, on the tile's mutants and on three items of the
 configuration of 1c99045 (a planted fault's message and a pending row's name, and the tops'
-`levels` checks that read those tile runs), which 66c3710 mends. The release run from a fresh
+`levels` checks that read those tile runs), which 66c3710 mends: in S6 both tile grades say
+SIGNOFF OPEN with only the listed mutants open. The release run from a fresh
 clone and the top's DRC draw with seed 4 on these layouts are still to come, so 1.1 is not
 released. It will not be signed off either while the tile's mutant row stands (see
 below). The RTL is frozen as of commit 8c4a0c6, with the outline below.
