@@ -13,6 +13,42 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
+def job_folder(path):
+    # Lay out the inputs one folder below the real working folder
+    # eqcheck refuses paths through a symbolic link and inputs beside its job.
+    folder = os.path.realpath(path)
+    inputs = os.path.join(folder, "in")
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(inputs)
+    return folder, inputs
+
+
+def write_job(folder, job, holds):
+    # Hold the given ports at constants in both designs
+    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in holds))
+    if constants:
+        job = job + [f"constants: {{{constants}}}"]
+    with open(os.path.join(folder, "job.yaml"), "w") as handle:
+        handle.write("\n".join(job) + "\n")
+
+
+def run_job(folder, timeout, preexec_fn=None):
+    # Stop a run that outlives its budget; it then has no answer.
+    with open(os.path.join(folder, "run.log"), "w") as log:
+        try:
+            result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=timeout, preexec_fn=preexec_fn)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            code = 2
+    verdict = "no verdict line"
+    with open(os.path.join(folder, "run.log")) as log:
+        for line in log:
+            if "Verdict:" in line:
+                verdict = line.split("Verdict:", 1)[1].strip()
+    return code, verdict
+
+
 def main():
     parser = argparse.ArgumentParser(description="prove a netlist equal to the RTL with eqcheck")
     parser.add_argument("--top", required=True)
@@ -29,12 +65,7 @@ def main():
     args = parser.parse_args()
     started = time.time()
 
-    # Lay out the inputs one folder below the real working folder
-    # eqcheck refuses paths through a symbolic link and inputs beside its job.
-    folder = os.path.realpath(args.folder)
-    inputs = os.path.join(folder, "in")
-    shutil.rmtree(folder, ignore_errors=True)
-    os.makedirs(inputs)
+    folder, inputs = job_folder(args.folder)
     shutil.copy(args.netlist, os.path.join(inputs, "net.v"))
     shutil.copytree(args.stages, os.path.join(inputs, "stages"))
 
@@ -61,7 +92,6 @@ def main():
         print("equivalence: reference findings " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
 
     # Write the job
-    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in args.hold))
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -79,26 +109,11 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
-    if constants:
-        job.append(f"constants: {{{constants}}}")
-    with open(os.path.join(folder, "job.yaml"), "w") as handle:
-        handle.write("\n".join(job) + "\n")
+    write_job(folder, job, args.hold)
 
     # Prove
     print(f"equivalence: proving {args.netlist} against the RTL, {args.wall} s budget", flush=True)
-    # Stop a run that outlives its budget by two minutes; it then has no answer.
-    with open(os.path.join(folder, "run.log"), "w") as log:
-        try:
-            result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=args.wall + 120)
-            code = result.returncode
-        except subprocess.TimeoutExpired:
-            code = 2
-    verdict = "no verdict line"
-    with open(os.path.join(folder, "run.log")) as log:
-        for line in log:
-            if "Verdict:" in line:
-                verdict = line.split("Verdict:", 1)[1].strip()
+    code, verdict = run_job(folder, args.wall + 120)
     seconds = time.time() - started
     status = "pass" if code == 0 else "FAIL"
     print(f"equivalence: {status} after {seconds:.0f} s, exit {code}: {verdict}")

@@ -10,10 +10,7 @@ import subprocess
 import sys
 import time
 
-
-def quoted(items):
-    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
-
+from equiv import job_folder, quoted, run_job, write_job
 
 def pinned(threads):
     # Keep the run on as many processors as it has threads
@@ -122,12 +119,7 @@ def main():
     args = parser.parse_args()
     started = time.time()
 
-    # Lay out the inputs one folder below the real working folder
-    # eqcheck refuses paths through a symbolic link and inputs beside its job.
-    folder = os.path.realpath(args.folder)
-    inputs = os.path.join(folder, "in")
-    shutil.rmtree(folder, ignore_errors=True)
-    os.makedirs(inputs)
+    folder, inputs = job_folder(args.folder)
     shutil.copy(args.lib, os.path.join(inputs, "cells.lib"))
     shutil.copy(args.golden, os.path.join(inputs, "golden.json"))
     shutil.copy(args.candidate, os.path.join(inputs, "candidate.json"))
@@ -140,7 +132,6 @@ def main():
 
     # Write the job
     reset_name, reset_value = args.reset.split("=", 1)
-    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in args.hold))
     job = [
         "input_paths:",
         "  - ['in/golden.v']",
@@ -161,28 +152,12 @@ def main():
         "log_file: 'eqcheck.log'",
         "trace_vcd: 'difference.vcd'",
     ]
-    if constants:
-        job.append(f"constants: {{{constants}}}")
-    with open(os.path.join(folder, "job.yaml"), "w") as handle:
-        handle.write("\n".join(job) + "\n")
+    write_job(folder, job, args.hold)
 
     # Prove
     print(f"sequential equivalence: eqcheck in mode reset, {args.wall} s budget, {args.threads} threads",
           flush=True)
-    # Stop a run that outlives its budget by half a minute; it then has no answer.
-    with open(os.path.join(folder, "run.log"), "w") as log:
-        try:
-            result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=args.wall + 30,
-                                    preexec_fn=pinned(args.threads))
-            code = result.returncode
-        except subprocess.TimeoutExpired:
-            code = 2
-    verdict = "no verdict line"
-    with open(os.path.join(folder, "run.log")) as log:
-        for line in log:
-            if "Verdict:" in line:
-                verdict = line.split("Verdict:", 1)[1].strip()
+    code, verdict = run_job(folder, args.wall + 30, preexec_fn=pinned(args.threads))
     seconds = time.time() - started
 
     # Report in the caller's terms
