@@ -213,6 +213,11 @@ After R1:
        top's ``levels`` check alone (``--only levels``), after the mends of S1's failures
      - Both tile grades SIGNOFF OPEN, 28 checks pass, the record included, and only the
        listed mutants open; both tops' ``levels`` OPEN, not failed
+   * - C3
+     - 66c3710
+     - The continuous integration steps ``configurations`` and ``flow`` in a fresh clone
+       with an empty build folder, beside S1
+     - Both pass; the flow, with synthesis and placement at 909 ps, in 1,690 s
    * - D4
      - 1c99045 (the layouts of G1)
      - The top's DRC with seed 3, beside S1

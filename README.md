@@ -9,7 +9,7 @@ and has an AHB-Lite register slave on a 400 MHz fabric clock.
 
 ![Finished top level: 16 tiles around the hub with its six SRAMs, keep-out at the northeast corner](doc/layout_top.png)
 
-The picture is the finished top level of run G1 in [runs/](runs/runs.rst), drawn by
+The picture is the finished top level of run G1 (commit 1c99045) in [runs/](runs/runs.rst), drawn by
 `make picture` from its final DEF: cell and tile outlines in blue (the hub and channels are
 filled), the tiles' M6 supply pins and the SRAMs in yellow, the 60 x 60 um keep-out in red.
 
@@ -34,8 +34,10 @@ below). The RTL is frozen as of commit 8c4a0c6, with the outline below.
 ## Targets and results
 
 Figures of both grades come from run S1 at commit 1c99045 (`make signoff SIGNOFF_ARGS=--record`,
-see [runs/s1_grades_signoff.rst](runs/s1_grades_signoff.rst)), on the layouts of G1, unless
-the Run column names another run. Timing is with extracted parasitics, 5% OCV and 28 ps setup
+see [runs/s1_grades_signoff.rst](runs/s1_grades_signoff.rst), and the report excerpts in
+[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst)), on the layouts that G1 built at
+the same commit, unless the Run column names another run; G1's own figures are the flow's
+final reports. Timing is with extracted parasitics, 5% OCV and 28 ps setup
 and 8 ps hold uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR
 drop come from the workload run on the final netlist at the typical corner, at the grade's
 period; each SRAM counts at the nominal clock energy and leakage of its Liberty view and 2 mW
@@ -153,6 +155,8 @@ four states with the four-state reset check, and takes the tile through placemen
 constraint, placement and supply checks, an equivalence proof against the RTL, the early
 sign-off of both levels, and the floorplan and scan chain check. In a fresh clone with an
 empty home folder it passed 7 of 7 steps in 26 minutes at commit 04b7223, with a sign-off run on the same machine beside it (the top bench step took 695 s and the flow 1,558 s).
+At commit 66c3710 the new `configurations` step and the flow, now at 909 ps, passed in a
+fresh clone (run C3, the flow in 1,690 s); the other steps did not run there.
 
 `make signoff` runs outside continuous integration. Its own checks are `scan-sim-tile`,
 `scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top` and
