@@ -2,8 +2,13 @@
 
 # Inputs, which a run may point elsewhere
 READBACK_VIEWS ?= $(BUILD)/handoff/kgre_top
-READBACK_CLOCKS ?= $(TIMING_BUILD)/clock_kgre_top
-READBACK_OUT ?= $(BUILD)/read_views
+READBACK_CLOCKS ?= $(TIMING_BUILD)/clock_kgre_top$(grade_suffix)
+READBACK_OUT ?= $(BUILD)/read_views$(grade_suffix)
+# Period of the core clock at the speed grade (GRADE): the first setting of
+# core_period in the top's functional constraints, in the order they are read,
+# since the functional file sets it only where the grade's file has not
+READBACK_CORE_PERIOD ?= $(firstword $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 }' \
+  $(call mode_sdc,kgre_top,func)))
 READBACK_WRAPPER = $(PROJECT)/scripts/kgre_top_wrapper.v
 READBACK_CORNERS = slow:SS typical:TT fast:FF
 READBACK_CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
@@ -36,6 +41,10 @@ read-views:
 	@rm -rf $(READBACK_OUT)
 	@mkdir -p $(READBACK_OUT)
 	@status=0; \
+	if [ -z "$(READBACK_CORE_PERIOD)" ]; then \
+	  echo "read-views: FAIL, no core_period in $(strip $(call mode_sdc,kgre_top,func))"; exit 1; \
+	fi; \
+	echo "read-views: core_clk at $(READBACK_CORE_PERIOD) ps"; \
 	for pair in $(READBACK_CORNERS); do \
 	  corner=$${pair%%:*}; kit=$${pair#*:}; \
 	  core=$(call readback_latency,core_clk); fab=$(call readback_latency,fab_clk); \
@@ -47,6 +56,7 @@ read-views:
 	  fi; \
 	  echo "read-views $$corner: your registers at $$core ps (core_clk) and $$fab ps (fab_clk)"; \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(READBACK_VIEWS) READBACK_OUT=$(READBACK_OUT) CORE_OUTSIDE_PS=$$core \
+	    CORE_PERIOD_PS=$(READBACK_CORE_PERIOD) \
 	    FAB_OUTSIDE_PS=$$fab DRIVER_LIBS=$$driver WRAPPER_FILE=$(READBACK_WRAPPER) \
 	    $(STA) -no_splash -exit $(PROJECT)/scripts/read_views_timing.tcl > $$log 2>&1; \
 	  $(call readback_verdict,$$corner,timing $$corner: read back); \

@@ -5,6 +5,7 @@ set views $::env(VIEW_DIR)
 set out $::env(READBACK_OUT)
 set core_outside $::env(CORE_OUTSIDE_PS)
 set fab_outside $::env(FAB_OUTSIDE_PS)
+set core_period $::env(CORE_PERIOD_PS)
 set failures 0
 
 proc note {text} {
@@ -46,9 +47,10 @@ foreach pin [get_pins u_kgre_top/*] {
 # Constrain the ports with their budgets
 # The virtual clocks stand for your registers at the ports, which your tree
 # balances to the block's mean register arrival, so each carries that latency.
-create_clock -name core_clk -period 943 [get_ports core_clk]
+# The core clock's period is that of the speed grade read back.
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 2500 [get_ports fab_clk]
-create_clock -name soc_core_clk -period 943
+create_clock -name soc_core_clk -period $core_period
 create_clock -name soc_fab_clk -period 2500
 set_clock_latency $core_outside [get_clocks soc_core_clk]
 set_clock_latency $fab_outside [get_clocks soc_fab_clk]
