@@ -4,21 +4,23 @@ Kenema-GRE integration notes
 You place Kenema-GRE as one hard block, ``kgre_top``, of 651.888 x 314.28 um on ASAP7. It
 holds its 16 evaluator tiles, its six SRAMs, its clock trees and its power grid, and it meets
 your design at its pins, its M9 supply straps and its clock insertion delay. It runs on a core
-clock of 943 ps and an AHB-Lite fabric clock of 2.5 ns, and it is scanned at 100 MHz. The
+clock of 943 ps (the 1.06 GHz grade of the specification) or of 909 ps (the 1.10 GHz grade),
+on an AHB-Lite fabric clock of 2.5 ns at either grade, and it is scanned at 100 MHz. The
 ports, formats and registers are in the specification, and what is seen at the ports is in
 the interface description.
 
-This is release 1.0, commit 50ced88, and it is not signed off: the tile's mutant bar is open
-(see the last section). Every figure in these notes is release 1.0's and belongs to its
-1.06 GHz grade (943 ps), unless a figure says otherwise. Release 1.0 has no 1.10 GHz grade.
-The layouts that the project builds after release 1.0 are closed at 909 ps for release 1.1,
-whose figures are not in these notes yet. Every figure below names the run that made it. Run R2 is one ``make
-signoff`` from a clean checkout at commit 7bc59dd (see the run record "R2: one clean sign-off
-of both levels"); run R1 is the first routed pass, whose top had an earlier north row of
-tiles. The release run V1 (see "V1: the release run of release 1.0") rebuilt the release from
-a clean checkout: its layouts and hand-off views are R2's (byte for byte, the GDS in
-geometry), and every figure of its sign-off runs and own checks equals R2's, so R2's figures
-are release 1.0's.
+This is release 1.1, commit efe6b3b, and it is not signed off: the tile's mutant bar is open
+(see the last section). Release 1.1 is one layout of each level, closed at 909 ps, which both
+grades share; only the constraints differ between them. A figure that depends on the core
+clock's period gives both grades, and every other figure, such as a clock insertion delay,
+holds for both. Release 1.0 (commit 50ced88, 1.06 GHz only) stays buildable, and its own notes
+are in that commit.
+
+Every figure below names the run that made it. Run V2 is the release run of release 1.1 (see
+the run record "V2: the release run of release 1.1"): one ``make signoff`` with the release
+bars from a clean checkout at efe6b3b, which built both levels, ran the sign-off command on
+each at both grades, and ran the own checks, those that depend on the period (the read-back
+of these views among them) at both grades.
 
 Views
 -----
@@ -88,9 +90,10 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 registers at the ports must see the clock at that time. Balance your tree so that the clock
 reaches them that long after it reaches the ``core_clk`` pin (and likewise for ``fab_clk``).
 The table gives the insertion delays that the clock tree checks measured. They are the same
-in both modes.
+in both modes, and in both grades, whose layout is one (the checks ran at each grade's period
+in V2 and gave the same figures).
 
-.. list-table:: Clock insertion delay from the block's clock pin (ps)
+.. list-table:: Clock insertion delay from the block's clock pin (ps), both grades
    :header-rows: 1
 
    * - Figure
@@ -99,50 +102,50 @@ in both modes.
      - FF
      - Run
    * - core_clk at the top's registers, mean (the balance point)
-     - 400.6
-     - 298.7
-     - 241.5
-     - R2
+     - 428.7
+     - 319.2
+     - 257.5
+     - V2
    * - core_clk at the top's registers, min to max
-     - 383.0 to 421.5
-     - 283.3 to 315.9
-     - 228.0 to 256.8
-     - R2
+     - 410.9 to 445.6
+     - 308.1 to 332.1
+     - 248.1 to 267.6
+     - V2
    * - core_clk at the top's port registers, mean and skew
-     - 408.1, 25.9
-     - 305.4, 22.8
-     - 247.6, 21.0
-     - R2
+     - 433.6, 27.2
+     - 323.6, 19.8
+     - 261.2, 17.5
+     - V2
    * - core_clk at the tiles' clock pins, min to max
-     - 222.2 to 235.1
-     - 170.8 to 181.9
-     - 140.3 to 152.8
-     - R2
+     - 223.3 to 235.2
+     - 172.2 to 181.5
+     - 142.8 to 151.6
+     - V2
    * - core_clk inside a tile, mean
-     - 186.2
-     - 133.3
-     - 104.5
-     - R2
+     - 195.1
+     - 140.7
+     - 110.7
+     - V2
    * - core_clk at the tiles' registers, mean (flat timing)
-     - 396.6
+     - 416.7
      - not run
-     - 243.1
-     - R2
+     - 252.9
+     - V2
    * - core_clk at the SRAMs, min to max
-     - 393.6 to 402.5
-     - 294.9 to 300.8
-     - 240.1 to 243.9
-     - R2
+     - 419.1 to 426.1
+     - 313.4 to 321.2
+     - 253.9 to 262.6
+     - V2
    * - fab_clk at the fabric registers, mean and skew
-     - 105.3, 5.6
-     - 75.1, 2.9
-     - 58.7, 4.0
-     - R2
+     - 113.7, 2.1
+     - 82.1, 2.7
+     - 64.5, 3.2
+     - V2
    * - core_clk clock tree path of the timing view, min to max at 0 ps slew
-     - 354.3 to 418.6
-     - 270.0 to 314.5
-     - 219.1 to 258.7
-     - R2
+     - 373.9 to 444.0
+     - 282.7 to 331.3
+     - 230.1 to 268.2
+     - V2
 
 The timing views carry the same insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin, which a tree builder can read. Time the block
@@ -266,19 +269,19 @@ The pins are 0.024 x 0.084 um shapes at the die edge, on the kit's tracks.
      - M4
      - y 128.928 to 185.376, pitch 0.288
      - 197
-     - R2
+     - V2
    * - East
      - Result stream, from ``res_tvalid`` to ``res_tdata[31]``
      - M4
      - y 152.352 to 161.856, pitch 0.288
      - 34
-     - R2
+     - V2
    * - South
      - ``scan_in``, ``scan_en``, ``test_mode``, resets, clocks, AHB-Lite, ``scan_out``
      - M5
      - x 301.92 to 349.92, pitch 0.384 (``core_clk`` at 309.6)
      - 126
-     - R2
+     - V2
 
 The west and east pins sit on the channel between tile rows 2 and 3, and the south pins under
 the middle of the hub.
@@ -289,7 +292,7 @@ Keep-out
 A square of 60 x 60 um at the northeast corner (x from 591.888 to 651.888 um, y from 254.28 to
 314.28 um) is left for the die's process and thermal monitor and its analog supply. The block
 has no shape in it on any layer, in its DEF and on every GDS layer (own check
-``check-layout-top``, R2), and its M9 straps over that column end 1 um below it.
+``check-layout-top``, V2), and its M9 straps over that column end 1 um below it.
 
 The abstract shows the keep-out as free. The router writes an obstruction over the whole
 outline on every layer, so the flow cuts the keep-out, taken from the placement blockage of the
@@ -319,34 +322,46 @@ whole of every M9 pin shape, 30 for VDD and 30 for VSS, so the drop from your bu
 straps, and along the straps between them, is not in it. The static drop of 3% per rail is
 shared as 0.75% inside a tile and 2.25% at the top.
 
-.. list-table:: Static drop and power at TT
+.. list-table:: Static drop and power at TT, at 943 ps / 909 ps
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Measured
+     - 1.06 GHz grade (943 ps)
+     - 1.10 GHz grade (909 ps)
      - Run
    * - Drop inside a tile, worst rail
      - 0.75%
-     - 0.352%
-     - R2
+     - 0.341%
+     - 0.354%
+     - V2
    * - Drop at the top, VDD
      - 2.25%
-     - 0.750% (5.25 mV, at tile 10)
-     - R2
+     - 0.747% (5.23 mV, at tile 10)
+     - 0.775% (5.43 mV, at tile 10)
+     - V2
    * - Drop at the top, VSS
      - 2.25%
-     - 0.739% (5.17 mV, at tile 0)
-     - R2
+     - 0.735% (5.15 mV, at tile 0)
+     - 0.763% (5.34 mV, at tile 0)
+     - V2
    * - Drop of both levels (own check ``check-ir``)
      - 3%
-     - 1.102%
-     - R2
-   * - Power of the workload at 943 ps, estimate
+     - 1.088%
+     - 1.129%
+     - V2
+   * - Power of the workload, estimate
      - none
-     - 148.0 mW: tiles 108.2 mW (16 x 6.76), SRAMs 30.0 mW (18.0 from
-       their Liberty view and 6 x 2 stated), the top's own cells 9.8 mW
-     - R2
+     - 146.8 mW: tiles 107.7 mW (16 x 6.73), SRAMs 30.0 mW (18.0 from their Liberty
+       view and 6 x 2 stated), the top's own cells 9.1 mW
+     - 151.8 mW: tiles 111.7 mW (16 x 6.98), SRAMs 30.6 mW (18.6 from their Liberty
+       view and 6 x 2 stated), the top's own cells 9.5 mW
+     - V2
+
+Each grade's power check runs the workload at its own period (943 or 909 ps), so the same
+work takes 3.6% less time at 909 ps and the power is 3.4% (top) to 3.7% (tile) higher, while
+the workload's energy stays within 0.3% (tile 1,032 nJ at both grades). The drop follows the
+power. The specification sets no power budget.
 
 Scan
 ----
@@ -368,19 +383,19 @@ to its scan output, is in the layout's report ``scan_chains.txt`` of each level.
      - Run
    * - 2, 5, 11, 12, 15
      - core_clk
-     - 5,812 (two tile chains of 2,638 and 536 top flops)
-     - R2
+     - 5,814 (two tile chains of 2,639 and 536 top flops)
+     - V2
    * - 0, 1, 3, 4, 6 to 10, 13, 14
      - core_clk
-     - 5,811 (two tile chains of 2,638 and 535 top flops)
-     - R2
+     - 5,813 (two tile chains of 2,639 and 535 top flops)
+     - V2
    * - 16
      - fab_clk
      - 198
-     - R2
+     - V2
 
 A pattern was shifted through every chain of the routed netlists, with each tile as its own
-netlist (own check ``scan-sim-top``, R2, pass). In functional mode a scan output follows the
+netlist (own check ``scan-sim-top``, V2, pass). In functional mode a scan output follows the
 last flop of its chain and has no defined value.
 
 Reading the views back
@@ -395,9 +410,12 @@ die of its own and checks its outline, the edge of every pin, the supply pins an
 obstructions over the keep-out. It fails on a pin that the wrapper and a view do not share, on
 a port that no constraint reaches, on a negative slack, on a pin off its edge or in the
 keep-out, and on any shape over the keep-out. By default it reads ``build/handoff/kgre_top``
-and the figures of ``make clock-tree-top``.
+and the figures of ``make clock-tree-top``. With ``GRADE=1g10`` it times the core clock at the
+grade's 909 ps and reads that grade's clock tree figures, which are the same; the port
+budgets, the fabric clock and every hold check are the same at both grades, so only the core
+clock's setup slack moves, by the 34 ps of the period.
 
-.. list-table:: Worst port slack of the read-back, setup / hold (ps)
+.. list-table:: Worst port slack of the read-back: setup at 943 ps / setup at 909 ps / hold (ps)
    :header-rows: 1
 
    * - Ports
@@ -406,64 +424,74 @@ and the figures of ``make clock-tree-top``.
      - FF
      - Run
    * - Channel inputs
-     - 119.9 / 137.1
-     - 215.7 / 98.0
-     - 265.6 / 71.6
-     - R2
+     - 163.4 / 129.4 / 132.1
+     - 242.1 / 208.1 / 95.5
+     - 286.4 / 252.4 / 73.1
+     - V2
    * - ``chan_tready``
-     - 146.6 / 243.1
-     - 214.6 / 186.9
-     - 253.4 / 156.1
-     - R2
+     - 182.4 / 148.4 / 214.2
+     - 250.4 / 216.4 / 157.2
+     - 289.4 / 255.4 / 125.1
+     - V2
    * - Group inputs
-     - 147.8 / 180.9
-     - 267.1 / 126.1
-     - 328.6 / 93.2
-     - R2
+     - 193.2 / 159.2 / 139.9
+     - 302.5 / 268.5 / 99.4
+     - 359.9 / 325.9 / 76.2
+     - V2
    * - ``grp_tready``
-     - 224.0 / 280.9
-     - 305.6 / 201.8
-     - 351.8 / 158.7
-     - R2
+     - 185.9 / 151.9 / 313.1
+     - 279.0 / 245.0 / 224.6
+     - 332.3 / 298.3 / 174.8
+     - V2
    * - ``res_tready``
-     - 146.1 / 147.6
-     - 244.2 / 104.6
-     - 296.9 / 80.7
-     - R2
+     - 160.0 / 126.0 / 153.7
+     - 257.2 / 223.2 / 107.5
+     - 306.6 / 272.6 / 80.7
+     - V2
    * - Result outputs
-     - 166.5 / 225.0
-     - 264.7 / 161.4
-     - 315.0 / 123.2
-     - R2
+     - 164.2 / 130.2 / 197.7
+     - 268.1 / 234.1 / 141.3
+     - 323.0 / 289.0 / 109.9
+     - V2
    * - AHB-Lite inputs
-     - 807.6 / 68.4
-     - 1,036.7 / 44.1
-     - 1,162.2 / 29.1
-     - R2
+     - 858.0 / 858.0 / 70.7
+     - 1,069.2 / 1,069.2 / 43.3
+     - 1,184.9 / 1,184.9 / 29.7
+     - V2
    * - AHB-Lite outputs
-     - 1,235.4 / 130.7
-     - 1,319.1 / 84.8
-     - 1,365.2 / 58.1
-     - R2
-   * - Core scan inputs / outputs
-     - 248.0 / 257.7, 299.3 / 137.8
-     - 414.3 / 165.5, 469.5 / 90.3
-     - 506.5 / 113.0, 564.6 / 62.2
-     - R2
-   * - Fabric scan input / output
-     - 1,348.2 / 80.6, 1,290.1 / 151.6
-     - 1,391.3 / 46.8, 1,351.9 / 99.7
-     - 1,413.1 / 28.8, 1,386.2 / 70.1
-     - R2
+     - 1,280.3 / 1,280.3 / 111.5
+     - 1,347.4 / 1,347.4 / 71.9
+     - 1,384.1 / 1,384.1 / 49.8
+     - V2
+   * - Core scan inputs
+     - 285.3 / 251.3 / 287.0
+     - 453.2 / 419.2 / 188.8
+     - 546.4 / 512.4 / 132.4
+     - V2
+   * - Core scan outputs
+     - 291.4 / 257.4 / 145.4
+     - 466.3 / 432.3 / 98.2
+     - 566.1 / 532.1 / 71.3
+     - V2
+   * - Fabric scan input
+     - 1,335.0 / 1,335.0 / 91.9
+     - 1,383.1 / 1,383.1 / 55.1
+     - 1,408.6 / 1,408.6 / 34.4
+     - V2
+   * - Fabric scan output
+     - 1,300.5 / 1,300.5 / 144.2
+     - 1,359.2 / 1,359.2 / 94.2
+     - 1,391.7 / 1,391.7 / 65.9
+     - V2
 
-The read-back of R2 found the following:
+The read-back of V2 found the following, at both grades:
 
 - Every view has the 357 pin bits of the wrapper, and every port but the clocks, the resets,
   the scan controls and the four unused AHB-Lite pins reaches a check. Every group meets its
   budget at every corner.
 - The balance point matters. With your registers clocked when the clock reaches ``core_clk``,
-  the read-back of R1's views misses hold by up to 286 ps at SS and 178 ps at FF at the
-  stream inputs, and setup by up to 258 ps at the outputs.
+  the read-back of the views of R1 (an early layout of release 1.0) missed hold by up to 286 ps
+  at SS and 178 ps at FF at the stream inputs, and setup by up to 258 ps at the outputs.
 - The abstract has the frozen outline, class BLOCK, 197 pins on the west edge and 34 on the
   east on M4, 126 on the south edge on M5, and 30 VDD and 30 VSS straps on M9, none in the
   keep-out.
@@ -475,10 +503,11 @@ The read-back of R2 found the following:
 What was not checked
 --------------------
 
-- DRC ran on the windows that the sign-off command draws: 79 of the tile's 84 over five
-  draws (record D1), and at least 647 of the top's 2,112 over two draws (R2, record D2), on
-  the layouts of release 1.0. Markers of the rules that stock ASAP7 blocks break too were not
-  judged.
+- DRC ran on the windows that the sign-off command draws: 36 of the tile's 84 in V2 (the
+  tile's five draws D1 covered 79 on release 1.0's tile), and on the top 423 of the 2,112
+  windows in each of three draws on these layouts, V2's own, seed 3 (record D4) and seed 4
+  (record D5). How many windows the draws share was not counted. Markers of the rules that
+  stock ASAP7 blocks break too were not judged.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted
   no device.
 - The SRAMs have no layout, no characterized power and a typical timing view only (above).
@@ -486,11 +515,13 @@ What was not checked
   modelled. No electromigration check was made.
 - The workload power comes from a simulation without cell delays, so glitch power is left
   out.
-- The tile's mutant bar is open: 24 of 30 caught against 26, with six survivors argued
-  equivalent or without port effect and none proved by the sign-off command's prover. The
-  top's run of R2 needed two mends after it (a stale pending row and the flat timing fault's
-  clean copy); run R3 at commit be557f2 then said SIGNOFF OPEN at both levels, with only the
-  tile's mutants and the top's levels check that waits on them open, and so did the release
-  run V1 at 50ced88, whose runs with the release bars therefore say SIGNOFF FAIL.
+- The tile's mutant bar is open at both grades: 24 of 30 caught against 26. The sign-off
+  command gives each proof of a surviving mutant 20 s of processor time, whatever its
+  patience setting, and V2 saw the same limit. The project's own checks decide four of the six
+  survivors (5 by enumeration, 8, 10 and 25 proved equivalent in their units), survivor 9 is
+  argued, and survivor 18 is a real difference that only data beats without a header reach,
+  which the specification does not allow a sender. The tile's runs with the release bars
+  therefore say SIGNOFF FAIL, and so do the top's, whose only failing check is ``levels``,
+  which waits on the tile's.
 - The read-back uses the timing views alone. It applies no on-chip variation derate, because
   a derate on a whole arc of the block would also scale its clock insertion.

@@ -223,6 +223,19 @@ After R1:
      - The top's DRC with seed 3, beside S1
      - 0 judged markers on 423 windows, 240,998 stock-rule markers not judged; 14,419 s at
        three jobs
+   * - V2
+     - efe6b3b (release 1.1)
+     - The release run: ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an
+       empty build folder, both grades of each level side by side, own checks at both grades
+     - Tile SIGNOFF FAIL at both grades on mutants alone (24 of 30, the ``tool:`` row; 27
+       checks pass), top SIGNOFF FAIL at both grades on ``levels`` alone (29 pass); every own
+       check passes at both grades; layouts, views and figures those of G1 and S1; 14,060 s.
+       1.1 not signed off
+   * - D5
+     - 1c99045 (the layouts of G1, equal to V2's)
+     - The top's DRC with seed 4, beside V2
+     - 0 judged markers on 423 windows, 243,340 stock-rule markers not judged; 13,945 s at
+       three jobs
 
 Benches and mutants:
 
@@ -293,6 +306,7 @@ Records
    v1_release_1_0
    g1_grade_1g10
    s1_grades_signoff
+   v2_release_1_1
    d2_top_drc_draws
    p1_tile_first_placement
    p3_top_first_placement

@@ -96,4 +96,5 @@ its own:
            note: 240998 markers lie in 14 rules that stock blocks break too, and are not judged
 
 No window showed a judged marker, so nothing needed a fix. How many of its windows S1's draw
-also held was not counted. The draw with seed 4 has not run on these layouts.
+also held was not counted. The draw with seed 4 ran later, beside the release run (D5, see
+"V2: the release run of release 1.1").

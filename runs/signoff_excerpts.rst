@@ -507,3 +507,152 @@ the tile runs above::
    SIGNOFF PARTIAL kgre_top (not signed off): 0 passed; open: levels; not run: lock, design, bench, coverage, mut
    OPEN  levels       0 of 1 items passed, 17 s
    SIGNOFF PARTIAL kgre_top_1g10 (not signed off): 0 passed; open: levels; not run: lock, design, bench, coverage
+
+V2: the release run of release 1.1
+----------------------------------
+
+From a fresh clone at commit efe6b3b with an empty build folder, ``make signoff THREADS=8
+SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release`` (see "V2: the release run of release 1.1"). Only the
+checks of timing, LVS, routing, power, DRC, IR, macros, mutants, levels, goals, faults and
+record are shown, and lines are cut at 110 characters.
+
+Tile, 1.06 GHz grade (``signoff run signoff/kgre_tile.toml -j 7 --release``)::
+
+   N/A   macros       the layout holds no macro
+   PASS  slack        30 of 30 items passed, 259 s
+   PASS  lvs          7 of 7 items passed, 268 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+   PASS  routing      6 of 6 items passed, 568 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 1373 s
+           note: the deck ran on 36 of the die's 84 windows; --seed draws others
+           note: 17537 markers lie in 10 rules that stock blocks break too, and are not judged
+   PASS  power        3 of 3 items passed, 1400 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 1470 s
+           note: static, with ideal supplies: VDD over its 12 pin shapes on M6; VSS over its 12 pin shapes on M6
+   FAIL  mutants      1 of 2 items passed, 1532 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent); see /var/cache/kgre/rel11_
+           note: survivor 5 (all): rtl/kgre_rsqrt.sv:287: bit 4 of 's3_seed * s3_newton' stuck at 0, in the logic
+           note: survivor 8 (all): rtl/kgre_rate.sv:232: u_rate.p3_product[40] inverted in '{p3_product, 7'd0} >>
+           note: survivor 9 (all): rtl/kgre_tile_regs.sv:314: 'write_valid & ~write_to_w' stuck at 1 in 'write_va
+           note: survivor 10 (all): rtl/kgre_rate.sv:74: bit 0 of a constant inverted in 'if (core_rst) begin', i
+           note: survivor 18 (all): rtl/kgre_tile_regs.sv:138: bit 14 of a constant inverted in 'if (core_rst) be
+           note: survivor 25 (all): rtl/kgre_cmac.sv:90: bit 0 of a constant inverted in 'if (core_rst) begin', i
+           note: survivor 90 (control): rtl/kgre_tile_regs.sv:228: 'root_valid & root_next' stuck at 1 as the con
+           note: survivor 106 (control): rtl/kgre_tile_regs.sv:314: '~write_to_w' stuck at 1 in 'write_valid & ~w
+           note: survivor 107 (control): rtl/kgre_tile_regs.sv:314: u_cmac.write_valid stuck at 1 in 'write_valid
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 39 s
+           note: the project is over 3 GB, so its copies lack 95 built files of over 1 MB; a fault's needs = [pat
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL kgre_tile (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, macros, ant
+
+Tile, 1.10 GHz grade (``signoff run signoff/kgre_tile_1g10.toml -j 7 --release``)::
+
+   N/A   macros       the layout holds no macro
+   PASS  lvs          7 of 7 items passed, 247 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+   PASS  slack        30 of 30 items passed, 250 s
+   PASS  routing      6 of 6 items passed, 959 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 1422 s
+           note: the deck ran on 36 of the die's 84 windows; --seed draws others
+           note: 17537 markers lie in 10 rules that stock blocks break too, and are not judged
+   PASS  power        3 of 3 items passed, 1464 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 1522 s
+           note: static, with ideal supplies: VDD over its 12 pin shapes on M6; VSS over its 12 pin shapes on M6
+   FAIL  mutants      1 of 2 items passed, 1573 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent); see /var/cache/kgre/rel11_
+           note: survivor 5 (all): rtl/kgre_rsqrt.sv:287: bit 4 of 's3_seed * s3_newton' stuck at 0, in the logic
+           note: survivor 8 (all): rtl/kgre_rate.sv:232: u_rate.p3_product[40] inverted in '{p3_product, 7'd0} >>
+           note: survivor 9 (all): rtl/kgre_tile_regs.sv:314: 'write_valid & ~write_to_w' stuck at 1 in 'write_va
+           note: survivor 10 (all): rtl/kgre_rate.sv:74: bit 0 of a constant inverted in 'if (core_rst) begin', i
+           note: survivor 18 (all): rtl/kgre_tile_regs.sv:138: bit 14 of a constant inverted in 'if (core_rst) be
+           note: survivor 25 (all): rtl/kgre_cmac.sv:90: bit 0 of a constant inverted in 'if (core_rst) begin', i
+           note: survivor 90 (control): rtl/kgre_tile_regs.sv:228: 'root_valid & root_next' stuck at 1 as the con
+           note: survivor 106 (control): rtl/kgre_tile_regs.sv:314: '~write_to_w' stuck at 1 in 'write_valid & ~w
+           note: survivor 107 (control): rtl/kgre_tile_regs.sv:314: u_cmac.write_valid stuck at 1 in 'write_valid
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 42 s
+           note: the project is over 3 GB, so its copies lack 96 built files of over 1 MB; a fault's needs = [pat
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL kgre_tile_1g10 (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, macros
+
+Top, 1.06 GHz grade (``signoff run signoff/kgre_top.toml -j 7 --release``)::
+
+   PASS  slack        36 of 36 items passed, 551 s
+           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: kgre_tile
+   PASS  lvs          7 of 7 items passed, 1547 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+           note: traced to their pins, and not checked inside: kgre_tile
+   PASS  power        4 of 4 items passed, 2222 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each kgre_tile counts with the 6.732 mW of its own run
+           note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so powe
+   PASS  macros       11 of 11 items passed, 2294 s
+   PASS  ir           2 of 2 items passed, 2909 s
+           note: static, with ideal supplies: VDD over its 30 pin shapes on M9; VSS over its 30 pin shapes on M9
+   PASS  routing      6 of 6 items passed, 3018 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  mutants      2 of 2 items passed, 10837 s
+           note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unu
+           note: survivor 4 (all): rtl/kgre_corr_mac.sv:78: u_builder.u_mac.mac_reset stuck at 0 as the condition
+           note: survivor 5 (all): rtl/kgre_tile_seq.sv:149: bit 0 of a constant inverted in 'if (core_rst | ~run
+           note: survivor 9 (all): rtl/kgre_clock_gate.sv:15: g_tile[14].u_tile.u_cmac.u_acc_gate.open_gate stuck
+           note: survivor 27 (all): rtl/kgre_rate.sv:517: bit 9 of a constant inverted in 'sum <= '0;', in the lo
+           note: survivor 102 (control): rtl/kgre_clock_gate.sv:13: g_tile[8].u_tile.reset inverted in 'enable | 
+   PASS  drc          3 of 3 items passed, 11615 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+           note: 236630 markers lie in 14 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kgre_tile: /var/cache/kgre/rel11_build/signoff/kgre_tile/report.json says FAIL
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 174 s
+           note: the project is over 3 GB, so its copies lack 92 built files of over 1 MB; a fault's needs = [pat
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL kgre_top (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, antenna, rebu
+
+Top, 1.10 GHz grade (``signoff run signoff/kgre_top_1g10.toml -j 7 --release``)::
+
+   PASS  slack        36 of 36 items passed, 820 s
+           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: kgre_tile
+   PASS  macros       11 of 11 items passed, 1363 s
+   PASS  lvs          7 of 7 items passed, 1570 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+           note: traced to their pins, and not checked inside: kgre_tile
+   PASS  power        4 of 4 items passed, 3499 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each kgre_tile counts with the 6.984 mW of its own run
+           note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so powe
+   PASS  routing      6 of 6 items passed, 3852 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 4354 s
+           note: static, with ideal supplies: VDD over its 30 pin shapes on M9; VSS over its 30 pin shapes on M9
+   PASS  mutants      2 of 2 items passed, 10308 s
+           note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unu
+           note: survivor 4 (all): rtl/kgre_corr_mac.sv:78: u_builder.u_mac.mac_reset stuck at 0 as the condition
+           note: survivor 5 (all): rtl/kgre_tile_seq.sv:149: bit 0 of a constant inverted in 'if (core_rst | ~run
+           note: survivor 9 (all): rtl/kgre_clock_gate.sv:15: g_tile[14].u_tile.u_cmac.u_acc_gate.open_gate stuck
+           note: survivor 27 (all): rtl/kgre_rate.sv:517: bit 9 of a constant inverted in 'sum <= '0;', in the lo
+           note: survivor 102 (control): rtl/kgre_clock_gate.sv:13: g_tile[8].u_tile.reset inverted in 'enable | 
+   PASS  drc          3 of 3 items passed, 11624 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+           note: 236630 markers lie in 14 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kgre_tile: build/signoff/kgre_tile_1g10/report.json says FAIL
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 169 s
+           note: the project is over 3 GB, so its copies lack 92 built files of over 1 MB; a fault's needs = [pat
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL kgre_top_1g10 (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, antenna,
+

@@ -5,39 +5,41 @@ subband of channel estimates for 64 users by 32 beams in two SRAMs, forms the re
 matrix of all users into four SRAM banks, and gives every candidate group of eight users its
 MMSE sum rate from one of 16 evaluator tiles. A tile factors the group's matrix by Cholesky,
 inverts the factor, and sums the per-layer rates in Q7.9. The block runs at 1.06 GHz on ASAP7
-and has an AHB-Lite register slave on a 400 MHz fabric clock.
+and has an AHB-Lite register slave on a 400 MHz fabric clock. Release 1.1 adds a 1.10 GHz
+grade of the same layout.
 
 ![Finished top level: 16 tiles around the hub with its six SRAMs, keep-out at the northeast corner](doc/layout_top.png)
 
-The picture is the finished top level of run G1 (commit 1c99045) in [runs/](runs/runs.rst), drawn by
-`make picture` from its final DEF: cell and tile outlines in blue (the hub and channels are
+The picture is the finished top level of release 1.1, drawn by `make picture` from the final
+DEF of run G1 (commit 1c99045) in [runs/](runs/runs.rst), which is byte for byte the final
+DEF of release 1.1's release run V2: cell and tile outlines in blue (the hub and channels are
 filled), the tiles' M6 supply pins and the SRAMs in yellow, the 60 x 60 um keep-out in red.
 
-**Status: release 1.0 is out and not signed off; release 1.1 is closed at both speed grades
-but has no release run yet.** Release 1.0 is commit 50ced88, at the specification's 1.06 GHz
-grade (943 ps); its release run V1 ([runs/v1_release_1_0.rst](runs/v1_release_1_0.rst)) says
-SIGNOFF FAIL at both levels, the tile on its mutant bar and the top on `levels`, which waits
-on the tile. It stays buildable from its commit. Release 1.1 adds a 1.10 GHz grade (909 ps)
-of the same RTL, outline and floorplan: one layout of each level, closed at 909 ps, goes
-through the sign-off command at both clocks (doc/spec.rst, Speed grades). Its layouts are
-those of run G1 ([runs/g1_grade_1g10.rst](runs/g1_grade_1g10.rst)), and run S1 is one
-`make signoff` of both grades at both levels on them in the project's build folder. In S1
-every timing, layout, power, DRC, LVS and bench check and every own check passed at both
-grades. The runs still said SIGNOFF FAIL, on the tile's mutants and on three items of the
-configuration of 1c99045 (a planted fault's message and a pending row's name, and the tops'
-`levels` checks that read those tile runs), which 66c3710 mends: in S6 both tile grades say
-SIGNOFF OPEN with only the listed mutants open. The release run from a fresh
-clone and the top's DRC draw with seed 4 on these layouts are still to come, so 1.1 is not
-released. It will not be signed off either while the tile's mutant row stands (see
-below). The RTL is frozen as of commit 8c4a0c6, with the outline below.
+**Status: release 1.1 is commit efe6b3b and is not signed off.** Release 1.1 adds a
+1.10 GHz grade (909 ps) to the specification's 1.06 GHz grade (943 ps), from the same RTL,
+outline and floorplan: one layout of each level, closed at 909 ps, goes through the sign-off
+command at both clocks (doc/spec.rst, Speed grades). Its release run V2
+([runs/v2_release_1_1.rst](runs/v2_release_1_1.rst)) is one `make signoff` with the release
+bars from a fresh clone at efe6b3b with an empty build folder. Every timing, layout, power,
+DRC, LVS, bench and coverage check of the sign-off command passed at both levels and both
+grades, and so did every own check, the period's at both clocks. The verdicts are still
+SIGNOFF FAIL: the tile's mutant bar (24 of 30 caught, bar 26) is open in a `tool:` row of
+[signoff/pending](signoff/pending), which the release bars fail, and the top's `levels` check
+waits on the tile's run. 1.1 is therefore not signed off, and will not be while that row
+stands (see below). Release 1.0, commit 50ced88, at 943 ps only, is not signed off for the
+same reason (run V1, [runs/v1_release_1_0.rst](runs/v1_release_1_0.rst)) and stays buildable
+from its commit. The RTL is frozen as of commit 8c4a0c6, with the outline below. After the
+release run, the commit that records it gave the integration notes
+([doc/integration.rst](doc/integration.rst)) release 1.1's figures and added what V2 saw to
+the tile's pending row; no layout, constraint, configuration setting or check changed.
 
 ## Targets and results
 
-Figures of both grades come from run S1 at commit 1c99045 (`make signoff SIGNOFF_ARGS=--record`,
-see [runs/s1_grades_signoff.rst](runs/s1_grades_signoff.rst), and the report excerpts in
-[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst)), on the layouts that G1 built at
-the same commit, unless the Run column names another run; G1's own figures are the flow's
-final reports. Timing is with extracted parasitics, 5% OCV and 28 ps setup
+Figures of both grades come from the release run V2 at commit efe6b3b (see
+[runs/v2_release_1_1.rst](runs/v2_release_1_1.rst), and the report excerpts in
+[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst)), unless the Run column names another
+run. V2's layouts and figures equal those of G1 and S1 at commit 1c99045; G1's own figures
+are the flow's final reports. Timing is with extracted parasitics, 5% OCV and 28 ps setup
 and 8 ps hold uncertainty; setup is at SS and hold at SS and FF, in both modes. Power and IR
 drop come from the workload run on the final netlist at the typical corner, at the grade's
 period; each SRAM counts at the nominal clock energy and leakage of its Liberty view and 2 mW
@@ -45,29 +47,44 @@ more. Release 1.0's figures are in its run record V1.
 
 | Target | Required | 1.06 GHz grade (943 ps) | 1.10 GHz grade (909 ps) | Run |
 |---|---|---|---|---|
-| Core clock at SS | 943 ps; 909 ps for the faster grade | met at both levels | met at both levels | S1 |
-| Tile setup / hold slack | not negative | +54.8 ps (SS) / +14.1 ps (FF) | +20.8 ps (SS) / +14.1 ps (FF) | S1 |
-| Top setup / hold slack | not negative | +80.8 ps (SS) / +14.0 ps (FF) | +46.8 ps (SS) / +14.0 ps (FF) | S1 |
-| Flat setup / hold, top with 16 tile netlists | not negative | +47.2 ps (SS) / +32.5 ps (SS), +14.5 ps (FF) | +13.2 ps (SS) / +32.5 ps (SS), +14.5 ps (FF) | S1 |
-| Accumulate loop, worst slack in the tile | reported | +47.2 ps (SS) | +13.2 ps (SS) | S1 |
-| Tile port budget | 450 ps; 440 ps | met (SDC 450 ps) | met (SDC 440 ps) | S1 |
-| Group rate (interval x tiles) | at most 288 cycles | 15.90 x 16 = 254.4 cycles | the same | S1 (workload run) |
-| Tile initiation interval | at most 270 cycles (schedule target) | 254 cycles | the same | S1 |
+| Core clock at SS | 943 ps; 909 ps for the faster grade | met at both levels | met at both levels | V2 |
+| Tile setup / hold slack | not negative | +54.8 ps (SS) / +14.1 ps (FF) | +20.8 ps (SS) / +14.1 ps (FF) | V2 |
+| Top setup / hold slack | not negative | +80.8 ps (SS) / +14.0 ps (FF) | +46.8 ps (SS) / +14.0 ps (FF) | V2 |
+| Flat setup / hold, top with 16 tile netlists | not negative | +47.2 ps (SS) / +32.5 ps (SS), +14.5 ps (FF) | +13.2 ps (SS) / +32.5 ps (SS), +14.5 ps (FF) | V2 |
+| Accumulate loop, worst slack in the tile | reported | +47.2 ps (SS) | +13.2 ps (SS) | V2 |
+| Port budgets: streams 470, 380, 425 ps; AHB-Lite 1.0 ns | met, read back from the views | setup: worst +160.0 ps (`res_tready`, SS), AHB-Lite +858.0 ps; hold: worst +29.7 ps (AHB-Lite inputs, FF) | setup: worst +126.0 ps (`res_tready`, SS), AHB-Lite +858.0 ps; hold the same | V2 |
+| Tile port budget | 450 ps; 440 ps | met (SDC 450 ps) | met (SDC 440 ps) | V2 |
+| Group rate (interval x tiles) | at most 288 cycles | 15.90 x 16 = 254.4 cycles | the same | V2 (workload run) |
+| Tile initiation interval | at most 270 cycles (schedule target) | 254 cycles | the same | V2 |
 | Tile cells | about 26,000 | 24,702 at synthesis, 28,967 placed | one layout | G1 |
-| Top cells | about 15,000 (planned ceiling 30,000) | 30,651 at synthesis (without the 22 macros), 61,014 placed; all levels 425,800 | one layout | G1, S1 |
+| Top cells | about 15,000 (planned ceiling 30,000) | 30,651 at synthesis (without the 22 macros), 61,014 placed; all levels 425,800 | one layout | G1, V2 |
 | Tile utilization | 58% at the floorplan | 58.5% at the floorplan, 65.1% routed | one layout | G1 |
 | Top utilization (cells and SRAMs over the hub) | 52% at the floorplan | 51.9% at the floorplan, 61.9% routed | one layout | G1 |
-| SLVT share | at most 28% of cells | tile 2.7%, top 10.8% | one layout | G1, S1 (own layout check) |
-| Static IR drop, tile + top | 0.75% + 2.25%, 3% per rail | tile 0.341%, top 0.747%; 1.09% together | tile 0.354%, top 0.775%; 1.13% together | S1 |
-| Workload power (TT) | reported; the specification sets no budget | tile 6.73 mW; top 146.8 mW: tiles 107.7, SRAMs 30.0, own cells 9.1 | tile 6.98 mW; top 151.8 mW: tiles 111.7, SRAMs 30.7, own cells 9.5 | S1 |
-| Clock skew at port registers | 5% of the period or 30 ps | tile 16.2 ps, top 27.2 ps (SS, own check); sign-off 12.0 ps tile, 15.5 ps top | the same skew | S1 |
-| Channels between tiles | at most 12 um | 11.664 um side by side, 11.88 um between rows and to the hub | one layout | S1 (own layout check) |
-| Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer; free in the abstract | one layout | S1 |
-| Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | the same | S1 |
-| Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open, `tool:` row) and 17 of 20; top 26 of 30 and 19 of 20 | the same | S1 |
-| DRC, LVS, routing | clean | tile DRC 0 on 36 of 84 windows (markers of ten stock rules not judged); top DRC 0 on two draws of 423 of 2,112 windows, S1's and seed 3's (markers of 14 stock rules not judged); LVS and routing pass | one layout | S1, D4 |
-| Scan shift, every chain | passes | 2 tile chains of 2,639 flops; 16 top chains of 5,813 or 5,814 flops and one of 198 | one layout | S1 |
+| SLVT share | at most 28% of cells | tile 2.7%, top 10.8% | one layout | V2 (own layout check) |
+| Static IR drop, tile + top | 0.75% + 2.25%, 3% per rail | tile 0.341%, top 0.747%; 1.09% together | tile 0.354%, top 0.775%; 1.13% together | V2 |
+| Workload power (TT) | reported; the specification sets no budget | tile 6.73 mW; top 146.8 mW: tiles 107.7, SRAMs 30.0, own cells 9.1 | tile 6.98 mW; top 151.8 mW: tiles 111.7, SRAMs 30.6, own cells 9.5 | V2 |
+| Clock skew at port registers | 5% of the period or 30 ps | tile 16.2 ps, top 27.2 ps (SS, own check); sign-off 12.0 ps tile, 15.5 ps top | the same skew | V2 |
+| Channels between tiles | at most 12 um | 11.664 um side by side, 11.88 um between rows and to the hub | one layout | V2 (own layout check) |
+| Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer; free in the abstract | one layout | V2 |
+| Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | the same | V2 |
+| Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open, `tool:` row) and 17 of 20; top 26 of 30 and 19 of 20 | the same | V2 |
+| DRC, LVS, routing | clean | tile DRC 0 on 36 of 84 windows (markers of ten stock rules not judged); top DRC 0 judged markers on each of three draws of 423 of 2,112 windows, V2's, seed 3 and seed 4 (markers of 14 stock rules not judged); LVS and routing pass | one layout | V2, D4, D5 |
+| Scan shift, every chain | passes | 2 tile chains of 2,639 flops; 16 top chains of 5,813 or 5,814 flops and one of 198 | one layout | V2 |
 | Outline | about 2:1, frozen | die 651.888 x 314.28 um (2.07:1), tile 114.912 x 64.26 um | frozen | frozen |
+
+The power check runs the workload at each grade's own period: 943 ps (the bench's default)
+and 909 ps (`+period_ns=0.909` in the grade's configuration). The work is the same, so the
+1.10 GHz grade takes 3.6% less time and 3.4% (top) to 3.7% (tile) more power.
+
+What the faster grade costs against release 1.0 (V1, which closed at 943 ps only; G1 and V2):
+the tile has 376 more cells at synthesis and 91 more placed (+17 um2 of cell area), and the
+top, synthesized against the new tile views, 895 fewer placed cells than 1.0's. The SLVT share
+fell (tile 4.2% to 2.7%, top 12.6% to 10.8%), as did the buffers (tile 3,964 to 3,896, top
+31,754 to 30,300), the top's clock buffers (687 to 636) and the tile's hold cells (2,715 to
+2,645); the tile's clock buffers rose from 386 to 395 and the top's hold cells from 7,425 to
+7,807. At 943 ps the power fell by less than 1% (top 147.99 to
+146.84 mW); the 1.10 GHz grade's 151.84 mW is 2.6% above release 1.0's at 943 ps. The tile's
+skew at its port registers rose from 6.6 to 16.2 ps, within the 30 ps limit.
 
 ## What is closed and what is open
 
@@ -75,7 +92,8 @@ Closed:
 - The specification ([doc/spec.rst](doc/spec.rst)) with both speed grades and the tile's port
   budget at each, the interface ([doc/interface.rst](doc/interface.rst)), the review table
   ([doc/design_review.rst](doc/design_review.rst)) and the integration notes for the SoC
-  ([doc/integration.rst](doc/integration.rst)), whose figures are still release 1.0's.
+  ([doc/integration.rst](doc/integration.rst)) with release 1.1's figures, which say for each
+  figure the clock and grade it belongs to.
 - The bit-exact reference model in `model/` ([model/README.rst](model/README.rst)), its case
   generator and tests, and the gather search.
 - The whole RTL at full size (16 tiles), frozen as of 8c4a0c6, bit-exact against the model in
@@ -85,22 +103,26 @@ Closed:
   views (`make handoff`: GDS, LEF, Liberty of each corner, netlist, SPEF, both modes'
   constraints, the functional constraints of the 1.10 GHz grade, and the scan chain order of
   each level). The top's abstract leaves the keep-out free, and `make read-views` reads the
-  top's views back as an integrator would.
+  top's views back as an integrator would, at 943 ps and with `GRADE=1g10` at 909 ps.
 - The floorplan: every channel between facing tiles and between a tile and the hub is under
   12 um since the north row steps at the tile pitch (P5, review R20).
 - The 1.10 GHz grade's sign-off: a configuration of each level at 909 ps
   (`signoff/kgre_tile_1g10.toml`, `signoff/kgre_top_1g10.toml`) shares everything but the
   period, the tile's port budget, the workload's period and its faults with the 1.06 GHz
   grade's, and a goal fails it if its clock is left slower than 909 ps. `make signoff` runs
-  both grades of a level side by side and the period's own checks at both clocks.
+  both grades of a level side by side and the period's own checks (flat timing, the clock
+  trees and port-register skew, the accumulate loop, the IR split and the read-back of the
+  views) at both clocks.
 - Closing at 909 ps (G0, G1): at 909 ps release 1.0's layouts missed only inside the tile's
   datapath (-18.8 ps); with synthesis and layout at 909 ps both levels meet both grades.
-- The release run of release 1.0 (V1) and its record.
-- The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2, R3, V1, S1).
+- The release runs of release 1.0 (V1) and release 1.1 (V2) and their records. V2's layouts
+  and hand-off views equal G1's (DEF, netlists, parasitics, Liberty, LEF and constraints byte
+  for byte, the GDS in geometry), so the DRC draws D4 and D5 on G1's layouts stand for 1.1's.
+- The top's DRC on 1.1's layouts: 0 judged markers in V2's draws and with seeds 3 (D4) and
+  4 (D5), 423 of 2,112 windows each.
+- The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2, R3, V1, S1, V2).
 
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
-- Release 1.1 has no release run: `make signoff` with the release bars from a fresh clone at
-  one commit, with both grades at both levels, and its record.
 - `kgre_tile*:mutants`, a `tool:` row: 24 of 30 caught in the draw over all modules (bar 26)
   at both grades. The sign-off command gives each proof 20 s of processor time whatever
   `patience` says (M5: the command lines of a run with `patience = 30` and of one without it
@@ -109,12 +131,14 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
   equivalent in their units from reset (`tests/mutants/prove_survivors.py`, M5). Survivor 9
   stays argued, since its own proof is undecided after 600 s, and survivor 18 is a real
   difference that only data beats without a header reach, which the specification does not
-  allow. While the row stands, the tile's runs say SIGNOFF OPEN, its release runs SIGNOFF
-  FAIL, and the top's `levels` check is open at both grades.
-- DRC of the top on 1.1's layouts: the draw of S1's runs and seed 3 (D4), 0 judged markers in
-  each; seed 4 has not run. The tile has its draws of S1. Markers of the rules that stock ASAP7 blocks
-  break too are not judged.
-- The integration notes still give release 1.0's figures, at 943 ps.
+  allow. V2 tried the row again: the proofs of the six survivors still ran under
+  `prlimit --cpu=20` (those of 5, 10 and 25 left empty logs, those of 8 and 9 stopped at
+  their limit of eight timeframes), with the same survivors at both grades. While the row
+  stands, the tile's runs say SIGNOFF OPEN, its release runs SIGNOFF FAIL, and the top's
+  `levels` check is open, under the release bars failed, at both grades.
+- DRC covers only the drawn windows: the top's three draws of 423 windows (how many they
+  share was not counted) and the tile's 36 of 84 in V2. Markers of the rules that stock ASAP7
+  blocks break too are not judged.
 - The top bench takes about 530 to 650 s in the simulator that sign-off uses against the 40 s
   aim (B1: the 1,918 gated clocks of 16 idle tiles are evaluated at every clock edge during
   the Gram builds, and no change to the clock-gate wrapper reaches the sign-off command's own
@@ -122,7 +146,7 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - The IR split check and the read-back of the views have no planted fault in the sign-off
   configuration, because each reads a result that only exists after the sign-off run (the
   top's report and the clock tree figures). Both were seen to fail on bad inputs in scratch
-  builds.
+  builds (the read-back at 909 ps with a period of 700 ps).
 - The survivor proofs' wall time is not a hard bound (survivor 9 took 680 s against 600 s).
 - The column bus registers stand far from some of their columns (tiles in rows 3 and 4 are fed
   over 200 to 280 um with up to 13 buffers). Their paths keep over 100 ps at 909 ps, so the
@@ -164,8 +188,11 @@ fresh clone (run C3, the flow in 1,690 s); the other steps did not run there.
 `accumulate-slack` (in `mk/timing.mk`, with `flat-timing-sessions` for the two flat sessions
 alone), and `read-views` (in `mk/handoff.mk`). Each can also
 run alone on the layouts in `build/`. `check-ir`, `flat-timing`, `clock-tree-tile`,
-`clock-tree-top` and `accumulate-slack` run again with `GRADE=1g10`, which reads the 1.10 GHz
-grade's settings before the functional constraints and writes into folders of its own.
-`SIGNOFF_JOBS` sets the jobs of each sign-off run apart from the layout's `THREADS`; two runs
-go side by side.
+`clock-tree-top`, `read-views` and `accumulate-slack` run again with `GRADE=1g10`, which reads
+the 1.10 GHz grade's settings before the functional constraints and writes into folders of its
+own. `SIGNOFF_JOBS` sets the jobs of each sign-off run apart from the layout's `THREADS`; two
+runs go side by side. `SIGNOFF_ARGS` passes options to every sign-off run: `--release` for the
+release bars (as in V2: `make signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release`), or
+`--record` to write a run's figures into `runs/signoff.csv`, which the command refuses beside
+`--release`.
 Only SIGNOFF PASS at both levels, with these checks passing, is signed off.
