@@ -15,8 +15,8 @@ grades side by side, then the own checks, and those that depend on the period ag
 It started at 11:45 (UTC) and built both levels to GDS and wrote the hand-off views by 12:01;
 the tile's two runs took 1,900 s (1.06 GHz) and 1,624 s (1.10 GHz) side by side, the top's
 two 11,801 s and 11,805 s side by side, and the own checks followed (until 15:55, 4 hours
-10 minutes in all). The top's DRC
-draw with seed 4 (D5, below) ran beside it, so the machine was loaded past its 15 cores.
+10 minutes in all). The top's DRC draw with seed 4 (D5, below) ran beside it, so the machine
+was loaded past its 15 cores.
 
 A first attempt, at the commit before (14612ca) and with ``SIGNOFF_ARGS="--release --record"``,
 was stopped: the sign-off command refuses ``--record`` beside ``--release`` ("CI and releases
@@ -37,10 +37,11 @@ Verdicts
 
 Release 1.1 is not signed off. Under the release bars an open item fails: the tile's mutants
 (24 of 30 caught, bar 26) fail both tile runs under their ``tool:`` row, and each top's
-``levels`` check, which waits on its grade's tile run, fails the top's run. Each top's levels check says
-``fail kgre_tile: .../signoff/kgre_tile/report.json says FAIL`` (and the 1.10 GHz grade's
-names ``kgre_tile_1g10``); every other check of both tops passed, 29 each, and every check of
-both tiles but the mutants, 27 each. Without the release bars, S6 found both tiles' runs
+``levels`` check, which waits on its grade's tile run, fails the top's run: it says
+``fail kgre_tile: .../signoff/kgre_tile/report.json says FAIL`` at 1.06 GHz and
+``fail kgre_tile: build/signoff/kgre_tile_1g10/report.json says FAIL`` at 1.10 GHz. Every
+other check of both tops passed, 29 each, and every check of both tiles but the mutants, 27
+each. Without the release bars, S6 found both tiles' runs
 SIGNOFF OPEN and each top's ``levels`` check open on the same layouts.
 
 Every own check passed, those of the period at both grades:
@@ -81,9 +82,10 @@ Survivor    1.06 GHz grade's run                    1.10 GHz grade's run
 
 An empty log is what a proof stopped by the processor limit leaves (M5). So the 20 s limit
 still holds whatever ``patience`` says, which proofs reach it changes from run to run on a
-loaded machine, and a proof that ends inside it stops at the prover's bound
-of eight timeframes without a verdict. Neither can be changed from the configuration. The
-row's reason now adds what V2 saw; its verdict and its own checks stand as they were.
+loaded machine, and a proof that ends inside it stops at the prover's bound of eight
+timeframes without a verdict. Neither moves with ``patience``, since M5 found the command
+lines the same with and without it. The row's reason now adds what V2 saw; its verdict and
+its own checks stand as they were.
 
 Layouts
 -------
@@ -91,9 +93,9 @@ Layouts
 V2's final DEF, netlist and parasitics of both levels, and every hand-off view (LEF, the
 Liberty of each corner, netlists, SPEF, both modes' constraints, the 1.10 GHz grade's
 functional constraints and the scan chain order), are byte for byte those of G1 in the
-project's build folder. The GDS of both levels differs from G1's only in its time stamps:
-compared cell by cell with KLayout's layout comparison, both are identical (241 cells and
-34 layers in the tile, 290 cells and 45 layers in the top). The DRC draws D4 (seed 3) and D5
+project's build folder. The GDS files of both levels differ from G1's in their bytes, but
+compared cell by cell with KLayout's layout comparison both are identical (241 cells and 34
+layers in the tile, 290 cells and 45 layers in the top). The DRC draws D4 (seed 3) and D5
 (seed 4), both run on G1's layouts, are therefore draws on release 1.1's.
 
 Figures
