@@ -131,16 +131,18 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
   equivalent in their units from reset (`tests/mutants/prove_survivors.py`, M5). Survivor 9
   stays argued, since its own proof is undecided after 600 s, and survivor 18 is a real
   difference that only data beats without a header reach, which the specification does not
-  allow. V2 tried the row again: the proofs of the six survivors still ran under
-  `prlimit --cpu=20` (those of 5, 10 and 25 left empty logs, those of 8 and 9 stopped at
-  their limit of eight timeframes), with the same survivors at both grades. While the row
+  allow. V2 tried the row again: every proof still ran under `prlimit --cpu=20`, the same
+  survivors stood at both grades, and which survivors' proofs left empty logs changed between
+  the two grades' runs (9 and 18 at 943 ps; 5, 10 and 25 at 909 ps), while the others stopped
+  undecided at the prover's bound of eight timeframes or, for 18 at 909 ps, found its
+  difference. While the row
   stands, the tile's runs say SIGNOFF OPEN, its release runs SIGNOFF FAIL, and the top's
   `levels` check is open, under the release bars failed, at both grades.
 - DRC covers only the drawn windows: the top's three draws of 423 windows (how many they
   share was not counted) and the tile's 36 of 84 in V2. Markers of the rules that stock ASAP7
   blocks break too are not judged.
-- The top bench takes about 530 to 650 s in the simulator that sign-off uses against the 40 s
-  aim (B1: the 1,918 gated clocks of 16 idle tiles are evaluated at every clock edge during
+- The top bench takes about 530 to 700 s in the simulator that sign-off uses (V2: 696 s and
+  586 s) against the 40 s aim (B1: the 1,918 gated clocks of 16 idle tiles are evaluated at every clock edge during
   the Gram builds, and no change to the clock-gate wrapper reaches the sign-off command's own
   model of the cell).
 - The IR split check and the read-back of the views have no planted fault in the sign-off
