@@ -223,6 +223,13 @@ After R1:
      - The top's DRC with seed 3, beside S1
      - 0 judged markers on 423 windows, 240,998 stock-rule markers not judged; 14,419 s at
        three jobs
+   * - V2-0
+     - 14612ca
+     - A first release run: ``make signoff SIGNOFF_ARGS="--release --record"`` in a fresh
+       clone with an empty build folder
+     - Stopped: the sign-off command refuses ``--record`` beside ``--release`` and ended each
+       of the four runs in 2 s; the build's final DEF of both levels was byte for byte G1's.
+       The release moved to efe6b3b without ``--record`` (V2)
    * - V2
      - efe6b3b (release 1.1)
      - The release run: ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an

@@ -18,7 +18,7 @@ two 11,801 s and 11,805 s side by side, and the own checks followed (until 15:55
 10 minutes in all). The top's DRC draw with seed 4 (D5, below) ran beside it, so the machine
 was loaded past its 15 cores.
 
-A first attempt, at the commit before (14612ca) and with ``SIGNOFF_ARGS="--release --record"``,
+A first attempt (V2-0), at the commit before (14612ca) and with ``SIGNOFF_ARGS="--release --record"``,
 was stopped: the sign-off command refuses ``--record`` beside ``--release`` ("CI and releases
 compare figures with the record; write it in a run of your own") and ended each run in 2 s.
 Its build had already written the final DEF of both levels, byte for byte G1's. The release
