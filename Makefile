@@ -230,9 +230,9 @@ SIGNOFF_ARGS ?=
 # Sign-off's own jobs, which leave the layout's thread count alone
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STEP = CI_RECORD=$(SIGNOFF_OUT)/steps.txt $(PROJECT)/flow/ci_step.sh
-OWN_CHECKS ?= scan-sim-tile scan-sim-top reset-x check-layout-tile check-layout-top check-ir \
+OWN_CHECKS ?= scan-sim-tile scan-sim-top reset-x check-layout-tile check-layout-top check-ir check-power \
   flat-timing clock-tree-tile clock-tree-top read-views accumulate-slack
-GRADE_CHECKS ?= check-ir flat-timing clock-tree-tile clock-tree-top read-views accumulate-slack
+GRADE_CHECKS ?= check-ir check-power flat-timing clock-tree-tile clock-tree-top read-views accumulate-slack
 SIGNOFF_GRADE = 1g10
 .PHONY: signoff-kgre_tile signoff-kgre_top signoff-kgre_tile_1g10 signoff-kgre_top_1g10
 signoff-kgre_tile signoff-kgre_top signoff-kgre_tile_1g10 signoff-kgre_top_1g10: signoff-%:

@@ -112,6 +112,32 @@ uncertainty, rounded down to 10 ps: 450 ps of 915 ps at 943 ps, and 440 ps of 88
 The crossings' bounds are one core period of the grade. The core reset's minimum of 16
 core_clk cycles still covers the crossing at 1.10 GHz: 13.6 ns against 14.5 ns.
 
+Power budget
+------------
+
+From release 1.2, the power of the workload at TT is held to the budget below at each speed
+grade. The figure is the sign-off power check's: the workload run of the level's testbench on
+the final netlist with its extracted parasitics, over the whole run and at the grade's period.
+Each SRAM counts at the nominal clock energy and leakage of its Liberty view and 2 mW more, and
+each tile at the power of its own run. The top's own cells are the top's figure less its 16
+tiles and six SRAMs, so a tile that misses its budget cannot use up the top's.
+
+============================== =========== =========== ==========================
+Figure                         1.06 GHz    1.10 GHz    Release 1.1 (run V2)
+============================== =========== =========== ==========================
+``kgre_tile``                  6.39 mW     6.63 mW     6.73 and 6.98 mW
+Top's own cells                8.2 mW      8.5 mW      9.1 and 9.5 mW
+``kgre_top``, the whole block  140.5 mW    145.2 mW    146.84 and 151.84 mW
+============================== =========== =========== ==========================
+
+The tile's and the block's budgets are goals of the four sign-off configurations, so a run
+above its budget fails, and ``make check-power`` holds the top's own cells to theirs from the
+same run. The work of the workload is the same at both grades, so both grades' budgets ask for
+the same energy. The workload spends about 85% of its time building the Gram matrix while the
+tiles wait. The group phase alone, from the bench's ``workload_start_ns`` to its
+``workload_end_ns``, is measured with the configurations ``kgre_top_group`` and
+``kgre_top_1g10_group`` and is not budgeted.
+
 Ports of kgre_top
 -----------------
 

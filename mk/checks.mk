@@ -12,7 +12,7 @@ CHECK_KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CHECK_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_AREA CORE_AREA TILE_WIDTH TILE_HEIGHT CHANNEL_X CHANNEL_Y \
   EDGE_MARGIN HUB_WIDTH KEEP_OUT
 
-.PHONY: check-layout-tile check-layout-top check-ir
+.PHONY: check-layout-tile check-layout-top check-ir check-power
 
 # $(call check_settings,LEVEL) writes the flow's settings of a level into this folder
 # The flow's make runs with its work folder here, so the level's own build folder is only read.
@@ -49,3 +49,11 @@ check-ir:
 	  --top-config $(PROJECT)/signoff/kgre_top$(grade_suffix).toml $(if $(GRADE),--grade $(GRADE)) \
 	  > $(LAYOUT_CHECKS)/ir$(grade_suffix).log 2>&1; \
 	status=$$?; cat $(LAYOUT_CHECKS)/ir$(grade_suffix).log; exit $$status
+
+# Power of the top's own cells against their budget at the speed grade that
+# GRADE names, from the same runs as check-ir
+check-power:
+	@mkdir -p $(LAYOUT_CHECKS)
+	@python3 $(PROJECT)/flow/check_power.py --top-report $(CHECK_IR_TOP_REPORT) --tile-report $(CHECK_IR_TILE_REPORT) \
+	  $(if $(GRADE),--grade $(GRADE)) > $(LAYOUT_CHECKS)/power$(grade_suffix).log 2>&1; \
+	status=$$?; cat $(LAYOUT_CHECKS)/power$(grade_suffix).log; exit $$status

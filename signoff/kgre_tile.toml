@@ -16,6 +16,11 @@ modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
+# Power budget of release 1.2 at the workload, at 943 ps
+[[goal]]
+figure = "power_mw"
+max = 6.39
+
 # Faults of the project's own checks on the finished tile
 # A build step rewrites a copied file of the finished tile, or a patch breaks
 # the RTL, and the check then runs on the copy.

@@ -27,6 +27,11 @@ max = 0.909
 [power]
 workload = "test=workload +period_ns=0.909"
 
+# Power budget of release 1.2 at the workload, at 909 ps
+[[goal]]
+figure = "power_mw"
+max = 6.63
+
 # Faults of the own checks that time the finished tile at this grade's period
 [[fault]]
 name = "clock_leaf_without_parasitics"

@@ -15,6 +15,11 @@ sdc = ["constraints/kgre_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/kgre_top.shift.sdc"]
 
+# Power budget of release 1.2 at the workload, at 943 ps
+[[goal]]
+figure = "power_mw"
+max = 140.5
+
 # Faults of the project's own checks on the finished top
 # Each build step rewrites a copied file of the finished layouts or of the
 # sign-off report, and the check then runs on it.
@@ -45,3 +50,9 @@ build = "python3 tests/faults/spef_fault.py drop build/kgre_top/results/asap7/kg
 command = "make clock-tree-top"
 says = "drivers have no parasitics, first clkbuf_leaf_0_core_clk/Y"
 needs = ["build/kgre_top/results/asap7/kgre_top/base/6_final.odb", "build/kgre_top/results/asap7/kgre_top/base/6_final.spef"]
+
+[[fault]]
+name = "own_cells_over_budget"
+build = "python3 tests/faults/power_report.py --own-mw 9.12"
+command = "make check-power"
+says = "top_own_cells_mw 9.120 <=8.2 fail"

@@ -28,6 +28,11 @@ max = 0.909
 [power]
 workload = "test=workload +period_ns=0.909"
 
+# Power budget of release 1.2 at the workload, at 909 ps
+[[goal]]
+figure = "power_mw"
+max = 145.2
+
 # Faults of the own checks that time the finished top at this grade's period
 [[fault]]
 name = "tile_result_port_detour"
@@ -42,3 +47,9 @@ build = "python3 tests/faults/spef_fault.py drop build/kgre_top/results/asap7/kg
 command = "make clock-tree-top GRADE=1g10"
 says = "drivers have no parasitics, first clkbuf_leaf_0_core_clk/Y"
 needs = ["build/kgre_top/results/asap7/kgre_top/base/6_final.odb", "build/kgre_top/results/asap7/kgre_top/base/6_final.spef"]
+
+[[fault]]
+name = "own_cells_over_budget"
+build = "python3 tests/faults/power_report.py --grade 1g10 --own-mw 9.12"
+command = "make check-power GRADE=1g10"
+says = "top_own_cells_mw 9.120 <=8.5 fail"
