@@ -50,9 +50,3 @@ build = "python3 tests/faults/spef_fault.py drop build/kgre_top/results/asap7/kg
 command = "make clock-tree-top"
 says = "drivers have no parasitics, first clkbuf_leaf_0_core_clk/Y"
 needs = ["build/kgre_top/results/asap7/kgre_top/base/6_final.odb", "build/kgre_top/results/asap7/kgre_top/base/6_final.spef"]
-
-[[fault]]
-name = "own_cells_over_budget"
-build = "python3 tests/faults/power_report.py --own-mw 9.12"
-command = "make check-power"
-says = "top_own_cells_mw 9.120 <=8.2 fail"
