@@ -4,7 +4,7 @@ W1: where the power of release 1.1 goes
 W1 measures release 1.1's final layouts (commit efe6b3b, layouts of release run V2) before
 any change for release 1.2. Nothing was rebuilt: the layouts, their netlists and DEFs, and
 the outputs of V2's sign-off runs were only read, and every result went into a folder of its
-own. The scripts are those of commit fdec2c4.
+own. The scripts are those of commit 19e0e01.
 
 Method
 ------
@@ -356,6 +356,42 @@ The single largest instances are clock tree buffers at both levels: the tile's r
 ``clkbuf_0_core_clk`` (BUFx12f, 0.024 mW) and the top's ``clkbuf_leaf_17_core_clk`` (BUFx12f,
 0.026 mW).
 
+Group phase of the top
+----------------------
+
+The budget's window is the whole workload run, of which the group phase (from 63,949.8 to
+73,850.8 ns of 73,952.3 ns) is the last 13%. A power-only run with the configuration
+``kgre_top_group``, which sets that window and is otherwise ``kgre_top``'s, measured the same
+layouts over the group phase alone:
+
+.. code-block:: text
+
+   signoff run signoff/kgre_top_group.toml --only power -j 4 --out OUT    (13 minutes)
+
+The block takes 147.95 mW there (146.84 mW over the whole run) and its own cells 10.04 mW
+(9.12 mW). In mW at 943 ps:
+
+=============================== ======== =========== ============
+Group                           Cells    Whole run   Group phase
+=============================== ======== =========== ============
+Clock tree buffers              636      2.495       2.523
+Clock gates                     188      0.074       0.080
+Registers                       8,763    2.212       2.147
+Logic from synthesis            21,329   1.804       1.215
+Hold buffers                    7,807    0.097       0.179
+Repeaters, rebuffer             10,734   1.181       1.883
+Repeaters, load_slew            10,398   1.030       1.702
+Repeaters, max_length           522      0.086       0.162
+Repeaters, port buffers         203      0.112       0.107
+=============================== ======== =========== ============
+
+In the group phase the repeaters lead: rebuffer and load_slew cells take 3.59 mW, ahead of the
+leaf buffers of the core clock tree (1.55 mW), the registers of ``u_dispatch`` (1.27 mW), the
+logic (1.21 mW), the trunk of the clock tree (0.94 mW), the registers of the column bus stages
+(0.38 mW) and of ``u_collect`` (0.32 mW). The gather and result nets that these repeaters
+drive are busiest while groups flow, so the whole-run figure counts them at about 60% of what
+they take in the group phase.
+
 Cells and area by role
 ----------------------
 
@@ -595,10 +631,7 @@ What was not measured
   register's internal power.
 - The gap of 0.075 mW between the top's clock-net estimate and the table's switching power of
   its clock tree cells, whose cause was not found.
-- The top's group phase alone (``bench_workload_start_ns`` to ``bench_workload_end_ns``),
-  which needs a power-only sign-off run with a window of its own. Every figure here is over
-  the whole workload run, and glitch power is left out because the activity comes from a run
-  without cell delays.
+- Glitch power, which the activity leaves out, since it comes from a run without cell delays.
 - Hold at SS, and hold at 909 ps. The hold comparison used the 943 ps constraints. The top
   was timed with the tile's fast timing view, so paths inside the tiles are covered by the
   tile's own comparison only.
