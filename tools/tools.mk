@@ -10,9 +10,11 @@ synthesize = mkdir -p $(3) && env SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) \
   $(GATESYN) $(PROJECT)/tools/synth.tcl > $(3)/synth.log 2>&1 \
   || { tail -20 $(3)/synth.log; exit 1; }
 
-# Layout: laypnr runs every stage of the flow in place of openroad
+# Layout: laypnr runs every stage of the flow in place of openroad, and its
+# own settings go into the database at the floorplan
 LAYPNR ?= /usr/local/bin/laypnr
-ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
+LAYOUT_SETTINGS = $(PROJECT)/tools/layout_settings.tcl
+ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) PRE_FLOORPLAN_TCL=$(LAYOUT_SETTINGS)
 
 # Timing sessions: laypnr runs the project's own timing scripts on finished
 # layouts, one corner and mode a session; a script's path follows the command.
