@@ -73,7 +73,7 @@ $(TILE)/synth.done: $(TILE)/synth.key
 
 $(TILE)/floorplan.key: $(TILE)/synth.key FORCE
 	@$(RECORD) $@ $(TILE)/synth.key flow/kgre_tile/config.mk flow/kgre_tile/pins.tcl \
-	  flow/kgre_tile/pdn.tcl flow/scan_swap.tcl
+	  flow/kgre_tile/pdn.tcl flow/scan_swap.tcl tools/layout_settings.tcl
 $(TILE)/floorplan.done: $(TILE)/floorplan.key $(TILE)/synth.done
 	@echo "tile: floorplan"
 	$(call flow,kgre_tile) do-floorplan > $(TILE)/2_floorplan.log 2>&1
@@ -123,7 +123,7 @@ $(TOP)/synth.done: $(TOP)/synth.key $(TILE)/abstract.done
 $(TOP)/floorplan.key: $(TOP)/synth.key FORCE
 	@$(RECORD) $@ $(TOP)/synth.key flow/kgre_top/config.mk flow/kgre_top/slots.tcl \
 	  flow/kgre_top/floorplan.tcl flow/kgre_top/macros.tcl flow/kgre_top/pins.tcl \
-	  flow/kgre_top/pdn.tcl flow/scan_swap.tcl
+	  flow/kgre_top/pdn.tcl flow/scan_swap.tcl tools/layout_settings.tcl
 $(TOP)/floorplan.done: $(TOP)/floorplan.key $(TOP)/synth.done
 	@echo "top: floorplan"
 	$(call flow,kgre_top) do-floorplan > $(TOP)/2_floorplan.log 2>&1
