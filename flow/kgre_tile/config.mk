@@ -65,7 +65,12 @@ export PRE_CTS_TCL = $(PROJECT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+
+# Hold margin
+# Hold is repaired to 5 ps beyond the 8 ps uncertainty of the constraints. On
+# release 1.1's layouts the flow's extraction read no endpoint near that margin
+# more than 4.4 ps better than the sign-off's (run W1).
+export HOLD_SLACK_MARGIN = 5
 
 # Scan chains, stitched by location after the first global placement
 export SCAN_LEVEL = tile
@@ -75,6 +80,5 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final_report.tcl
 
 # Repair on the routed wires
-# Hold is repaired to 10 ps on the flow's own extraction, so that small
-# differences from the sign-off extraction leave it met.
-export ECO_HOLD_MARGIN = 10
+# Hold is repaired again to the same margin on the flow's own extraction.
+export ECO_HOLD_MARGIN = 5
