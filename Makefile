@@ -260,12 +260,16 @@ signoff: handoff
 
 # Continuous integration
 # ci-flow builds the tile afresh in build/ci through placement at a pinned
-# thread count. It then checks the placed tile, proves it equal to the RTL,
-# holds both levels to the floorplan and scan targets and runs the early
-# sign-off of both. Each check runs even after another has failed, and the
-# summary fails the target. The top is then synthesized and placed here too,
-# with the tile's views from this build, for its floorplan check and its
-# early sign-off.
+# thread count and writes its views from the placement. Two lanes then run side
+# by side. The tile's lane checks the placed tile, holds it to the floorplan and
+# scan targets, proves it equal to the RTL and runs its early sign-off. The
+# top's lane synthesizes and places the top with the tile's views from this
+# build, holds it to the floorplan and scan targets and runs its early sign-off.
+# Each lane runs its floorplan check on one thread beside its other steps, so it
+# takes one thread more than CI_THREADS. Each check runs even after another has
+# failed, and the summary fails the target. scripts/check.py runs the parts and
+# the summary as steps of its own, so that their threads count with those of
+# the benches.
 CI_BUILD := $(PROJECT)/build/ci
 CI_THREADS := 4
 CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) TILE_VIEW_STAGE=3_place
@@ -276,25 +280,54 @@ PLACED_TOP = $(TOP)
 PLACED_TOP_RESULTS = $(call results,kgre_top)
 FLOOR_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIE_AREA CORE_AREA \
   SLOW_LIB_FILES TILE_WIDTH TILE_HEIGHT CHANNEL_X CHANNEL_Y EDGE_MARGIN HUB_WIDTH KEEP_OUT
-.PHONY: ci-tile-layouts ci-tile-checks ci-tile-floorplan ci-tile-equivalence ci-tile-early ci-top-input \
-  ci-top-floorplan ci-top-early
+.PHONY: ci-flow-tile ci-flow-tile-checks ci-flow-top ci-flow-summary ci-tile-layouts ci-tile-checks \
+  ci-tile-floorplan ci-tile-equivalence ci-tile-early ci-top-input ci-top-floorplan ci-top-early
 
-ci-flow:
+ci-flow: ci-flow-tile
+	@$(MAKE) --no-print-directory ci-flow-tile-checks > $(CI_BUILD)/tile-lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory ci-flow-top; \
+	wait $$lane; \
+	cat $(CI_BUILD)/tile-lane.log
+	@$(MAKE) --no-print-directory ci-flow-summary
+
+# Build the tile through placement and write its views
+# A failure here stops the flow, because both lanes start from these results.
+ci-flow-tile:
 	@rm -rf $(CI_BUILD)
 	@mkdir -p $(CI_BUILD)
 	@$(CI_STEP) --begin
 	@$(CI_STEP) synthesis --log $(CI_BUILD)/kgre_tile/synth/synth.log $(CI_MAKE) synth-tile
 	@$(CI_STEP) floorplan --log $(CI_BUILD)/kgre_tile/2_floorplan.log $(CI_MAKE) floorplan-tile
 	@$(CI_STEP) placement --log $(CI_BUILD)/kgre_tile/3_place.log $(CI_MAKE) place-tile
-	@$(CI_STEP) tile-views $(CI_MAKE) abstract-tile ci-tile-layouts
-	@$(CI_STEP) tile-checks $(CI_MAKE) ci-tile-checks || true
-	@$(CI_STEP) tile-floorplan $(CI_MAKE) ci-tile-floorplan || true
-	@$(CI_STEP) equivalence $(CI_MAKE) ci-tile-equivalence || true
-	@$(CI_STEP) tile-early $(CI_MAKE) ci-tile-early || true
+	@$(CI_STEP) tile-views $(CI_MAKE) abstract-tile
+
+# Check the placed tile, with its floorplan check beside the other checks
+# The floorplan check's output is held back until the lane ends, so that the
+# two do not interleave.
+ci-flow-tile-checks:
+	@$(CI_STEP) tile-layouts $(CI_MAKE) ci-tile-layouts
+	@$(CI_STEP) tile-floorplan $(CI_MAKE) ci-tile-floorplan > $(CI_BUILD)/tile-floorplan.log 2>&1 & check=$$!; \
+	status=0; \
+	$(CI_STEP) tile-checks $(CI_MAKE) ci-tile-checks || status=1; \
+	$(CI_STEP) equivalence $(CI_MAKE) ci-tile-equivalence || status=1; \
+	$(CI_STEP) tile-early $(CI_MAKE) ci-tile-early || status=1; \
+	wait $$check || status=1; \
+	cat $(CI_BUILD)/tile-floorplan.log; \
+	exit $$status
+
+# Place the top and check it, with its floorplan check beside its early sign-off
+ci-flow-top:
 	@$(CI_STEP) top-placement --log $(CI_BUILD)/kgre_top/3_place.log $(CI_MAKE) place-top
-	@$(CI_STEP) top-input $(CI_MAKE) ci-top-input || true
-	@$(CI_STEP) top-floorplan $(CI_MAKE) ci-top-floorplan || true
-	@$(CI_STEP) top-early $(CI_MAKE) ci-top-early || true
+	@status=0; \
+	$(CI_STEP) top-input $(CI_MAKE) ci-top-input || status=1; \
+	$(CI_STEP) top-floorplan $(CI_MAKE) ci-top-floorplan > $(CI_BUILD)/top-floorplan.log 2>&1 & check=$$!; \
+	$(CI_STEP) top-early $(CI_MAKE) ci-top-early || status=1; \
+	wait $$check || status=1; \
+	cat $(CI_BUILD)/top-floorplan.log; \
+	exit $$status
+
+# Print every step's verdict and time
+ci-flow-summary:
 	@$(CI_STEP) --summary
 
 # $(call write_def,LEVEL,ODB,DEF) writes a saved layout as DEF
@@ -305,11 +338,15 @@ write_def = $(call flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl DEF_S
 # $(call settings,LEVEL) writes the flow's settings that the floorplan check reads
 settings = $(call flow,$(1)) $(addprefix print-,$(FLOOR_SETTINGS)) > $(BUILD)/$(1)/settings.txt
 
-# Write the tile's floorplan and placement as DEF, and its settings
+# Write the tile's floorplan and placement as DEF, and its settings beside them
 ci-tile-layouts:
-	$(call write_def,kgre_tile,$(call results,kgre_tile)/2_floorplan.odb,$(TILE)/2_floorplan.def)
-	$(call write_def,kgre_tile,$(call results,kgre_tile)/3_place.odb,$(TILE)/3_place.def)
-	$(call settings,kgre_tile)
+	@echo "tile: floorplan and placement as DEF, and the flow's settings"
+	@$(call settings,kgre_tile) & settings=$$!; \
+	status=0; \
+	( $(call write_def,kgre_tile,$(call results,kgre_tile)/2_floorplan.odb,$(TILE)/2_floorplan.def) ) || status=1; \
+	( $(call write_def,kgre_tile,$(call results,kgre_tile)/3_place.odb,$(TILE)/3_place.def) ) || status=1; \
+	wait $$settings || status=1; \
+	exit $$status
 
 # Check the placed tile in each mode, then the logs for constraints that matched nothing
 # The logs are the placement stages' and the checks' own sessions.
@@ -353,19 +390,23 @@ ci-tile-early:
 
 # Take the top's last placement, or synthesize it here
 # A placement counts only when make place-top finished it, after its floorplan.
+# The settings are written beside the DEF files or the synthesis.
 ci-top-input:
 	@mkdir -p $(TOP)
-	@if [ -f $(PLACED_TOP)/place.done ] && [ $(PLACED_TOP)/place.done -nt $(PLACED_TOP_RESULTS)/3_place.odb ] \
+	@$(call settings,kgre_top) & settings=$$!; \
+	status=0; \
+	if [ -f $(PLACED_TOP)/place.done ] && [ $(PLACED_TOP)/place.done -nt $(PLACED_TOP_RESULTS)/3_place.odb ] \
 	    && [ $(PLACED_TOP_RESULTS)/3_place.odb -nt $(PLACED_TOP_RESULTS)/2_floorplan.odb ]; then \
 	  echo "top: the placement that make place-top finished at $$(date -r $(PLACED_TOP)/place.done '+%F %T')"; \
-	  $(call write_def,kgre_top,$(PLACED_TOP_RESULTS)/2_floorplan.odb,$(TOP)/2_floorplan.def); \
-	  $(call write_def,kgre_top,$(PLACED_TOP_RESULTS)/3_place.odb,$(TOP)/3_place.def); \
+	  ( $(call write_def,kgre_top,$(PLACED_TOP_RESULTS)/2_floorplan.odb,$(TOP)/2_floorplan.def) ) || status=1; \
+	  ( $(call write_def,kgre_top,$(PLACED_TOP_RESULTS)/3_place.odb,$(TOP)/3_place.def) ) || status=1; \
 	else \
 	  echo "top: no finished placement in $(PLACED_TOP), so the top is synthesized here with this tile's views"; \
-	  $(call synthesize,kgre_top,$(PROJECT)/constraints/kgre_top.flow.sdc,$(TOP)/synth,kgre_tile,$(TILE_VIEWS)/kgre_tile_slow.lib); \
-	  echo "top: synthesized into $(TOP)/synth/kgre_top.v"; \
-	fi
-	@$(call settings,kgre_top)
+	  ( $(call synthesize,kgre_top,$(PROJECT)/constraints/kgre_top.flow.sdc,$(TOP)/synth,kgre_tile,$(TILE_VIEWS)/kgre_tile_slow.lib) ) \
+	    && echo "top: synthesized into $(TOP)/synth/kgre_top.v" || status=1; \
+	fi; \
+	wait $$settings || status=1; \
+	exit $$status
 
 # Hold the placed top to the floorplan and scan targets
 ci-top-floorplan:

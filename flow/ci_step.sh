@@ -14,7 +14,7 @@ fi
 if [ "$1" = "--summary" ]; then
   total=$(( $(date +%s) - $(cat "$record.start") ))
   echo "ci: summary"
-  awk '{ printf "  %-16s %-5s %5d s\n", $1, $2, $3 }' "$record"
+  awk '{ printf "  %-16s %-5s %5d s", $1, $2, $3; if (NF > 3) printf "  from %5d s", $4; print "" }' "$record"
   failed=$(awk '$2 != "pass" { printf " %s", $1 }' "$record")
   if [ -n "$failed" ]; then
     echo "ci: FAIL after $total s, failed:$failed"
@@ -34,6 +34,7 @@ if [ "$1" = "--log" ]; then
 fi
 echo "ci: $name started at $(date +%T)"
 start=$(date +%s)
+offset=$(( start - $(cat "$record.start" 2>/dev/null || echo "$start") ))
 "$@"
 status=$?
 seconds=$(( $(date +%s) - start ))
@@ -47,5 +48,5 @@ else
   fi
 fi
 echo "ci: $name $verdict after $seconds s"
-echo "$name $verdict $seconds" >> "$record"
+echo "$name $verdict $seconds $offset" >> "$record"
 exit $status
