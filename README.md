@@ -179,10 +179,18 @@ configurations, runs both benches with the tile's
 mutants and both levels' coverage through the sign-off command, runs every bench run again in
 four states with the four-state reset check, and takes the tile through placement with its
 constraint, placement and supply checks, an equivalence proof against the RTL, the early
-sign-off of both levels, and the floorplan and scan chain check. In a fresh clone with an
-empty home folder it passed 7 of 7 steps in 26 minutes at commit 04b7223, with a sign-off run on the same machine beside it (the top bench step took 695 s and the flow 1,558 s).
-At commit 66c3710 the new `configurations` step and the flow, now at 909 ps, passed in a
-fresh clone (run C3, the flow in 1,690 s); the other steps did not run there.
+sign-off of both levels, and the floorplan and scan chain check. A step starts once the
+steps it follows have finished and its threads fit in the machine's 15 cores. The flow builds
+the tile through placement and its views, and then checks the tile beside the top's synthesis,
+placement and checks, so the longest path is the tile's build, the top's placement and the
+top's early sign-off. In a fresh clone of commit 3fb397a with empty home and build folders it
+passed 11 of 11 steps in 13 minutes (780 s), with other layout runs on the same machine
+beside it. The one-minute load average, the run's own threads included, went from 6 to 28
+and averaged 16. The top's lane took 603 s after the tile's build of 177 s, the tile's lane
+took 393 s once the tile bench had freed its threads at 357 s, and the top bench took 665 s.
+Just before, a fresh clone of 83fd334, whose flow ran its steps one after another, took
+19.5 minutes on the same machine (1,169 s, of which the flow took 1,144 s, at a load average
+of 9).
 
 `make signoff` runs outside continuous integration. Its own checks are `scan-sim-tile`,
 `scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top` and
