@@ -183,7 +183,8 @@ sign-off of both levels, and the floorplan and scan chain check. A step starts o
 steps it follows have finished and its threads fit in the machine's 15 cores. The flow builds
 the tile through placement and its views, and then checks the tile beside the top's synthesis,
 placement and checks, so the longest path is the tile's build, the top's placement and the
-top's early sign-off. In a fresh clone of commit 3fb397a with empty home and build folders it
+top's early sign-off. In a fresh clone of this schedule (commit fc8da4d, measured as the same change on
+top of 83fd334) with empty home and build folders it
 passed 11 of 11 steps in 13 minutes (780 s), with other layout runs on the same machine
 beside it. The one-minute load average, the run's own threads included, went from 6 to 28
 and averaged 16. The top's lane took 603 s after the tile's build of 177 s, the tile's lane
