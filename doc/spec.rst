@@ -550,3 +550,91 @@ Every flop is a scan flop. Each tile has two chains, ``scan_in[1:0]`` to ``scan_
 Top chain k (0 to 15) runs through tile k and a share of the top's core flops, and chain 16
 holds the fabric flops. No chain mixes clocks or ends on a synchronizer's first stage. In
 shift mode ``scan_en`` and ``test_mode`` are high, and ``test_mode`` opens every clock gate.
+
+Core clock structure
+~~~~~~~~~~~~~~~~~~~~
+
+The core clock runs from the port through a fixed structure of buffers, which the clock tree
+step places before the tree builder runs. A common trunk leads from the port to a splitter in
+the middle of the hub. There the tile branch leaves for the 16 tile clock pins along the two
+bus channels, and the hub branch delays the clock by the tiles' own insertion and then feeds
+the register tree. The tree builder grows the register tree alone, over every top register,
+clock gate and SRAM, the bus register stages included. The bus stages are therefore balanced
+with the tiles' registers, never with the tiles' clock pins, and no branch is shared by a
+stage and its tile.
+
+================================ ========= ========================== ===================================
+Buffer                           Cell      Position (um)              Drives
+================================ ========= ========================== ===================================
+Root                             BUFx16f   At the port, x 309.6       Trunk to the splitter, 150 um on M7
+Splitter                         BUFx16f   322, 137                   Both channel drivers and the hub
+                                                                      branch
+Lower channel driver             BUFx24    311, 81                    Two legs of 188 and 200 um on M6
+Upper channel driver             BUFx24    317, 233.28                Two legs of 194 um on M6, and the
+                                                                      pair for the north tile of column 3
+Leg buffers (4)                  BUFx12f   x 122.63 and 511.43, on    Three or four tile clock pins, arms
+                                           each channel's centre line of 63 to 72 um on M6
+Column 3 pair (2)                BUFx4     Beside the upper driver    One tile clock pin, 6 um away
+Hub delay (2)                    BUFx4     Beside the splitter        The next hub branch buffer
+Hub root                         BUFx16f   Centroid of the top's      The register tree
+                                           register clock pins
+================================ ========= ========================== ===================================
+
+The positions follow from the floorplan. A tile's clock pin is on M5, 48.54 um from its west
+edge, on the edge that faces its bus channel. In the lower channel (centre line y 81.0 um,
+between rows 3 and 4) the pins face each other in pairs at x 59.34, 185.92, 448.14 and
+574.72 um. In the upper channel (y 233.28 um, between rows 1 and 2) row 2 has the same four
+and the north row has 59.34, 185.92, 312.49 and 439.07 um. The leg buffers sit midway between
+the two columns on each side, so every arm is 63 to 72 um long and every pin 6 um off the
+centre line. The lower channel driver stands where both legs come to 188 and 200 um and clear
+of Gram bank 1 (x 313.63 to 330.35 um, y 49.68 to 133.68 um). The splitter uses the 6.7 um gap
+between the west Gram banks, which is also close to the centroid of the hub's registers. The
+north tile of column 3 is 6 um from the upper driver, so it gets two small buffers in series in
+place of a leg, to arrive with the other tiles.
+
+The sizes follow from the cells' drive and the wires' RC at SS. With a 20 ps input slew the
+ASAP7 LVT buffers have these delays, and an input capacitance of 2.26 fF (BUFx12f and larger):
+
+================= ================== ==============================================
+Cell              Delay (ps)         Use
+================= ================== ==============================================
+BUFx12f           19 + 0.45 per fF   Leg buffers, up to 50 fF
+BUFx16f           22 + 0.35 per fF   Root, splitter and hub root, 30 to 40 fF
+BUFx24            28 + 0.26 per fF   Channel drivers, two legs of about 40 fF each
+BUFx4             26 + 1.4 per fF    Delay cells, a few fF
+================= ================== ==============================================
+
+The platform's layer values are 11.9 ohm/um and 0.176 fF/um on M6 (horizontal), 12.5 ohm/um
+and 0.147 fF/um on M7 (vertical) and 19.3 ohm/um on M5. A 194 um leg on a plain M6 wire has
+2.3 kOhm and 34 fF, which gives 40 ps of wire delay (0.5 RC). The trunk, the splitter's nets
+and the legs therefore get the rule ``CLOCK_TRUNK`` with twice the width and twice the
+spacing on M6 and M7, which halves the resistance and keeps the neighbours' coupling off the
+trunk: the leg's wire delay falls to about 22 ps. The arms and the hub branch are short and
+keep the default rule on M4 to M6. Trunk nets are routed on M6 and M7, above the tiles' own
+M2 to M6 where they cross a tile.
+
+The delay from the port to a tile clock pin is about 207 ps at SS:
+
+====================================== ============ ===========
+Stage                                  Load (fF)    Delay (ps)
+====================================== ============ ===========
+Root and 150 um trunk on M7            27           44
+Splitter and 100 um to the upper       36           42
+driver
+Channel driver and a 194 um leg        84           75
+Leg buffer and a 63 um arm             45           46
+Tile clock pin                                      207
+Tile registers (171 to 199 ps inside)               392
+====================================== ============ ===========
+
+The hub branch must bring the top's registers to the same 392 ps. The splitter's output is at
+about 79 ps and the register tree takes about 200 ps from the hub root, so the two delay cells
+and the hub root add about 115 ps. The bus stages then see the tiles' registers within the
+30 ps that the tile's port budget allows. The tree builder is bounded by a skew limit of
+25 ps, below the port-register skew limit of 5% of the period, so it spends no skew on timing.
+
+Release 1.1's layout (G1, commit 1c99045) had the stock tree over every sink with 614 clock
+buffers, 461 of them leaves, and 22,225 um of clock wire. Its registers saw 428.7 ps at SS
+and its tile clock pins 230.4 ps, and the clock buffers took about 2.45 mW of the top's own
+9.1 mW at TT in the workload. The structure above has 14 buffers, and the register tree no
+longer carries the far tile pins.
