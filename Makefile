@@ -139,11 +139,12 @@ $(TOP)/place.done: $(TOP)/place.key $(TOP)/floorplan.done
 	touch $@
 
 # Clock tree, routing and finishing of a level
-# $(call later_stages,LEVEL,FOLDER,REPORT_ARGS) gives each level the stages
-# from the clock tree to the GDS, each with its record and report.
+# $(call later_stages,LEVEL,FOLDER,REPORT_ARGS,CLOCK_INPUTS) gives each level
+# the stages from the clock tree to the GDS, each with its record and report.
+# CLOCK_INPUTS are the level's own clock tree scripts.
 define later_stages
 $(2)/cts.key: $(2)/place.key FORCE
-	@$$(RECORD) $$@ $(2)/place.key flow/pre_cts.tcl flow/post_cts.tcl
+	@$$(RECORD) $$@ $(2)/place.key flow/pre_cts.tcl flow/post_cts.tcl $(4)
 $(2)/cts.done: $(2)/cts.key $(2)/place.done
 	@echo "$(1): clock tree"
 	$$(call flow,$(1)) do-cts > $(2)/4_cts.log 2>&1
@@ -176,7 +177,7 @@ endef
 
 .PHONY: cts-tile route-tile finish-tile cts-top route-top finish-top finish
 $(eval $(call later_stages,kgre_tile,$(TILE),))
-$(eval $(call later_stages,kgre_top,$(TOP),$(TOP_REPORT_ARGS)))
+$(eval $(call later_stages,kgre_top,$(TOP),$(TOP_REPORT_ARGS),flow/kgre_top/clock_tree.tcl tools/clock_routing.tcl))
 cts-tile: $(TILE)/cts.done
 route-tile: $(TILE)/route.done
 finish-tile: $(TILE)/finish.done

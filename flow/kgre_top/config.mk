@@ -74,10 +74,23 @@ export PLACE_DENSITY = 0.60
 # Clock tree
 # Port budgets follow the tree, so timing repair after the tree runs from the
 # hook with the constraints read again.
-export PRE_CTS_TCL = $(PROJECT)/flow/pre_cts.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Core clock structure
+# The top's own hook reads the common clock tree settings and places the
+# trunk, the tile branch and the hub branch (Kenema-GRE specification, Core
+# clock structure), fixed against repair. The tree builder then starts from
+# the clock ports as before, keeps the fixed structure and grows only the
+# trees below its leaves: the register tree under the hub root with the trees
+# behind the clock gates, and the fabric clock's tree. It is not given the
+# leaf nets by name, because it then grows each named net on its own, leaves
+# the nets behind the clock gates unbuilt and balances no net against another.
+# The two delay cells bring the registers to the tiles' registers, about
+# 190 ps behind the tile clock pins.
+export CLOCK_HUB_DELAY_CELLS = 2
 
 # Hold margin
 # Hold is repaired to 5 ps beyond the 8 ps uncertainty of the constraints. On
