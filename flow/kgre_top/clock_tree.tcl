@@ -86,7 +86,11 @@ proc place_buffer {block name cell x y} {
 }
 
 # Connect a buffer's output to its loads on a new net
+# A net never takes an instance's name, since a Verilog netlist holds both.
 proc drive {block inst name loads} {
+  if {[$block findInst $name] ne "NULL"} {
+    error "clock structure: net $name would take an instance's name"
+  }
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
@@ -213,7 +217,7 @@ foreach channel {lower upper} {
     lassign [dict get $legs $channel $group] x pins
     set leg [place_buffer $block clock_${channel}_$group BUFx12f$library_suffix $x $y]
     dict lappend leg_loads $channel [input_of $leg]
-    lappend branch_nets [drive $block $leg clock_${channel}_$group $pins]
+    lappend branch_nets [drive $block $leg clock_${channel}_${group}_pins $pins]
   }
   if {[dict exists $legs $channel centre]} {
     lassign [dict get $legs $channel centre] x pins
@@ -222,9 +226,9 @@ foreach channel {lower upper} {
     lappend chain [place_buffer $block clock_${channel}_centre BUFx4$library_suffix $x $y]
     dict lappend leg_loads $channel [input_of [lindex $chain 0]]
     foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
-      lappend branch_nets [drive $block $from [$from getName] [list [input_of $to]]]
+      lappend branch_nets [drive $block $from clock_${channel}_centre_link [list [input_of $to]]]
     }
-    lappend branch_nets [drive $block [lindex $chain end] clock_${channel}_centre $pins]
+    lappend branch_nets [drive $block [lindex $chain end] clock_${channel}_centre_pin $pins]
   }
 }
 
@@ -253,13 +257,14 @@ foreach channel {lower upper} {
   lappend trunk_nets [drive $block [dict get $drivers $channel] clock_${channel}_legs [dict get $leg_loads $channel]]
 }
 set hub_nets {}
+set index 0
 foreach from [lrange $hub_chain 0 end-1] to [lrange $hub_chain 1 end] {
-  lappend hub_nets [drive $block $from [$from getName] [list [input_of $to]]]
+  lappend hub_nets [drive $block $from clock_hub_link[incr index] [list [input_of $to]]]
 }
 set hub_tree [drive $block $hub_root clock_hub_tree $hub_sinks]
 set split_loads [list [input_of [dict get $drivers lower]] [input_of [dict get $drivers upper]] \
   [input_of [lindex $hub_chain 0]]]
-lappend trunk_nets [drive $block $splitter clock_split $split_loads]
+lappend trunk_nets [drive $block $splitter clock_branches $split_loads]
 lappend trunk_nets [drive $block $root clock_trunk [list [input_of $splitter]]]
 [input_of $root] connect $clock_net
 set loads [llength [$clock_net getITerms]]
