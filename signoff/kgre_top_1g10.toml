@@ -43,7 +43,7 @@ needs = ["build/kgre_top/results/asap7/kgre_top/base/6_final.v", "build/kgre_top
 
 [[fault]]
 name = "top_clock_leaf_without_parasitics"
-build = "python3 tests/faults/spef_fault.py drop build/kgre_top/results/asap7/kgre_top/base/6_final.spef --net clknet_leaf_0_core_clk"
+build = "python3 tests/faults/spef_fault.py drop build/kgre_top/results/asap7/kgre_top/base/6_final.spef --net clknet_leaf_0_clock_hub_tree"
 command = "make clock-tree-top GRADE=1g10"
-says = "drivers have no parasitics, first clkbuf_leaf_0_core_clk/Y"
+says = "drivers have no parasitics, first clkbuf_leaf_0_clock_hub_tree/Y"
 needs = ["build/kgre_top/results/asap7/kgre_top/base/6_final.odb", "build/kgre_top/results/asap7/kgre_top/base/6_final.spef"]
