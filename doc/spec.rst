@@ -554,43 +554,44 @@ shift mode ``scan_en`` and ``test_mode`` are high, and ``test_mode`` opens every
 Core clock structure
 ~~~~~~~~~~~~~~~~~~~~
 
-The core clock runs from the port through a fixed structure of buffers, which the clock tree
-step places before the tree builder runs. A common trunk leads from the port to a splitter in
-the middle of the hub. There the tile branch leaves for the 16 tile clock pins along the two
-bus channels, and the hub branch delays the clock by the tiles' own insertion and then feeds
-the register tree. The tree builder grows the register tree alone, over every top register,
-clock gate and SRAM, the bus register stages included. The bus stages are therefore balanced
-with the tiles' registers, never with the tiles' clock pins, and no branch is shared by a
-stage and its tile.
+The core clock runs from its port through a fixed structure of buffers, which the top's clock
+tree step places and wires before the tree builder runs. A common trunk leads from the port to
+a splitter in the middle of the hub. There the tile branch leaves for the 16 tile clock pins
+along the two bus channels, and the hub branch delays the clock by the tiles' own insertion
+and then feeds the register tree. The tree builder grows the register tree alone, over every
+top register, clock gate and SRAM, the bus register stages included. The bus stages are
+therefore balanced with the tiles' registers, never with the tiles' clock pins, and no branch
+is shared by a stage and its tile.
 
 ================================ ========= ========================== ===================================
 Buffer                           Cell      Position (um)              Drives
 ================================ ========= ========================== ===================================
-Root                             BUFx16f   At the port, x 309.6       Trunk to the splitter, 150 um on M7
-Splitter                         BUFx16f   322, 137                   Both channel drivers and the hub
-                                                                      branch
-Lower channel driver             BUFx24    311, 81                    Two legs of 188 and 200 um on M6
-Upper channel driver             BUFx24    317, 233.28                Two legs of 194 um on M6, and the
+Root                             BUFx16f   309.6, 1.1, at the port    Trunk to the splitter, 155 um on M7
+Splitter                         BUFx16f   310.4, 156.6               Both channel drivers and the hub
+                                                                      branch, 76 um each way on M7
+Lower channel driver             BUFx24    310.0, 80.7                Two legs of 187 and 201 um on M6
+Upper channel driver             BUFx24    314.8, 233.0               Two legs of 192 um on M6, and the
                                                                       pair for the north tile of column 3
-Leg buffers (4)                  BUFx12f   x 122.63 and 511.43, on    Three or four tile clock pins, arms
-                                           each channel's centre line of 63 to 72 um on M6
+Leg buffers (4)                  BUFx12f   122.6 (west), 511.4 and    Three or four tile clock pins, arms
+                                           506.9 (east), on each      of 59 to 68 um on M6
+                                           channel's centre line
 Column 3 pair (2)                BUFx4     Beside the upper driver    One tile clock pin, 6 um away
 Hub delay (2)                    BUFx4     Beside the splitter        The next hub branch buffer
-Hub root                         BUFx16f   Centroid of the top's      The register tree
-                                           register clock pins
+Hub root                         BUFx16f   346.2, 146.6, the centroid The register tree
+                                           of its 923 sinks
 ================================ ========= ========================== ===================================
 
 The positions follow from the floorplan. A tile's clock pin is on M5, 48.54 um from its west
 edge, on the edge that faces its bus channel. In the lower channel (centre line y 81.0 um,
 between rows 3 and 4) the pins face each other in pairs at x 59.34, 185.92, 448.14 and
 574.72 um. In the upper channel (y 233.28 um, between rows 1 and 2) row 2 has the same four
-and the north row has 59.34, 185.92, 312.49 and 439.07 um. The leg buffers sit midway between
-the two columns on each side, so every arm is 63 to 72 um long and every pin 6 um off the
-centre line. The lower channel driver stands where both legs come to 188 and 200 um and clear
-of Gram bank 1 (x 313.63 to 330.35 um, y 49.68 to 133.68 um). The splitter uses the 6.7 um gap
-between the west Gram banks, which is also close to the centroid of the hub's registers. The
-north tile of column 3 is 6 um from the upper driver, so it gets two small buffers in series in
-place of a leg, to arrive with the other tiles.
+and the north row has 59.34, 185.92, 312.49 and 439.07 um. Each leg buffer sits midway
+between the outer pins of its side, and each channel driver midway between its two leg
+buffers, so the legs on either side are of equal length. The splitter sits midway between
+the two channel drivers. All of these stand on the nearest free site in the rows, clear of
+the Gram banks (bank 1 at x 313.63 to 330.35 um and y 49.68 to 133.68 um, bank 0 above it
+from y 140.4 um). The north tile of column 3 is 6 um from the upper driver, so it gets two
+small buffers in series in place of a leg, to arrive with the other tiles.
 
 The sizes follow from the cells' drive and the wires' RC at SS. With a 20 ps input slew the
 ASAP7 LVT buffers have these delays, and an input capacitance of 2.26 fF (BUFx12f and larger):
@@ -606,35 +607,66 @@ BUFx4             26 + 1.4 per fF    Delay cells, a few fF
 
 The platform's layer values are 11.9 ohm/um and 0.176 fF/um on M6 (horizontal), 12.5 ohm/um
 and 0.147 fF/um on M7 (vertical) and 19.3 ohm/um on M5. A 194 um leg on a plain M6 wire has
-2.3 kOhm and 34 fF, which gives 40 ps of wire delay (0.5 RC). The trunk, the splitter's nets
-and the legs therefore get the rule ``CLOCK_TRUNK`` with twice the width and twice the
-spacing on M6 and M7, which halves the resistance and keeps the neighbours' coupling off the
-trunk: the leg's wire delay falls to about 22 ps. The arms and the hub branch are short and
-keep the default rule on M4 to M6. Trunk nets are routed on M6 and M7, above the tiles' own
-M2 to M6 where they cross a tile.
+2.3 kOhm and 34 fF, which gives 40 ps of wire delay (0.5 RC) and a slow edge at the leg
+buffer. The trunk, the splitter's net and the legs therefore get the rule ``CLOCK_TRUNK``:
+0.16 um wide on M6 and M7 with twice the least spacing. 0.16 um is the next step of these
+layers' width tables after the least width (0.032 um), and the router draws a width between
+two steps, such as 0.064 um, at the least width. Five times the width cuts the leg's
+resistance to about 0.46 kOhm and its wire delay to about 10 ps, and the spacing keeps the
+neighbours' coupling off the trunk. The trunk stays on M6 and M7, above the tiles' own M2 to
+M6 where it crosses a tile. The arms and the hub branch are short and keep the default rule
+on M4 to M6.
 
-The delay from the port to a tile clock pin is about 207 ps at SS:
+The delay from the port to a tile clock pin was estimated at about 207 ps at SS. The routed
+layout of commit 5c08be8 (flow extraction, SS, mean of early and late arrival) gives:
 
-====================================== ============ ===========
-Stage                                  Load (fF)    Delay (ps)
-====================================== ============ ===========
-Root and 150 um trunk on M7            27           44
-Splitter and 100 um to the upper       36           42
+====================================== ============ ================ ================
+Stage                                  Load (fF)    Estimate (ps)    Routed (ps)
+====================================== ============ ================ ================
+Root and 155 um trunk on M7            27           44               36
+Splitter and 76 um to a channel        36           42               41
 driver
-Channel driver and a 194 um leg        84           75
-Leg buffer and a 63 um arm             45           46
-Tile clock pin                                      207
-Tile registers (171 to 199 ps inside)               392
-====================================== ============ ===========
+Channel driver and a 190 um leg        84           75               66
+Leg buffer and its arms                45           46               51
+Tile clock pin                                      207              197 to 202
+Tile registers (171 to 199 ps inside)               392              about 390
+====================================== ============ ================ ================
 
-The hub branch must bring the top's registers to the same 392 ps. The splitter's output is at
-about 79 ps and the register tree takes about 200 ps from the hub root, so the two delay cells
-and the hub root add about 115 ps. The bus stages then see the tiles' registers within the
-30 ps that the tile's port budget allows. The tree builder is bounded by a skew limit of
-25 ps, below the port-register skew limit of 5% of the period, so it spends no skew on timing.
+The north tile of column 3 arrives at 213 ps, 13 ps after the others. The hub branch must
+bring the top's registers to the tiles' registers. The splitter's output is at 77 ps, the two
+delay cells and the hub root add 102 ps, and the register tree takes 223 ps from the hub root,
+so the registers see 402 ps on average, 202 ps after the tile clock pins. The bus stages then
+see the tiles' registers within the 30 ps that the tile's port budget allows.
 
-Release 1.1's layout (G1, commit 1c99045) had the stock tree over every sink with 614 clock
-buffers, 461 of them leaves, and 22,225 um of clock wire. Its registers saw 428.7 ps at SS
-and its tile clock pins 230.4 ps, and the clock buffers took about 2.45 mW of the top's own
-9.1 mW at TT in the workload. The structure above has 14 buffers, and the register tree no
-longer carries the far tile pins.
+The tree builder runs with the settings of release 1.1 (BUFx12f, BUFx8 and BUFx4 in LVT).
+The structure is fixed against repair, so the builder starts from the clock ports, keeps it as
+it stands and grows the trees below its leaves: the register tree under the hub root, with
+the trees behind the 185 clock gates, and the fabric clock's tree. Note that the builder is
+not given the leaf nets by name. Given the nets, it grows each of them on its own, leaves the
+nets behind the clock gates unbuilt unless they are named too, and balances none of them
+against another.
+
+The table compares the routed layouts of release 1.1 (G1, commit 1c99045) and of commit
+5c08be8, both after the repair on the routed wires and timed with the flow's extraction. The
+ports' registers must stay within 5% of the period of their mean (47.2 ps at 943 ps).
+
+========================================= ========================== ==========================
+Figure                                    Release 1.1                Commit 5c08be8
+========================================= ========================== ==========================
+Insertion at the top's registers (SS)     428.6 ps (410.8 to 445.6)  401.7 ps (386.8 to 417.2)
+Insertion at the tile clock pins (SS)     230.3 ps (223.3 to 235.1)  200.0 ps (196.5 to 213.3)
+Skew, all registers and port registers    34.8 and 27.2 ps           30.4 and 24.2 ps
+Port registers, farthest from their mean  19.9 ps                    15.1 ps
+Clock buffers, core_clk and fab_clk       614 and 22                 569 (13 of the structure)
+                                                                     and 10
+Clock wire of core_clk                    22,883 um                  22,311 um (1,790 um of the
+                                                                     structure)
+Setup at SS, 943 and 909 ps               +73.4 and +39.4 ps         +68.5 and +34.5 ps
+Hold at SS and FF                         +32.5 and +14.5 ps         +34.3 and +14.4 ps
+Clock power at TT in the workload         2.57 mW                    2.27 mW
+Top's power less tiles and SRAMs          9.12 mW                    8.84 mW
+========================================= ========================== ==========================
+
+The power figures come from the sign-off's power check on the finished layouts at 943 ps:
+release 1.1's release run V2, and ``signoff run --only power`` on commit 5c08be8. The clock
+buffers alone take 2.50 mW in release 1.1 and 2.20 mW here, 0.27 mW of it in the structure.
