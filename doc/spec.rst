@@ -618,7 +618,7 @@ M6 where it crosses a tile. The arms and the hub branch are short and keep the d
 on M4 to M6.
 
 The delay from the port to a tile clock pin was estimated at about 207 ps at SS. The routed
-layout of commit 5c08be8 (flow extraction, SS, mean of early and late arrival) gives:
+layout of run W3 (commit 350b708) (flow extraction, SS, mean of early and late arrival) gives:
 
 ====================================== ============ ================ ================
 Stage                                  Load (fF)    Estimate (ps)    Routed (ps)
@@ -646,12 +646,12 @@ not given the leaf nets by name. Given the nets, it grows each of them on its ow
 nets behind the clock gates unbuilt unless they are named too, and balances none of them
 against another.
 
-The table compares the routed layouts of release 1.1 (G1, commit 1c99045) and of commit
-5c08be8, both after the repair on the routed wires and timed with the flow's extraction. The
+The table compares the routed layouts of release 1.1 (G1, commit 1c99045) and of run W3
+(commit 350b708), both after the repair on the routed wires and timed with the flow's extraction. The
 ports' registers must stay within 5% of the period of their mean (47.2 ps at 943 ps).
 
 ========================================= ========================== ==========================
-Figure                                    Release 1.1                Commit 5c08be8
+Figure                                    Release 1.1                Run W3
 ========================================= ========================== ==========================
 Insertion at the top's registers (SS)     428.6 ps (410.8 to 445.6)  401.7 ps (386.8 to 417.2)
 Insertion at the tile clock pins (SS)     230.3 ps (223.3 to 235.1)  200.0 ps (196.5 to 213.3)
@@ -668,5 +668,5 @@ Top's power less tiles and SRAMs          9.12 mW                    8.84 mW
 ========================================= ========================== ==========================
 
 The power figures come from the sign-off's power check on the finished layouts at 943 ps:
-release 1.1's release run V2, and ``signoff run --only power`` on commit 5c08be8. The clock
+release 1.1's release run V2, and ``signoff run --only power`` on run W3. The clock
 buffers alone take 2.50 mW in release 1.1 and 2.20 mW here, 0.27 mW of it in the structure.
