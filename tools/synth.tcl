@@ -58,8 +58,15 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # depth must not be added to inputs or taken from outputs.
 set_clock_latency 0 [all_clocks]
 
+# Weigh power by the workload's activity
+# The ports move as in the level's workload run, so gates and sizes are chosen
+# by what toggles, with 1% of power worth 3% of area. The RTL places every
+# clock gate it needs behind its wrapper, so synthesis infers none.
+read_activity -scope $env(SYNTH_ACTIVITY_SCOPE) $env(SYNTH_ACTIVITY)
+set_clock_gating -off
+
 # Synthesize
-synthesize -stages $out/stages
+synthesize -power 3 -stages $out/stages
 
 # Write the netlist and reports
 write_netlist $out/$top.v
