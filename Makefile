@@ -24,6 +24,9 @@ RECORD = python3 $(PROJECT)/flow/record_inputs.py
 # RTL files of each level, found by the module names that each file mentions
 level_rtl = $(shell python3 $(PROJECT)/flow/rtl_files.py $(PROJECT)/rtl $(1))
 
+# Inputs of a level's workload run, whose activity synthesis reads
+workload_inputs = designs/$(1).json tb/$(1)_tb.sv $(sort $(wildcard tb/models/*.sv tests/cases/*)) tools/activity_vcd.py
+
 # Flow of one level
 # $(call flow,LEVEL) runs the flow's make in build/LEVEL.
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -62,7 +65,7 @@ abstract-tile: $(TILE)/abstract.done
 
 $(TILE)/synth.key: FORCE
 	@$(RECORD) $@ $(call level_rtl,kgre_tile) constraints/kgre_tile.flow.sdc tools/synth.tcl tools/tools.mk \
-	  THREADS=$(THREADS)
+	  $(call workload_inputs,kgre_tile) THREADS=$(THREADS)
 $(TILE)/synth.done: $(TILE)/synth.key
 	@echo "tile: synthesis"
 	$(call synthesize,kgre_tile,$(PROJECT)/constraints/kgre_tile.flow.sdc,$(TILE)/synth,,)
@@ -111,7 +114,7 @@ TOP_REPORT_ARGS = HUB_BOX_FILE=$(TOP)/hub_box.txt
 
 $(TOP)/synth.key: $(TILE)/abstract.key FORCE
 	@$(RECORD) $@ $(call level_rtl,kgre_top) $(TILE)/abstract.key constraints/kgre_top.flow.sdc tools/synth.tcl \
-	  tools/tools.mk THREADS=$(THREADS)
+	  tools/tools.mk $(call workload_inputs,kgre_top) THREADS=$(THREADS)
 $(TOP)/synth.done: $(TOP)/synth.key $(TILE)/abstract.done
 	@echo "top: synthesis with the tile as a black box"
 	$(call synthesize,kgre_top,$(PROJECT)/constraints/kgre_top.flow.sdc,$(TOP)/synth,kgre_tile,$(TILE_VIEWS)/kgre_tile_slow.lib)
@@ -176,7 +179,7 @@ $(2)/finish.done: $(2)/finish.key $(2)/route.done
 endef
 
 .PHONY: cts-tile route-tile finish-tile cts-top route-top finish-top finish
-$(eval $(call later_stages,kgre_tile,$(TILE),))
+$(eval $(call later_stages,kgre_tile,$(TILE),,flow/kgre_tile/clock_tree.tcl))
 $(eval $(call later_stages,kgre_top,$(TOP),$(TOP_REPORT_ARGS),flow/kgre_top/clock_tree.tcl tools/clock_routing.tcl))
 cts-tile: $(TILE)/cts.done
 route-tile: $(TILE)/route.done
