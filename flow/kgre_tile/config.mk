@@ -61,10 +61,20 @@ export PLACE_DENSITY = 0.66
 # Clock tree
 # Port budgets follow the tree, so timing repair after the tree runs from the
 # hook with the constraints read again.
-export PRE_CTS_TCL = $(PROJECT)/flow/pre_cts.tcl
+export PRE_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Clock tree cells
+# The clock enters at the middle of the south edge and drives one root buffer.
+# Of the tree's power in release 1.1, 0.50 of 0.91 mW was the ungated part
+# from the root to the 108 clock gates and 197 ungated flops, whose leaves
+# drive a few gate pins each, and many of its buffers were BUFx12f, with three
+# times the internal power of BUFx4 (run W1). The tree is therefore built from
+# BUFx8 down. The gates stay beside their flops, where placement puts them:
+# gathering the register file's slot gates lengthened their branches, and the
+# tree added more buffers to balance them (run W2).
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Hold margin
 # Hold is repaired to 5 ps beyond the 8 ps uncertainty of the constraints. On
