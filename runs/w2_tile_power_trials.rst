@@ -1,0 +1,76 @@
+W2: power trials on the tile
+============================
+
+W2 is a series of layouts of the tile, each built from synthesis to GDS with four threads and
+measured by the sign-off command's power check alone (``signoff run signoff/kgre_tile.toml
+--only power -j 4``), at 943 ps and TT with the workload's activity, the same window, corner
+and activity source as release 1.1's. Each trial changes one thing against the trial it names,
+and each change comes from what run W1 found on release 1.1's layouts. The budget is 6.39 mW
+at 943 ps (release 1.1: 6.733 mW). Slack and hold are the flow's final report at 909 ps, on
+its own extraction.
+
+What W1 found
+-------------
+
+Of the tile's 0.912 mW of clock tree buffers, 0.500 mW is the ungated tree from the root to
+the 108 clock gates and the 197 ungated flops (50 buffers). The register file's 81 slot gates,
+which open rarely, have 180 buffers under them that take 0.025 mW together. The tree is built
+of BUFx12f (6.1 uW of internal power each at the clock), BUFx8 (4.3 uW) and BUFx4 (2.1 uW),
+and many BUFx12f drive a few clock gate pins, or pass the clock to a single buffer to add
+delay. The internal power of a register's clock pin is nearly flat with the clock's slew
+(SDFHx1, 0.501 pJ at 20 ps and 0.499 pJ at 80 ps in the TT Liberty view), while the sign-off
+allows 60 ps at TT. Hold buffers are 2,645 cells but 0.124 mW, and the logic (2.87 mW) and
+its repeaters (0.56 mW) are the largest part that the netlist decides.
+
+Trials
+------
+
+Power in mW at 943 ps; clock is the clock tree buffers, hold the hold buffers.
+
+=== ============================================================ ======= ===== ===== ===== ===== ======= ==========
+ID  Change                                                       Cells   Clock Hold  Logic Total Slack   Decision
+                                                                                                 (ps)
+=== ============================================================ ======= ===== ===== ===== ===== ======= ==========
+T0  Release 1.1 (run V2)                                         28,967  0.912 0.124 2.962 6.733 13.2    base
+T1  Clock gates may be resized (ICG off the don't-use list)      28,715  1.126 0.121 2.956 7.037 12.0    rejected
+T2  The router draws each clock's registers together             28,921  0.868 0.128 2.986 6.784 27.9    rejected
+T3  The router prices power by a VCD of the workload's ports     29,285  1.051 0.155 2.906 6.799 12.7    rejected
+T4  Hold margin 5 ps, noise cures off                            27,786  0.911 0.076 2.975 6.691 14.0    kept
+T5  T4, slot gates gathered at the centre of their flops         27,709  0.935 0.055 2.977 6.738 16.5    rejected
+T6  T4, repair gives slack beyond the target to area and power   27,629  1.004 0.072 2.975 6.836 13.4    rejected
+T7  T4, tree of BUFx8, BUFx6f and BUFx4                          27,804  0.944 0.052 2.972 6.726 13.0    with T8
+T8  T7, clock slew aim from a 60 ps limit                        27,819  0.801 0.079 2.975 6.631 14.8    kept
+T9  T8, synthesis prices power by the workload's port activity   28,309  0.862 0.096 2.861 6.448 16.8    with T10
+T10 T9, 1% of power worth 3% of area in synthesis (not 1%)       29,217  0.760 0.064 2.835 6.298 27.9    kept
+T11 T9, synthesis at high effort                                 27,364  0.878 0.069 2.700 6.396 13.4    rejected
+=== ============================================================ ======= ===== ===== ===== ===== ======= ==========
+
+Logic counts the logic cells, those that the repair rebuilt included; registers, repeaters and
+clock gates make up the rest of each total.
+
+T1 let the clock tree builder size the clock gates: it made 51 of the 108 gates ICGx8DC, many
+in SLVT, whose internal power at every clock edge outweighed the buffers it saved. T2 and T3
+use the router's own pricing of power in placement and repair; both moved registers and
+repeaters and left a larger clock tree. T5 moved the 81 slot gates of the register file to
+the centre of their 3,440 flops, so that the ungated tree would reach them with one leaf; the
+tree builder then balanced the longer gated branches with more buffers on the ungated tree.
+T6 saved no power, since the repair's area went into the clock tree's balance.
+
+T4 keeps the hold repair at 5 ps beyond the constraints' 8 ps, from W1's largest difference of
+4.4 ps between the flow's extraction and the sign-off's near that margin: it removed 1,165
+hold cells. T7 and T8 build the tree from BUFx8 down and let its leaves aim at 46.2 ps at the
+registers (from ``set_max_transition 60 -clock_path``, which the tree builder takes within
+twice the libraries' pace): the ungated tree fell to 0.407 mW and the whole tree to 0.801 mW.
+T9 has synthesis weigh power as equal to area (``-power 1``), with the activity of the tile's
+ports in the workload run, and without inferring clock gates: the logic fell by 0.11 mW and
+the repeaters by 0.12 mW.
+
+The clock tree's power moved by up to 0.1 mW between trials whose tree settings were the
+same (T4, T5, T6), with the placement, so a difference below that is not taken as a finding.
+
+T10 weighs power three times as heavily and, with 699 more logic cells, took the repeaters and
+the logic's switching down further and left the most slack of any trial, with 4.7% of the
+cells in SLVT. T11 kept 5,276 of the 5,278 registers, which the sign-off's register matching
+does not allow, so it was not taken further. T10's settings are those of commits f8eb941
+(synthesis), 1b525ab (the tile's clock tree) and eb4108a (hold margin), with the noise cures
+left out by f42c5d5.
