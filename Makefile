@@ -179,8 +179,8 @@ $(2)/finish.done: $(2)/finish.key $(2)/route.done
 endef
 
 .PHONY: cts-tile route-tile finish-tile cts-top route-top finish-top finish
-$(eval $(call later_stages,kgre_tile,$(TILE),,flow/kgre_tile/clock_tree.tcl))
-$(eval $(call later_stages,kgre_top,$(TOP),$(TOP_REPORT_ARGS),flow/kgre_top/clock_tree.tcl tools/clock_routing.tcl))
+$(eval $(call later_stages,kgre_tile,$(TILE),,flow/kgre_tile/clock_tree.tcl flow/clock_cells.tcl))
+$(eval $(call later_stages,kgre_top,$(TOP),$(TOP_REPORT_ARGS),flow/kgre_top/clock_tree.tcl flow/clock_cells.tcl tools/clock_routing.tcl))
 cts-tile: $(TILE)/cts.done
 route-tile: $(TILE)/route.done
 finish-tile: $(TILE)/finish.done
