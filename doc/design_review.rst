@@ -166,3 +166,135 @@ not yet recorded here.
      - The floorplan check in continuous integration and the layout check of the finished top
        (channels between facing tiles and between a tile and the hub), run P5, and the
        closing sign-off run
+
+Power recovery of release 1.2
+-----------------------------
+
+The plan for release 1.2, a power recovery at both speed grades with designed clock
+structures, was read against the requirements and release 1.1's layouts by a reviewer who had
+no part in it (rows P1 to P5). The top's core clock structure (doc/spec.rst, Core clock
+structure) was then read in its first version by another reviewer who had no part in it
+(rows C1 to C11). "Planned" means that the release run of release 1.2 covers the row and
+has not yet been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top's figure is 16 times the tile's own power plus the SRAMs' fixed power, so a
+       tile at its budget leaves the top's own cells about 5%, and a tile that misses pushes
+       its miss onto them.
+     - Serious
+     - The top's own cells (the top's figure less 16 tiles and six SRAMs) have a budget of
+       their own at each grade, held by ``make check-power`` from the same run; the block's
+       budget is the sum.
+     - ``make check-power`` at both grades, which fails on release 1.1's own reports
+       (9.122 mW against 8.2, 9.454 mW against 8.5, W1); the release run (planned)
+   * - P2
+     - The top's power window is the whole workload run, 85% of it the Gram build while the
+       tiles wait, so the repeaters on the gather and result paths count at a fraction of
+       their busy power.
+     - Serious
+     - The budget keeps release 1.1's window. Release 1.1 and 1.2 are also measured over the
+       group phase alone (configurations ``kgre_top_group`` and ``kgre_top_1g10_group``).
+     - W1 (release 1.1: 147.95 mW, own cells 10.04 mW, repeaters first); release 1.2's
+       layouts (planned)
+   * - P3
+     - The tile's power check leaves out the net that its clock port drives, so a trunk
+       driven straight from the port would be saved on paper only.
+     - Moderate
+     - The tile's clock port drives one root buffer, and no input pin of the tile's view
+       loads its driver more than release 1.1's (``scripts/pin_caps.py``).
+     - The views of release 1.1 and 1.2 compared pin by pin (W3); the release run (planned)
+   * - P4
+     - A common branch for each bus stage and its tile clocks the stage about 190 ps early,
+       since the tiles' own insertion is 171 to 199 ps.
+     - Serious
+     - The bus stages are on the hub's register tree, behind the hub branch's delay, and no
+       branch is shared by a stage and its tile.
+     - Run W3: the top's registers 202 ps after the tile clock pins; flat timing and skew at
+       both grades in the release run (planned)
+   * - P5
+     - The sign-off's ``record`` check holds figures within 2% of release 1.1's, so a drop
+       of 4 to 5% in power fails the release run, and once recorded again nothing shows that
+       the measurement's settings stayed the same.
+     - Moderate
+     - Release 1.2's figures are recorded before the release commit, and the release record
+       shows that the four configurations differ from release 1.1's only by the goals.
+     - The release record (planned)
+   * - C1
+     - The register tree still spans the die, since the bus stages and part of the dispatch
+       and collection registers stand in the channels, so the tree builder keeps most of its
+       depth, and the first version gave no figures for the register tree.
+     - Serious
+     - The trial layout is measured against release 1.1 before the structure is kept. A spine
+       with a tap at each column's stage and a placement region for the hub logic stay open.
+     - Run W3: 569 against 614 buffers, clock power 2.27 against 2.57 mW, own cells 8.84
+       against 9.12 mW at 943 ps
+   * - C2
+     - The hub branch's delay rested on estimates at a 20 ps input slew and on release 1.1's
+       tile insertion, which release 1.2 changes, so a stage and a tile register could differ
+       by more than the 30 ps of the tile's port budget.
+     - Serious
+     - The routed delays are measured, and the tile's new insertion is checked against the hub
+       branch at both grades. Setting the delay by script from the tile's view stays open.
+     - Run W3 (202 ps between tile pins and registers); flat timing at SS and FF in the
+       release run (planned)
+   * - C3
+     - The tile branch carries wire delay that does not speed up at FF while the hub delay is
+       cells, so a balance at SS leaves the tiles late at FF; the north tile of column 3 has
+       a branch of its own.
+     - Moderate
+     - Open. The north tile of column 3 arrives 13 ps after the others at SS (run W3).
+     - Hold and skew at FF in the release run (planned)
+   * - C4
+     - The clock tree stage prices clock wire on M5, so before routing the structure's legs
+       look slower than they are and the repair after the tree adds hold buffers.
+     - Moderate
+     - The structure's nets get their rule and layers in the hook; hold is repaired again on
+       global routes and on the routed wires.
+     - Hold cells at the top compared with release 1.1 (W3)
+   * - C5
+     - Nothing keeps the tree builder and the repair off the structure's cells.
+     - Moderate
+     - The structure's cells are fixed and kept from repair, and the builder grows only below
+       their leaves.
+     - Run W3: 13 structure cells as placed after routing
+   * - C6
+     - The clock's insertion moves, which changes the SoC's timing at the block's ports.
+     - Moderate
+     - The insertion per corner goes into the integration notes with release 1.2's views.
+     - ``make read-views`` at both grades in the release run (planned)
+   * - C7
+     - Positions were typed as constants in the first version.
+     - Moderate
+     - The script finds the tile pins, rows, macros and registers by query and places each
+       buffer on the nearest free site from the floorplan's geometry.
+     - Run W3
+   * - C8
+     - The fabric clock and scan shift were not covered.
+     - Minor
+     - The fabric clock stays with the tree builder; shift mode keeps the same tree.
+     - Hold in shift mode at FF in the release run (planned)
+   * - C9
+     - Electromigration on the nets of the large drivers is not checked.
+     - Minor
+     - Open. The trunk rule is five times the least width on M6 and M7.
+     - None yet
+   * - C10
+     - A 25 ps skew bound is tighter than release 1.1 reached and costs buffers.
+     - Minor
+     - The bound was dropped; the builder runs with release 1.1's settings.
+     - Run W3
+   * - C11
+     - Citations and wording: figures from estimates, a buffer count, the layers over the
+       tiles.
+     - Minor
+     - The specification cites each figure's run.
+     - Reading of doc/spec.rst, Core clock structure

@@ -314,6 +314,9 @@ Records
    g1_grade_1g10
    s1_grades_signoff
    v2_release_1_1
+   w1_power_of_release_1_1
+   w2_tile_power_trials
+   w3_top_power_trials
    d2_top_drc_draws
    p1_tile_first_placement
    p3_top_first_placement

@@ -33,6 +33,27 @@ release run, the commit that records it gave the integration notes
 ([doc/integration.rst](doc/integration.rst)) release 1.1's figures and added what V2 saw to
 the tile's pending row; no layout, constraint, configuration setting or check changed.
 
+**Release 1.2, a power recovery at both grades, is in progress and not yet released.** Its
+budget (doc/spec.rst, Power budget) is 6.39 and 6.63 mW for the tile, 8.2 and 8.5 mW for
+the top's own cells and 140.5 and 145.2 mW for the block, at 943 and 909 ps, about 5% below
+release 1.1. The tile's and the block's budgets are goals of the four sign-off
+configurations, and `make check-power` holds the top's own cells to theirs. Run W1
+([runs/w1_power_of_release_1_1.rst](runs/w1_power_of_release_1_1.rst)) measured where
+release 1.1's power goes, and the trials W2 (tile) and W3 (top) decided the changes now on
+main: the router's noise cures left out, hold repaired to 5 ps beyond the 8 ps uncertainty,
+synthesis weighing power by each level's workload activity, the tile's clock tree from BUFx8
+down with its leaves at the sign-off's slew and one root buffer at its clock pin, and the
+top's designed core clock structure (doc/spec.rst, Core clock structure). Layouts built
+from these commits, measured by the sign-off's power check alone (figures in W2 and W3):
+
+| Figure (power at TT in the workload) | Budget 943 / 909 ps | Release 1.1 (V2) | Trial on main |
+|---|---|---|---|
+| `kgre_tile` | 6.39 / 6.63 mW | 6.733 / 6.984 mW | 6.365 mW at 943 ps (commit 15edc96) |
+| Top's own cells | 8.2 / 8.5 mW | 9.122 / 9.454 mW | 7.599 / 7.878 mW (K1, commit 074b2de) |
+
+No sign-off run with every check has yet been made on these layouts, so nothing of release
+1.2 is signed off, and the figures below remain release 1.1's.
+
 ## Targets and results
 
 Figures of both grades come from the release run V2 at commit efe6b3b (see
@@ -172,6 +193,7 @@ versions and the steps they run.
 | `make failing-paths-tile GRADE=1g10` | Lists every failing endpoint of the finished tile by class (`failing-paths-top` for the top) |
 | `python3 tests/mutants/prove_survivors.py` | Proves the tile's surviving mutants 8, 9, 10 and 25 against the RTL from reset |
 | `make picture` | Draws `doc/layout_top.png` from the finished top |
+| `make measure-power MEASURE_OUT=DIR` | Power by group from each sign-off run's table of instances; `measure-roles`, `measure-clock-nets` and `hold-margin-tile`/`-top` give cells by role, the clock trees and the hold margin (run W1) |
 
 The test command is `make check`. It runs the model tests and the gather search, checks that
 the committed tile schedule is the one its script generates, reads the four sign-off
@@ -194,11 +216,11 @@ Just before, a fresh clone of 83fd334, whose flow ran its steps one after anothe
 of 9).
 
 `make signoff` runs outside continuous integration. Its own checks are `scan-sim-tile`,
-`scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top` and
-`check-ir` (in `mk/checks.mk`), `flat-timing`, `clock-tree-tile`, `clock-tree-top` and
+`scan-sim-top` and `reset-x` (in `mk/scan.mk`), `check-layout-tile`, `check-layout-top`,
+`check-ir` and `check-power` (in `mk/checks.mk`), `flat-timing`, `clock-tree-tile`, `clock-tree-top` and
 `accumulate-slack` (in `mk/timing.mk`, with `flat-timing-sessions` for the two flat sessions
 alone), and `read-views` (in `mk/handoff.mk`). Each can also
-run alone on the layouts in `build/`. `check-ir`, `flat-timing`, `clock-tree-tile`,
+run alone on the layouts in `build/`. `check-ir`, `check-power`, `flat-timing`, `clock-tree-tile`,
 `clock-tree-top`, `read-views` and `accumulate-slack` run again with `GRADE=1g10`, which reads
 the 1.10 GHz grade's settings before the functional constraints and writes into folders of its
 own. `SIGNOFF_JOBS` sets the jobs of each sign-off run apart from the layout's `THREADS`; two
