@@ -544,7 +544,14 @@ and leakage of its Liberty view.
 
 The core clock enters at the hub's south edge and is balanced to the tiles' clock pins,
 allowing for each tile's own insertion delay, with the SRAMs on the register tree. The fabric
-clock serves only the AHB-Lite slave and its side of the crossings.
+clock serves only the AHB-Lite slave and its side of the crossings. A tile's clock pin drives
+one root buffer beside the pin, so the top drives one buffer input per tile.
+
+Nets are repaired for slew, capacitance and the tiles' input limits, not against noise from
+their neighbours: no limit of this specification asks for it, and the timing sign-off takes
+coupling capacitance to ground. In release 1.1 such cures put 10,398 buffers on the top's nets
+into and over the tiles (run W1). Nets that cross a tile run on M7, over the tile's M6 supply
+straps.
 
 Every flop is a scan flop. Each tile has two chains, ``scan_in[1:0]`` to ``scan_out[1:0]``.
 Top chain k (0 to 15) runs through tile k and a share of the top's core flops, and chain 16
