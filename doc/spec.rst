@@ -550,8 +550,8 @@ one root buffer beside the pin, so the top drives one buffer input per tile.
 Nets are repaired for slew, capacitance and the tiles' input limits, not against noise from
 their neighbours: no limit of this specification asks for it, and the timing sign-off takes
 coupling capacitance to ground. In release 1.1 such cures put 10,398 buffers on the top's nets
-into and over the tiles (run W1). Nets that cross a tile run on M7, over the tile's M6 supply
-straps.
+into and over the tiles (run W1). Nets that cross a tile run on M7, above the tile's own M2 to
+M6.
 
 Every flop is a scan flop. Each tile has two chains, ``scan_in[1:0]`` to ``scan_out[1:0]``.
 Top chain k (0 to 15) runs through tile k and a share of the top's core flops, and chain 16
