@@ -43,6 +43,10 @@ T8  T7, clock slew aim from a 60 ps limit                        27,819  0.801 0
 T9  T8, synthesis prices power by the workload's port activity   28,309  0.862 0.096 2.861 6.448 16.8    with T10
 T10 T9, 1% of power worth 3% of area in synthesis (not 1%)       29,217  0.760 0.064 2.835 6.298 27.9    kept
 T11 T9, synthesis at high effort                                 27,364  0.878 0.069 2.700 6.396 13.4    rejected
+T12 T10, input buffers at their pins and a root buffer by the    29,228  0.967 0.071 2.821 6.555 22.7    rejected
+    tree builder
+T13 T10, a placed root buffer at the clock pin (commit 15edc96)  29,324  0.852 0.072 2.806 6.365 18.8    kept
+T14 T13, input buffers at their pins                             29,299  0.875 0.094 2.826 6.412 15.0    rejected
 === ============================================================ ======= ===== ===== ===== ===== ======= ==========
 
 Logic counts the logic cells, those that the repair rebuilt included; registers, repeaters and
@@ -74,3 +78,22 @@ cells in SLVT. T11 kept 5,276 of the 5,278 registers, which the sign-off's regis
 does not allow, so it was not taken further. T10's settings are those of commits f8eb941
 (synthesis), 1b525ab (the tile's clock tree) and eb4108a (hold margin), with the noise cures
 left out by f42c5d5.
+
+Clock pin and inputs
+--------------------
+
+The tile's own power leaves out the net that its clock port drives, which the top pays for,
+so the tile's view must not load its drivers more than release 1.1's (``scripts/pin_caps.py``
+compares the views pin by pin). T10's tree builder drove the port into two BUFx8 cells, and
+its view's clock pin took 6.57 fF against release 1.1's 4.36 fF, with 48 of the 136 other
+inputs above release 1.1's. T13 places one BUFx12f at the clock pin in the tile's clock hook
+and fixes it, and the tree grows below it: the clock pin takes 2.63 fF (typical view), and
+the other inputs together 305 fF against 487 fF, but 44 inputs still load more than in release
+1.1, 35 of them by over 0.1 fF and ``res_ack`` by 5.9 fF, because the port buffers stand where
+placement puts them. T12 and T14 had the router keep each input's buffer at its pin: 14 pins stayed
+above release 1.1's by up to 0.52 fF, and the tile took 0.05 to 0.19 mW more. The inputs of
+T13 are open.
+
+T13 in a clean build of commit eecb6b1 (run K3, the same layout) takes 6.365 mW at 943 ps
+and 6.602 mW at 909 ps, against the budgets of 6.39 and 6.63 mW. With the clock tree's power
+moving by up to 0.1 mW from one placement to the next, that margin is not yet safe.
