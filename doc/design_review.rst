@@ -211,7 +211,8 @@ has not yet been made.
      - Moderate
      - The tile's clock port drives one root buffer, and no input pin of the tile's view
        loads its driver more than release 1.1's (``scripts/pin_caps.py``).
-     - The views of release 1.1 and 1.2 compared pin by pin (W3); the release run (planned)
+     - The views of release 1.1 and 1.2 compared pin by pin (W2): the clock pin 2.63 against
+       4.36 fF; 44 inputs still above release 1.1's, which stays open
    * - P4
      - A common branch for each bus stage and its tile clocks the stage about 190 ps early,
        since the tiles' own insertion is 171 to 199 ps.
