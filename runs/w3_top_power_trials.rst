@@ -25,8 +25,8 @@ Own cells in mW; clock is the clock tree buffers with the structure's, hold the 
 
 === ============================================================== ======= ===== ===== ========= ======== ====== ==========
 ID  Layout                                                         Cells   Clock Hold  Repeaters Own      Own    Decision
-                                                                                       (rebuffer 943 ps   909 ps
-                                                                                       and noise)
+                                                                                       rebuffer  943 ps   909 ps
+                                                                                       and noise
 === ============================================================== ======= ===== ===== ========= ======== ====== ==========
 U0  Release 1.1 (run V2)                                           61,014  2.495 0.097 2.211     9.122    9.454  base
 U1  The repair's noise cures left out                              44,419  2.541 0.093 1.040     8.276             kept
@@ -36,6 +36,7 @@ U4  U3, synthesis weighs power by the workload (1% worth 1%)       45,717  2.704
 K1  U3 with U2, the tile of W2's T10 and synthesis at 1% worth 3%  44,408  2.083 0.047 1.267     7.599    7.878  candidate
     (commit 074b2de)
 K2  K1 with a hold margin of 15 ps before routing                  45,224  2.090 0.058 1.209     7.587    7.866  rejected
+K3  Clean build of commit eecb6b1, the tile of W2's T13            44,180  2.284 0.076 1.088     7.982    8.274  candidate
 === ============================================================== ======= ===== ===== ========= ======== ====== ==========
 
 U1 turns off the router's cures for noise on nets into and over the tiles and on resets, which
@@ -60,3 +61,61 @@ clock tree takes 2.08 mW, 0.41 mW less than release 1.1's.
 
 The top's power checks of these trials counted each tile at its Liberty view alone, since no
 report of a tile run of the same build was in place; the own cells do not depend on that.
+
+Timing of the candidates
+------------------------
+
+K1 and K3 were timed by the sign-off command's ``slack``, ``clocks`` and ``electrical`` checks
+alone (``--only slack,clocks,electrical``) at both grades, and by the own checks
+``flat-timing`` at both grades and ``clock-tree-top`` (and ``clock-tree-tile`` on K3). Every item of
+these passed. Slack in ps, setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - K1, 943 ps
+     - K1, 909 ps
+     - K3, 943 ps
+     - K3, 909 ps
+   * - Tile setup / hold
+     - +67.9 / +7.8
+     - +33.9 / +7.8
+     - +58.4 / +6.6
+     - +24.4 / +6.6
+   * - Top setup / hold
+     - +64.1 / +10.0
+     - +30.1 / +10.0
+     - +112.4 / +9.3
+     - +78.4 / +9.3
+   * - Flat setup / hold at SS / hold at FF
+     - +57.3 / +21.4 / +8.6
+     - +23.3 / +21.4 / +8.6
+     - +52.8 / +3.0 / +4.7
+     - +18.8 / +3.0 / +4.7
+   * - Flat hold through the tile ports at FF
+     - +36.2
+     - +36.2
+     - +31.6
+     - +31.6
+   * - Port-register skew at SS (sign-off)
+     - 14.4 ps
+     - 14.4 ps
+     - 22.5 ps
+     - 22.5 ps
+
+The hold slack is smaller than release 1.1's (+14.0 ps at the top, +14.1 ps in the tile), as
+the margin of 5 ps intends. In K3 the top's registers see 421.3 ps at SS and the tiles' clock
+pins 194.8 ps, 226.5 ps apart, against the tile's own insertion of 192.6 ps, so the bus stages
+are clocked about 34 ps after the tiles' registers, beyond the 30 ps that the tile's port
+budget assumes; the paths through the tile ports keep 155.7 ps of setup at 909 ps and 31.6 ps
+of hold at FF. Setting the hub branch's delay from the tile's view (review row C2) stays open.
+
+K3 meets every power budget by the power check alone: the tile by 0.025 mW at 943 ps and
+0.028 mW at 909 ps, the top's own cells by 0.22 and 0.23 mW, and the block, counted from these
+figures, at 139.9 and 144.6 mW against 140.5 and 145.2 mW. Between K1 and K3 only the tile
+changed, yet the top's own cells moved by 0.38 mW, mostly in its clock tree and logic, so the
+top's figures too vary from build to build by more than a few tenths of a milliwatt. The top's
+power checks of K1 and K3 counted the tiles at their Liberty views, which ``make check-power``
+reported as a failure to reconcile the macros (``top_macro_power_agree``, 100.8 mW apart);
+the release run takes the tile's own run in full.

@@ -43,16 +43,26 @@ release 1.1's power goes, and the trials W2 (tile) and W3 (top) decided the chan
 main: the router's noise cures left out, hold repaired to 5 ps beyond the 8 ps uncertainty,
 synthesis weighing power by each level's workload activity, the tile's clock tree from BUFx8
 down with its leaves at the sign-off's slew and one root buffer at its clock pin, and the
-top's designed core clock structure (doc/spec.rst, Core clock structure). Layouts built
-from these commits, measured by the sign-off's power check alone (figures in W2 and W3):
+top's designed core clock structure (doc/spec.rst, Core clock structure). Run K3 in
+[runs/w3_top_power_trials.rst](runs/w3_top_power_trials.rst) built both levels afresh from
+commit eecb6b1 and measured them with the sign-off command's power, slack, clocks and
+electrical checks alone, and with the own checks `flat-timing`, `clock-tree-tile` and
+`clock-tree-top`; every item of these passed at both grades:
 
-| Figure (power at TT in the workload) | Budget 943 / 909 ps | Release 1.1 (V2) | Trial on main |
+| Figure | Budget 943 / 909 ps | Release 1.1 (V2) | K3, 943 / 909 ps |
 |---|---|---|---|
-| `kgre_tile` | 6.39 / 6.63 mW | 6.733 / 6.984 mW | 6.365 mW at 943 ps (commit 15edc96) |
-| Top's own cells | 8.2 / 8.5 mW | 9.122 / 9.454 mW | 7.599 / 7.878 mW (K1, commit 074b2de) |
+| `kgre_tile` power | 6.39 / 6.63 mW | 6.733 / 6.984 mW | 6.365 / 6.602 mW |
+| Top's own cells | 8.2 / 8.5 mW | 9.122 / 9.454 mW | 7.982 / 8.274 mW |
+| `kgre_top`, the block, added up from the tile's and the top's figures | 140.5 / 145.2 mW | 146.84 / 151.84 mW | 139.9 / 144.6 mW |
+| Tile setup / hold slack | not negative | +54.8 / +20.8; +14.1 ps | +58.4 / +24.4; +6.6 ps |
+| Top setup / hold slack | not negative | +80.8 / +46.8; +14.0 ps | +112.4 / +78.4; +9.3 ps |
+| Flat setup / hold (SS, FF) | not negative | +47.2 / +13.2; +32.5, +14.5 ps | +52.8 / +18.8; +3.0, +4.7 ps |
+| Cells, tile / top placed | | 28,967 / 61,014 | 29,324 / 44,180 |
 
-No sign-off run with every check has yet been made on these layouts, so nothing of release
-1.2 is signed off, and the figures below remain release 1.1's.
+The tile meets its budget by only 0.025 mW, less than the clock tree's power moves from one
+placement to the next (W2), and 44 of the tile view's inputs load more than release 1.1's.
+No sign-off run with every check, and no release run, has been made on these layouts, so
+nothing of release 1.2 is signed off, and the figures below remain release 1.1's.
 
 ## Targets and results
 
