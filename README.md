@@ -152,8 +152,24 @@ Closed:
 - The top's DRC on 1.1's layouts: 0 judged markers in V2's draws and with seeds 3 (D4) and
   4 (D5), 423 of 2,112 windows each.
 - The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2, R3, V1, S1, V2).
+- Release 1.2's groundwork: the power budget in the specification and as goals of the four
+  sign-off configurations, `make check-power` for the top's own cells (seen to fail on release
+  1.1's reports and on a top run that counted its tiles at their Liberty views), the
+  group-phase configurations, the measurement of release 1.1 (W1, `mk/measure.mk`), the pin
+  comparison of the tile's views (`scripts/pin_caps.py`), and the changes that W2 and W3
+  decided, built and measured together in K3.
+- Continuous integration in under 20 minutes: 780 s in a fresh clone of the new schedule.
 
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
+- Release 1.2 is not released. Still to do: a full sign-off run and the release run at one
+  commit, with 1.2's figures recorded first; the top's DRC draw with another seed; the
+  group phase measured on 1.2's layouts; the hand-off views, integration notes and picture
+  from 1.2's layouts. The tile's budget is met by 0.025 mW only (K3). 44 inputs of the tile's
+  view load more than release 1.1's (W2). The hub branch's delay is fixed at two cells, so in
+  K3 the bus stages are clocked about 34 ps after the tiles' registers (review row C2), and
+  review rows C3 and C9 are open. Scan chains are still stitched by location alone, and the
+  long bus nets have no layer assignment and the bus stages of rows 3 and 4 no placement by
+  column.
 - `kgre_tile*:mutants`, a `tool:` row: 24 of 30 caught in the draw over all modules (bar 26)
   at both grades. The sign-off command gives each proof 20 s of processor time whatever
   `patience` says (M5: the command lines of a run with `patience = 30` and of one without it
