@@ -4,11 +4,13 @@
 # $(call synthesize,TOP,SDC,OUT,BLACKBOXES,MACRO_LIBS) writes OUT/TOP.v, its
 # reports and the stages for the equivalence check.
 GATESYN ?= gatesyn
-# Synthesis weighs power by the ports' activity in the level's workload run,
-# which Poppy dumps first.
-synthesize = mkdir -p $(3) && python3 $(PROJECT)/tools/activity_vcd.py designs/$(1).json \
-  --out $(3)/activity/$(1).vcd > $(3)/activity.log 2>&1 || { cat $(3)/activity.log; exit 1; }; \
-  env SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) \
+# The tile's synthesis weighs power by its ports' activity in its workload run,
+# which Poppy dumps first. The top's gained nothing by it (run W3) and left 535
+# registers off its scan chains, so it has no weight.
+SYNTH_POWER_kgre_tile = 1
+synthesize = mkdir -p $(3) && $(if $(SYNTH_POWER_$(1)),python3 $(PROJECT)/tools/activity_vcd.py designs/$(1).json \
+  --out $(3)/activity/$(1).vcd > $(3)/activity.log 2>&1 || { cat $(3)/activity.log; exit 1; };,true;) \
+  env SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_POWER='$(SYNTH_POWER_$(1))' \
   SYNTH_ACTIVITY=$(3)/activity/$(1).vcd SYNTH_ACTIVITY_SCOPE=$(1)_tb/dut \
   SYNTH_BLACKBOXES='$(4)' SYNTH_MACRO_LIBS='$(5)' SYNTH_RTL=$(PROJECT)/rtl \
   SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
