@@ -119,3 +119,9 @@ top's figures too vary from build to build by more than a few tenths of a milliw
 power checks of K1 and K3 counted the tiles at their Liberty views, which ``make check-power``
 reported as a failure to reconcile the macros (``top_macro_power_agree``, 100.8 mW apart);
 the release run takes the tile's own run in full.
+
+After K3, the top's synthesis was built at a weight of power of 1% for 1% of area in
+continuous integration, and the placed top left 535 registers off its scan chains, with 32
+scan enables not on ``scan_en``; at 3% (K1, K3) its chains were whole. The top's synthesis
+therefore weighs no power on main, as in U1 to U3, and the top has not been measured in that
+form with the clock structure.
