@@ -161,7 +161,8 @@ Closed:
   1.1's reports and on a top run that counted its tiles at their Liberty views), the
   group-phase configurations, the measurement of release 1.1 (W1, `mk/measure.mk`), the pin
   comparison of the tile's views (`scripts/pin_caps.py`), and the changes that W2 and W3
-  decided, built and measured together in K3.
+  decided, built and measured together in K3 (with the heavier weight of power in synthesis
+  that main has since left).
 - Continuous integration in under 20 minutes: 780 s in a fresh clone of the new schedule.
 
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
