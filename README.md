@@ -243,7 +243,9 @@ passed 11 of 11 steps in 13 minutes (780 s), with other layout runs on the same 
 beside it. The one-minute load average, the run's own threads included, went from 6 to 28
 and averaged 16. The top's lane took 603 s after the tile's build of 177 s, the tile's lane
 took 393 s once the tile bench had freed its threads at 357 s, and the top bench took 665 s.
-Just before, a fresh clone of 83fd334, whose flow ran its steps one after another, took
+A fresh clone of commit 324f2b3, with synthesis weighing the tile's power, passed 11 of 11 steps
+in 458 s on the same machine, with other layout runs beside it.
+Just before the new schedule, a fresh clone of 83fd334, whose flow ran its steps one after another, took
 19.5 minutes on the same machine (1,169 s, of which the flow took 1,144 s, at a load average
 of 9).
 
