@@ -60,10 +60,9 @@ set_clock_latency 0 [all_clocks]
 
 # Weigh power by the workload's activity
 # The ports move as in the level's workload run, so gates and sizes are chosen
-# by what toggles, with 1% of power worth SYNTH_POWER% of area. A weight of 3
-# saved the tile 0.15 mW more but filled 60.6% of its core at the floorplan,
-# beyond the starting utilization of 58% and its 2 points (run W2). The RTL
-# places every clock gate it needs behind its wrapper, so synthesis infers none.
+# by what toggles, with 1% of power worth SYNTH_POWER% of area (tools.mk gives
+# the weight and why). The RTL places every clock gate it needs behind its
+# wrapper, so synthesis infers none.
 set power_weight $env(SYNTH_POWER)
 if {$power_weight ne ""} {
   read_activity -scope $env(SYNTH_ACTIVITY_SCOPE) $env(SYNTH_ACTIVITY)
