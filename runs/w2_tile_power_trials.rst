@@ -47,7 +47,8 @@ T12 T10, input buffers at their pins and a root buffer by the    29,228  0.967 0
     tree builder
 T13 T10, a placed root buffer at the clock pin (commit 15edc96)  29,324  0.852 0.072 2.806 6.365 18.8    kept
 T14 T13, input buffers at their pins                             29,299  0.875 0.094 2.826 6.412 15.0    rejected
-T15 T13 at T9's weight of 1% (commit 4c74362)                    28,098  0.962 0.061 2.841 6.510 15.2    kept
+T15 T13 at T9's weight of 1% (commit 4c74362)                    28,098  0.962 0.061 2.841 6.510 15.2    see T16
+T16 T13 at a weight of 1.5% (commit 58634d7)                     28,794  0.906 0.098 2.820 6.406 20.1    kept
 === ============================================================ ======= ===== ===== ===== ===== ======= ==========
 
 Logic counts the logic cells, those that the repair rebuilt included; registers, repeaters and
@@ -101,6 +102,9 @@ moving by up to 0.1 mW from one placement to the next, that margin is not yet sa
 
 T10 and T13 fill 60.6% of the tile's core at the floorplan, where the continuous
 integration's floorplan check holds the starting utilization of 58% within 2 points, and T9's
-weight gives 59.6%. T15 therefore returns to a weight of 1% and takes 6.510 mW at 943 ps, over
-the budget by 0.12 mW, with its clock tree at 0.962 mW. The tile's budget is missed on main as
-it stands.
+weight gives 59.6%. T15 returns to a weight of 1% and takes 6.510 mW at 943 ps, over the budget
+by 0.12 mW, with its clock tree at 0.962 mW. A weight of 2% fills 60.2% and 1.5% fills 59.8%,
+so T16 takes 1.5%, the heaviest weight within the starting utilization's 2 points: 6.406 mW
+at 943 ps, over the budget by 0.016 mW, which is within the clock tree's variation from one
+placement to the next but not yet below the budget. The tile's budget is missed on main as it
+stands.

@@ -60,11 +60,11 @@ electrical checks alone, and with the own checks `flat-timing`, `clock-tree-tile
 | Cells, tile / top placed | | 28,967 / 61,014 | 29,324 / 44,180 |
 
 K3's tile filled 60.6% of its core at the floorplan, beyond the starting utilization of 58%
-within 2 points that continuous integration holds, so main has since gone back to the lighter
-weight of power in the tile's synthesis (59.6%), and the top's synthesis weighs none, since
-at the lighter weight it left 535 registers off the scan chains. On main the tile takes
-6.510 mW at 943 ps (W2, T15), over its budget by 0.12 mW, and the top has not been measured
-in this form. 44 of the tile view's inputs load more than release 1.1's. No sign-off run with
+within 2 points that continuous integration holds, so main has since taken the heaviest
+weight of power in the tile's synthesis that keeps within it (1.5% of area for 1% of power,
+59.8%), and the top's synthesis weighs none, since at a lighter weight it left 535 registers
+off the scan chains. On main the tile takes 6.406 mW at 943 ps (W2, T16), over its budget by
+0.016 mW. 44 of the tile view's inputs load more than release 1.1's. No sign-off run with
 every check, and no release run, has been made on these layouts, so nothing of release 1.2 is
 signed off, and the figures below remain release 1.1's.
 
@@ -169,7 +169,7 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - Release 1.2 is not released. Still to do: a full sign-off run and the release run at one
   commit, with 1.2's figures recorded first; the top's DRC draw with another seed; the
   group phase measured on 1.2's layouts; the hand-off views, integration notes and picture
-  from 1.2's layouts. The tile's budget is missed on main by 0.12 mW (W2, T15; K3's heavier
+  from 1.2's layouts. The tile's budget is missed on main by 0.016 mW (W2, T16; K3's heavier
   weight of power met it but broke the starting utilization). 44 inputs of the tile's
   view load more than release 1.1's (W2). The hub branch's delay is fixed at two cells, so in
   K3 the bus stages are clocked about 34 ps after the tiles' registers (review row C2), and
