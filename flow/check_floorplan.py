@@ -535,9 +535,9 @@ def through_buffers(net, limit=64):
         if source is None:
             return None, None, inversions
         master = source.getInst().getMaster().getName()
-        if not master.startswith(("BUF", "INV", "HB")):
+        if not master.startswith(("BUF", "INV", "CKINV", "HB")):
             return "pin", source, inversions
-        if master.startswith("INV"):
+        if master.startswith(("INV", "CKINV")):
             inversions += 1
         inputs = [iterm for iterm in source.getInst().getITerms() if iterm.isInputSignal()]
         net = inputs[0].getNet() if inputs else None
