@@ -7,8 +7,8 @@ GATESYN ?= gatesyn
 # The tile's synthesis weighs power by its ports' activity in its workload run,
 # which Poppy dumps first, as heavily as the floorplan's starting utilization
 # of 58% within 2 points allows: 1% of power is worth 1.5% of area, for 59.8%
-# (1% gave 59.6%, 2% 60.2%, run W2). The top's gained nothing by it (run W3)
-# and left 535 registers off its scan chains, so it has no weight.
+# (1% gave 59.6%, 2% 60.2%, run W2). The top's gained nothing by it (run W3),
+# so it has no weight.
 SYNTH_POWER_kgre_tile = 1.5
 synthesize = mkdir -p $(3) && $(if $(SYNTH_POWER_$(1)),python3 $(PROJECT)/tools/activity_vcd.py designs/$(1).json \
   --out $(3)/activity/$(1).vcd > $(3)/activity.log 2>&1 || { cat $(3)/activity.log; exit 1; };,true;) \
