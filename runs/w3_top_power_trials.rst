@@ -120,8 +120,8 @@ power checks of K1 and K3 counted the tiles at their Liberty views, which ``make
 reported as a failure to reconcile the macros (``top_macro_power_agree``, 100.8 mW apart);
 the release run takes the tile's own run in full.
 
-After K3, the top's synthesis was built at a weight of power of 1% for 1% of area in
-continuous integration, and the placed top left 535 registers off its scan chains, with 32
-scan enables not on ``scan_en``; at 3% (K1, K3) its chains were whole. The top's synthesis
-therefore weighs no power on main, as in U1 to U3, and the top has not been measured in that
-form with the clock structure.
+After K3, a continuous integration run with the top's synthesis at a weight of 1% failed the
+placed top's floorplan check on 32 scan enables and 535 registers off the chains. The check
+did not follow the clock inverter cells (CKINVDCx20) that the repair had put into the scan
+enable's buffer tree; with them followed, that placement and a later one pass with every
+chain whole. The top's synthesis weighs no power on main because it gained nothing in U4.
