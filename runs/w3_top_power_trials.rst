@@ -37,6 +37,7 @@ K1  U3 with U2, the tile of W2's T10 and synthesis at 1% worth 3%  44,408  2.083
     (commit 074b2de)
 K2  K1 with a hold margin of 15 ps before routing                  45,224  2.090 0.058 1.209     7.587    7.866  rejected
 K3  Clean build of commit eecb6b1, the tile of W2's T13            44,180  2.284 0.076 1.088     7.982    8.274  candidate
+K4  Clean build of 674bb40, top synthesis weighs no power          41,319  2.206 0.097 0.982     7.866    8.154  candidate
 === ============================================================== ======= ===== ===== ========= ======== ====== ==========
 
 U1 turns off the router's cures for noise on nets into and over the tiles and on resets, which
@@ -125,3 +126,7 @@ placed top's floorplan check on 32 scan enables and 535 registers off the chains
 did not follow the clock inverter cells (CKINVDCx20) that the repair had put into the scan
 enable's buffer tree; with them followed, that placement and a later one pass with every
 chain whole. The top's synthesis weighs no power on main because it gained nothing in U4.
+
+K4, a clean build of commit 674bb40 (the tile of W2's T15, the top's synthesis without a
+weight of power), takes 7.866 mW in the top's own cells at 943 ps and 8.154 mW at 909 ps,
+within their budgets by 0.33 and 0.35 mW.
