@@ -129,4 +129,6 @@ chain whole. The top's synthesis weighs no power on main because it gained nothi
 
 K4, a clean build of commit 674bb40 (the tile of W2's T15, the top's synthesis without a
 weight of power), takes 7.866 mW in the top's own cells at 943 ps and 8.154 mW at 909 ps,
-within their budgets by 0.33 and 0.35 mW.
+within their budgets by 0.33 and 0.35 mW. The sign-off's slack, clocks and electrical checks
+pass on its top at both grades: setup +84.7 and +50.7 ps, hold +8.3 ps. The flat timing and
+the tile's own checks were not run on K4.
