@@ -7,8 +7,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-PROJECT = Path(__file__).resolve().parent.parent
-MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x128.sv"]
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from poppy_bench import MODELS, PROJECT  # noqa: E402
+
 DUMP_MODULE = """module activity_dump;
   initial begin
     $dumpfile("{vcd}");
