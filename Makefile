@@ -25,7 +25,8 @@ RECORD = python3 $(PROJECT)/flow/record_inputs.py
 level_rtl = $(shell python3 $(PROJECT)/flow/rtl_files.py $(PROJECT)/rtl $(1))
 
 # Inputs of a level's workload run, whose activity synthesis reads
-workload_inputs = designs/$(1).json tb/$(1)_tb.sv $(sort $(wildcard tb/models/*.sv tests/cases/*/*)) tools/activity_vcd.py
+workload_inputs = designs/$(1).json tb/$(1)_tb.sv $(sort $(wildcard tb/models/*.sv tests/cases/*/*)) tools/activity_vcd.py \
+  tools/poppy_bench.py
 
 # Flow of one level
 # $(call flow,LEVEL) runs the flow's make in build/LEVEL.
