@@ -46,9 +46,9 @@ needs = ["build/kgre_tile/results/asap7/kgre_tile/base/6_final.def"]
 
 [[fault]]
 name = "clock_leaf_without_parasitics"
-build = "python3 tests/faults/spef_fault.py drop build/kgre_tile/results/asap7/kgre_tile/base/6_final.spef --net clknet_leaf_0_core_clk"
+build = "python3 tests/faults/spef_fault.py drop build/kgre_tile/results/asap7/kgre_tile/base/6_final.spef --net clknet_leaf_0_clock_root_tree"
 command = "make clock-tree-tile"
-says = "drivers have no parasitics, first clkbuf_leaf_0_core_clk/Y"
+says = "drivers have no parasitics, first clkbuf_leaf_0_clock_root_tree/Y"
 needs = ["build/kgre_tile/results/asap7/kgre_tile/base/6_final.odb", "build/kgre_tile/results/asap7/kgre_tile/base/6_final.spef"]
 
 [[fault]]
