@@ -243,6 +243,30 @@ After R1:
      - The top's DRC with seed 4, beside V2
      - 0 judged markers on 423 windows, 243,340 stock-rule markers not judged; 13,945 s at
        three jobs
+   * - W1
+     - efe6b3b (the layouts of V2), scripts of 19e0e01
+     - Release 1.1 measured for power recovery: power by group, cells by role, hold paths,
+       clock trees, hold margin; the top's group phase in a power-only run
+     - Own cells 9.122 mW (clock tree 2.50, noise-cure buffers 1.03, rebuffers 1.18); tile
+       clock tree 0.91 mW, 0.50 of it ungated; flow and sign-off hold within 4.4 ps near the
+       margin; group phase 147.95 mW, own cells 10.04 mW
+   * - W2
+     - 6bacbb3 to 58634d7
+     - Sixteen tile trials, each to GDS and a power-only run at 943 ps
+     - 6.733 to 6.406 mW on main (T16); 6.298 mW with synthesis's heavier weight (T10) broke
+       the starting utilization (60.6%); eight trials rejected with their figures
+   * - W3
+     - 34d5345 to 674bb40
+     - Top trials and the candidates K1 to K4, each to GDS and power-only runs; K1, K3 and K4
+       also with ``--only slack,clocks,electrical`` at both grades, K1 and K3 with flat timing
+     - Own cells 9.122 to 7.599 (K1), 7.982 (K3) and 7.866 mW (K4) at 943 ps; every item of
+       the timing checks run passes; K3 met every power budget at both grades
+   * - C4
+     - fc8da4d (as 3fb397a on 83fd334), 324f2b3, 67fbea4
+     - ``.ci/run`` in fresh clones with an empty home, after the CI schedule's change
+     - 780 s, 458 s and 561 s, 11 of 11 steps pass; runs in between failed the placed top's
+       floorplan check on scan enables behind clock inverter cells, which the check then
+       learned to follow (a2f5de8), and the tile's utilization at synthesis's heavier weight
 
 Benches and mutants:
 

@@ -62,7 +62,7 @@ electrical checks alone, and with the own checks `flat-timing`, `clock-tree-tile
 K3's tile filled 60.6% of its core at the floorplan, beyond the starting utilization of 58%
 within 2 points that continuous integration holds, so main has since taken the heaviest
 weight of power in the tile's synthesis that keeps within it (1.5% of area for 1% of power,
-59.8%), and the top's synthesis weighs none, since it gained nothing there (W3). On main the tile takes 6.406 mW at 943 ps (W2, T16), over its budget by
+59.8%), and the top's synthesis weighs none, since it gained nothing there (W3). On main the tile takes 6.406 mW at 943 ps (W2, T16, commit 58634d7), over its budget by
 0.016 mW, and a clean build of 674bb40 (K4, W3), whose tile was still at the 1% weight, gives
 the top's own cells 7.866 and 8.154 mW, within their budgets by 0.33 and 0.35 mW. 44 of the tile view's inputs load more than release 1.1's. No sign-off run with
 every check, and no release run, has been made on these layouts, so nothing of release 1.2 is
