@@ -656,3 +656,34 @@ Top, 1.10 GHz grade (``signoff run signoff/kgre_top_1g10.toml -j 7 --release``):
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF FAIL kgre_top_1g10 (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, antenna,
 
+
+Release 1.2 candidates K3 and K4 (W3)
+-------------------------------------
+
+Partial runs of the sign-off command on the layouts of K3 (a clean build of commit eecb6b1)
+and K4 (commit 674bb40), each with ``--only`` and its own output folder. The top's power
+checks counted the tiles at their Liberty views, so the top's ``power_mw`` here is its own
+cells and SRAMs only.
+
+.. code-block:: text
+
+   K3, --only slack,clocks,electrical
+   kgre_tile        PASS  electrical 13 of 13, slack 30 of 30, clocks 10 of 10
+                    figures: period_ns=0.943 setup_slack_ns=0.058369 hold_slack_ns=0.006578
+   kgre_tile_1g10   figures: period_ns=0.909 setup_slack_ns=0.024369 hold_slack_ns=0.006578
+   kgre_top         PASS  electrical 13 of 13, slack 36 of 36, clocks 16 of 16
+                    figures: period_ns=0.943 setup_slack_ns=0.11237 hold_slack_ns=0.009336
+   kgre_top_1g10    figures: period_ns=0.909 setup_slack_ns=0.078367 hold_slack_ns=0.009336
+
+   K3, --only power
+   kgre_tile        PASS  power 3 of 3 items passed    figures: power_mw=6.3651
+   kgre_tile_1g10   PASS  power 3 of 3 items passed    figures: power_mw=6.6023
+   kgre_top         PASS  power 4 of 4 items passed    figures: power_mw=38.037
+   kgre_top_1g10    PASS  power 4 of 4 items passed    figures: power_mw=38.976
+
+   K4, --only slack,clocks,electrical and --only power
+   kgre_top         PASS  electrical 13 of 13, slack 36 of 36, clocks 16 of 16
+                    figures: period_ns=0.943 setup_slack_ns=0.084722 hold_slack_ns=0.008258
+   kgre_top_1g10    figures: period_ns=0.909 setup_slack_ns=0.050722 hold_slack_ns=0.008258
+   kgre_top         PASS  power 4 of 4 items passed    figures: power_mw=37.923
+   kgre_top_1g10    PASS  power 4 of 4 items passed    figures: power_mw=38.858

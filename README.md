@@ -10,10 +10,11 @@ grade of the same layout.
 
 ![Finished top level: 16 tiles around the hub with its six SRAMs, keep-out at the northeast corner](doc/layout_top.png)
 
-The picture is the finished top level of release 1.1, drawn by `make picture` from the final
-DEF of run G1 (commit 1c99045) in [runs/](runs/runs.rst), which is byte for byte the final
-DEF of release 1.1's release run V2: cell and tile outlines in blue (the hub and channels are
-filled), the tiles' M6 supply pins and the SRAMs in yellow, the 60 x 60 um keep-out in red.
+The picture is the newest finished top level, that of candidate K4 (commit 674bb40, run W3 in
+[runs/](runs/runs.rst)), drawn by `flow/layout_picture.py`, the script of `make picture`, from
+its final DEF: cell and tile outlines in blue (the hub and channels are filled), the tiles' M6
+supply pins and the SRAMs in yellow, the 60 x 60 um keep-out in red. Release 1.1's picture,
+from the final DEF of run G1 (commit 1c99045), is in the history of `doc/layout_top.png`.
 
 **Status: release 1.1 is commit efe6b3b and is not signed off.** Release 1.1 adds a
 1.10 GHz grade (909 ps) to the specification's 1.06 GHz grade (943 ps), from the same RTL,
@@ -169,7 +170,8 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - Release 1.2 is not released. Still to do: a full sign-off run and the release run at one
   commit, with 1.2's figures recorded first; the top's DRC draw with another seed; the
   group phase measured on 1.2's layouts; the hand-off views, integration notes and picture
-  from 1.2's layouts. The tile's budget is missed on main by 0.016 mW (W2, T16; K3's heavier
+  from 1.2's layouts. The tile's budget is missed on main by 0.016 mW (W2, T16, listed in
+  signoff/pending; K3's heavier
   weight of power met it but broke the starting utilization). 44 inputs of the tile's
   view load more than release 1.1's (W2). The hub branch's delay is fixed at two cells, so in
   K3 the bus stages are clocked about 34 ps after the tiles' registers (review row C2), and
