@@ -6,6 +6,9 @@ name = "kgre_tile"
 lef = "$tile_views/kgre_tile.lef"
 gds = "build/kgre_tile/results/asap7/kgre_tile/base/6_final.gds"
 lib = { slow = "$tile_views/kgre_tile_slow.lib", typical = "$tile_views/kgre_tile_typical.lib", fast = "$tile_views/kgre_tile_fast.lib" }
+# The tile's run at this grade, named so that the power and levels checks do
+# not take the other grade's run, which stands in the same folder
+report = "build/signoff/kgre_tile/report.json"
 
 [[mode]]
 name = "func"
