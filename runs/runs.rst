@@ -324,6 +324,14 @@ Benches and mutants:
        then the own proofs of survivors 8, 9, 10 and 25
      - Every time-out the same (54 proofs at ``prlimit --cpu=20``), verdicts the same; own
        proofs: 8, 10 and 25 equivalent, 9 undecided
+   * - M6
+     - 0cc6579
+     - The tile's mutant check alone (``--only mutants -j 4``, 1.06 GHz configuration), to try
+       its ``tool:`` row again with the sign-off command as installed (1.6d)
+     - 24 of 30 (all, open under the row) and 17 of 20 (control, pass) in 241 s, the same six
+       and three survivors; all 54 proof commands still run under ``prlimit --cpu=20``; each
+       survivor's proof stopped at the prover's bound of eight timeframes within a second, and
+       survivor 18's found its difference in frame 5
 
 Records
 -------

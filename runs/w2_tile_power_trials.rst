@@ -49,6 +49,7 @@ T13 T10, a placed root buffer at the clock pin (commit 15edc96)  29,324  0.852 0
 T14 T13, input buffers at their pins                             29,299  0.875 0.094 2.826 6.412 15.0    rejected
 T15 T13 at T9's weight of 1% (commit 4c74362)                    28,098  0.962 0.061 2.841 6.510 15.2    see T16
 T16 T13 at a weight of 1.5% (commit 58634d7)                     28,794  0.906 0.098 2.820 6.406 20.1    kept
+T17 T16, scan chains stitched branch by branch (not committed)   27,538  0.911 0.088 2.839 6.482 17.2    rejected
 === ============================================================ ======= ===== ===== ===== ===== ======= ==========
 
 Logic counts the logic cells, those that the repair rebuilt included; registers, repeaters and
@@ -108,3 +109,39 @@ so T16 takes 1.5%, the heaviest weight within the starting utilization's 2 point
 at 943 ps, over the budget by 0.016 mW, which is within the clock tree's variation from one
 placement to the next but not yet below the budget. The tile's budget is missed on main as it
 stands.
+
+Scan chains by clock branch
+---------------------------
+
+T17 stitches the scan chains branch by branch: the flops are grouped by the net at their clock
+pins after the first global placement (a clock gate's output or the ungated clock), the
+branches are taken in a serpentine of their centres and each branch's flops in a serpentine of
+their own, and the order is cut into the two chains. Every other setting is T16's, built the
+same way with four threads. A second build of T16 from a fresh clone of main (0cc6579) gave
+the same layout and figures (28,794 cells, 6.4061 mW), so the two differ only by the order.
+
+=============================================== ============== ==============
+Figure (943 ps, power check alone)              T16            T17
+=============================================== ============== ==============
+Hold cells                                      1,695          378
+Scan path between flops, sum of distances       10.7 mm        34.9 mm
+Hold buffers (mW)                               0.098          0.088
+Registers (mW)                                  2.061          2.102
+Logic / rebuffers / other repeaters (mW)        2.820 / 0.414  2.839 / 0.429
+                                                / 0.055        / 0.061
+Clock tree buffers (mW)                         0.906          0.911
+Total (mW)                                      6.406          6.482
+Slack / hold at 909 ps, flow's final report     +20.1 / +9.0   +17.2 / +10.0
+Input pins above release 1.1's (fast view)      72             79
+=============================================== ============== ==============
+
+Ordering by branch removed 1,317 hold cells, but they took only 0.010 mW: the cells that
+served the shift paths alone switch only with the flop output ahead of them and drive one scan
+input. The branches' flops lie interleaved (the register file's 81 slot gates each clock a
+word spread across the file), so the chains ran 3.3 times as far between flops, and each flop's
+output, which switches with its data in the workload, drove the longer scan wire: the
+registers took 0.041 mW more and the logic and its repeaters 0.040 mW more. The second chain
+also began mid-die, far from its scan input at the south edge (``scan_in[1]``: 14.9 fF against
+release 1.1's 6.5 fF). Location order stays; the shift paths' hold cells are not a power lever
+in the tile.
+
