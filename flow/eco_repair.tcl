@@ -20,10 +20,71 @@ extract_for_timing 5_2_route
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
+# Put back a buffer at each input port whose net reaches logic directly
+# The repair after the clock tree may take a port's buffer out or fold it into
+# the logic behind it; in one top layout three stream inputs were left driving
+# AND gates, and the sign-off wants a buffer between every port and its logic.
+# Buffers, inverters, registers, clock gates and blocks may take a port as
+# they stand. A new buffer, of the cell that the flow's port buffering uses,
+# goes at the pin and takes every load of the port's net; it is kept from
+# the repairs that follow.
+proc restore_port_buffers {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "port buffers: no cell $master_name"
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set load_master [[$iterm getInst] getMaster]
+      if {[$load_master isBlock]} continue
+      if {[regexp {^(BUF|INV|CKINV|HB|DFF|SDF|DHL|DLL|ICG|ASYNC)} [$load_master getName]]} continue
+      set bare 1
+    }
+    if {!$bare} continue
+    set index [llength $added]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
+    set out [odb::dbNet_create $block "port_buffer_net_$index"]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    lappend added $buffer
+    puts "port buffers: [$buffer getName] at $name, [llength $loads] loads"
+  }
+  global_connect
+  foreach buffer $added {
+    set_dont_touch [$buffer getName]
+  }
+  puts "port buffers: [llength $added] added"
+}
+
 # Repair hold with the margin that the routed wires take back
 # Setup is repaired only where the hold buffers cost it. The router then
 # updates the nets that the edits touched and keeps every other wire.
 global_route -start_incremental
+restore_port_buffers BUFx3_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin 0
 detailed_placement
