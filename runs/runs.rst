@@ -267,6 +267,24 @@ After R1:
      - 780 s, 458 s, 561 s and 534 s, 11 of 11 steps pass; runs in between failed the placed top's
        floorplan check on scan enables behind clock inverter cells, which the check then
        learned to follow (a2f5de8), and the tile's utilization at synthesis's heavier weight
+   * - S7
+     - 0cc6579 (release 1.2's tile)
+     - ``make signoff`` with ``--record`` in the emptied build folder: both levels built with
+       eight threads, both tile grades, then both top grades; the tops stopped after 27 checks
+     - Tile SIGNOFF OPEN at 943 ps (mutants, power goal 6.406 mW) and FAIL at 909 ps (power goal
+       6.645 mW under a row of the 1.06 GHz name only); every other tile check passes. The tops
+       fail ``electrical`` at both grades (three stream inputs without a port buffer), every
+       other check run passes; the 943 ps top counted its tiles at the 909 ps run's power
+   * - S8
+     - 392b73f (release 1.2's layouts)
+     - The build again with the port buffers put back on the routed wires (the tile byte for
+       byte S7's), both tile grades again, each top grade with ``--record`` and every check
+       but bench, coverage, mutants, gatesim and DRC, then bench, power, IR, levels and
+       goals again; the own checks at both grades; the group phase
+     - Tiles SIGNOFF OPEN (mutants, power goal); tops: every check run passes but ``levels``,
+       open on the tile; block 140.21 / 144.96 mW, own cells 7.662 / 7.943 mW, setup +87.8 /
+       +53.8 ps, hold +8.2 ps; 19 own checks pass; group phase 140.79 / 145.56 mW. DRC,
+       mutants and gate-level runs of the top not run
 
 Benches and mutants:
 
@@ -346,6 +364,7 @@ Records
    g1_grade_1g10
    s1_grades_signoff
    v2_release_1_1
+   s7_release_1_2_signoff
    w1_power_of_release_1_1
    w2_tile_power_trials
    w3_top_power_trials
