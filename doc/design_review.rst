@@ -195,7 +195,8 @@ has not yet been made.
        their own at each grade, held by ``make check-power`` from the same run; the block's
        budget is the sum.
      - ``make check-power`` at both grades, which fails on release 1.1's own reports
-       (9.122 mW against 8.2, 9.454 mW against 8.5, W1); the release run (planned)
+       (9.122 mW against 8.2, 9.454 mW against 8.5, W1) and passes on release 1.2's in S8
+       (7.662 and 7.943 mW); the release run (planned)
    * - P2
      - The top's power window is the whole workload run, 85% of it the Gram build while the
        tiles wait, so the repeaters on the gather and result paths count at a fraction of
@@ -203,24 +204,26 @@ has not yet been made.
      - Serious
      - The budget keeps release 1.1's window. Release 1.1 and 1.2 are also measured over the
        group phase alone (configurations ``kgre_top_group`` and ``kgre_top_1g10_group``).
-     - W1 (release 1.1: 147.95 mW, own cells 10.04 mW, repeaters first); release 1.2's
-       layouts (planned)
+     - W1 (release 1.1: 147.95 mW, own cells 10.04 mW, repeaters first); S8 on release
+       1.2's layouts (140.79 and 145.56 mW, own cells 8.03 and 8.33 mW)
    * - P3
      - The tile's power check leaves out the net that its clock port drives, so a trunk
        driven straight from the port would be saved on paper only.
      - Moderate
      - The tile's clock port drives one root buffer, and no input pin of the tile's view
        loads its driver more than release 1.1's (``scripts/pin_caps.py``).
-     - The views of release 1.1 and 1.2 compared pin by pin (W2): the clock pin 2.63 against
-       4.36 fF; 44 inputs still above release 1.1's, which stays open
+     - The views of release 1.1 and 1.2 compared pin by pin (W2, S7): the clock pin 2.649
+       against 4.362 fF; on release 1.2's tile 72 inputs are above release 1.1's (506.5 against
+       486.5 fF together, 0.002 mW a tile more at the workload), which stays open
    * - P4
      - A common branch for each bus stage and its tile clocks the stage about 190 ps early,
        since the tiles' own insertion is 171 to 199 ps.
      - Serious
      - The bus stages are on the hub's register tree, behind the hub branch's delay, and no
        branch is shared by a stage and its tile.
-     - Run W3: the top's registers 202 ps after the tile clock pins; flat timing and skew at
-       both grades in the release run (planned)
+     - Run W3: the top's registers 202 ps after the tile clock pins; S8: flat timing passes at
+       both grades (+54.1 and +20.1 ps setup, +8.2 ps hold at FF), port-register skew 17.5 ps;
+       the release run (planned)
    * - P5
      - The sign-off's ``record`` check holds figures within 2% of release 1.1's, so a drop
        of 4 to 5% in power fails the release run, and once recorded again nothing shows that
@@ -228,7 +231,8 @@ has not yet been made.
      - Moderate
      - Release 1.2's figures are recorded before the release commit, and the release record
        shows that the four configurations differ from release 1.1's only by the goals.
-     - The release record (planned)
+     - S7 and S8 recorded release 1.2's figures (runs/signoff.csv); the release record
+       (planned)
    * - C1
      - The register tree still spans the die, since the bus stages and part of the dispatch
        and collection registers stand in the channels, so the tree builder keeps most of its
@@ -245,15 +249,16 @@ has not yet been made.
      - Serious
      - The routed delays are measured, and the tile's new insertion is checked against the hub
        branch at both grades. Setting the delay by script from the tile's view stays open.
-     - Run W3 (202 ps between tile pins and registers); flat timing at SS and FF in the
-       release run (planned)
+     - Run W3 (202 ps between tile pins and registers); S8: the tiles' clock pins at 192.2 to
+       210.4 ps and the top's registers at 398.1 ps mean (SS), flat setup and hold pass at SS
+       and FF at both grades; the release run (planned)
    * - C3
      - The tile branch carries wire delay that does not speed up at FF while the hub delay is
        cells, so a balance at SS leaves the tiles late at FF; the north tile of column 3 has
        a branch of its own.
      - Moderate
      - Open. The north tile of column 3 arrives 13 ps after the others at SS (run W3).
-     - Hold and skew at FF in the release run (planned)
+     - S8: hold at FF +8.2 ps in the flat timing at both grades; the release run (planned)
    * - C4
      - The clock tree stage prices clock wire on M5, so before routing the structure's legs
        look slower than they are and the repair after the tree adds hold buffers.
@@ -271,7 +276,8 @@ has not yet been made.
      - The clock's insertion moves, which changes the SoC's timing at the block's ports.
      - Moderate
      - The insertion per corner goes into the integration notes with release 1.2's views.
-     - ``make read-views`` at both grades in the release run (planned)
+     - ``make read-views`` at both grades in S8 (pass); the integration notes with release
+       1.2's views (planned)
    * - C7
      - Positions were typed as constants in the first version.
      - Moderate
@@ -282,7 +288,8 @@ has not yet been made.
      - The fabric clock and scan shift were not covered.
      - Minor
      - The fabric clock stays with the tree builder; shift mode keeps the same tree.
-     - Hold in shift mode at FF in the release run (planned)
+     - S8: hold in shift mode at FF +8.2 ps at the top, +8.4 ps in the tile; the release run
+       (planned)
    * - C9
      - Electromigration on the nets of the large drivers is not checked.
      - Minor

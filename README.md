@@ -10,7 +10,7 @@ grade of the same layout.
 
 ![Finished top level: 16 tiles around the hub with its six SRAMs, keep-out at the northeast corner](doc/layout_top.png)
 
-The picture is the newest finished top level, that of candidate K4 (commit 674bb40, run W3 in
+The picture is the finished top level of release 1.2's layouts (run S8, commit 392b73f, in
 [runs/](runs/runs.rst)), drawn by `flow/layout_picture.py`, the script of `make picture`, from
 its final DEF: cell and tile outlines in blue (the hub and channels are filled), the tiles' M6
 supply pins and the SRAMs in yellow, the 60 x 60 um keep-out in red. Release 1.1's picture,
@@ -34,42 +34,56 @@ release run, the commit that records it gave the integration notes
 ([doc/integration.rst](doc/integration.rst)) release 1.1's figures and added what V2 saw to
 the tile's pending row; no layout, constraint, configuration setting or check changed.
 
-**Release 1.2, a power recovery at both grades, is in progress and not yet released.** Its
-budget (doc/spec.rst, Power budget) is 6.39 and 6.63 mW for the tile, 8.2 and 8.5 mW for
-the top's own cells and 140.5 and 145.2 mW for the block, at 943 and 909 ps, about 5% below
+**Release 1.2, a power recovery at both grades, has its layouts but no release run yet.** Its
+budget (doc/spec.rst, Power budget) is 6.39 and 6.63 mW for the tile, 8.2 and 8.5 mW for the
+top's own cells and 140.5 and 145.2 mW for the block, at 943 and 909 ps, about 5% below
 release 1.1. The tile's and the block's budgets are goals of the four sign-off
 configurations, and `make check-power` holds the top's own cells to theirs. Run W1
 ([runs/w1_power_of_release_1_1.rst](runs/w1_power_of_release_1_1.rst)) measured where
-release 1.1's power goes, and the trials W2 (tile) and W3 (top) decided the changes now on
-main: the router's noise cures left out, hold repaired to 5 ps beyond the 8 ps uncertainty,
-synthesis weighing power by each level's workload activity, the tile's clock tree from BUFx8
+release 1.1's power goes, and the trials W2 (tile) and W3 (top) decided the changes: the
+router's noise cures left out, hold repaired to 5 ps beyond the 8 ps uncertainty, the tile's
+synthesis weighing power by the workload's port activity, the tile's clock tree from BUFx8
 down with its leaves at the sign-off's slew and one root buffer at its clock pin, and the
-top's designed core clock structure (doc/spec.rst, Core clock structure). Run K3 in
-[runs/w3_top_power_trials.rst](runs/w3_top_power_trials.rst) built both levels afresh from
-commit eecb6b1 and measured them with the sign-off command's power, slack, clocks and
-electrical checks alone, and with the own checks `flat-timing`, `clock-tree-tile` and
-`clock-tree-top`; every item of these passed at both grades:
+top's designed core clock structure (doc/spec.rst, Core clock structure). Release 1.2's
+layouts are those of commit 392b73f, whose repair stage on the routed wires also puts back
+the input buffers that the timing repair had taken from three stream ports. Runs S7 and S8
+([runs/s7_release_1_2_signoff.rst](runs/s7_release_1_2_signoff.rst)) built them afresh with
+eight threads, ran every sign-off check on the tile at both grades, every check on the top at
+both grades but its DRC, gate-level runs and mutants, and the own checks, and recorded the
+figures in `runs/signoff.csv`:
 
-| Figure | Budget 943 / 909 ps | Release 1.1 (V2) | K3, 943 / 909 ps |
+| Figure | Budget or bar, 943 / 909 ps | Release 1.1 (V2) | Release 1.2 (S7, S8) |
 |---|---|---|---|
-| `kgre_tile` power | 6.39 / 6.63 mW | 6.733 / 6.984 mW | 6.365 / 6.602 mW |
-| Top's own cells | 8.2 / 8.5 mW | 9.122 / 9.454 mW | 7.982 / 8.274 mW |
-| `kgre_top`, the block, added up from the tile's and the top's figures | 140.5 / 145.2 mW | 146.84 / 151.84 mW | 139.9 / 144.6 mW |
-| Tile setup / hold slack | not negative | +54.8 / +20.8; +14.1 ps | +58.4 / +24.4; +6.6 ps |
-| Top setup / hold slack | not negative | +80.8 / +46.8; +14.0 ps | +112.4 / +78.4; +9.3 ps |
-| Flat setup / hold (SS, FF) | not negative | +47.2 / +13.2; +32.5, +14.5 ps | +52.8 / +18.8; +3.0, +4.7 ps |
-| Cells, tile / top placed | | 28,967 / 61,014 | 29,324 / 44,180 |
+| `kgre_tile` power | 6.39 / 6.63 mW | 6.733 / 6.984 mW | 6.406 / 6.645 mW: missed by 0.016 / 0.015 mW, in [signoff/pending](signoff/pending) |
+| Top's own cells | 8.2 / 8.5 mW | 9.122 / 9.454 mW | 7.662 / 7.943 mW |
+| `kgre_top`, the block | 140.5 / 145.2 mW | 146.84 / 151.84 mW | 140.21 / 144.96 mW |
+| Group phase alone: block, own cells (943 ps) | reported | 147.95, 10.04 mW (W1) | 140.79, 8.03 mW |
+| Tile setup / hold slack | not negative | +54.8 / +20.8; +14.1 ps | +63.3 / +29.3; +8.4 ps |
+| Top setup / hold slack | not negative | +80.8 / +46.8; +14.0 ps | +87.8 / +53.8; +8.2 ps |
+| Flat setup / hold (SS, FF) | not negative | +47.2 / +13.2; +32.5, +14.5 ps | +54.1 / +20.1; +18.6, +8.2 ps |
+| Insertion at the top's registers (SS), port-register skew | skew 30 ps | 428.7 ps, 27.2 ps | 398.1 ps, 17.5 ps |
+| Static IR drop, tile + top (943 ps) | 0.75% + 2.25% | 0.341 + 0.747% | 0.288 + 0.731% |
+| Cells, tile / top placed | | 28,967 / 61,014 | 28,794 / 42,042 |
+| Hold cells, tile / top | | 2,645 / 7,807 | 1,695 / 4,388 |
+| Tile clock pin, inputs of the tile's view | at most 1.1's | 4.362 fF, 486.5 fF | 2.649 fF, 506.5 fF: 72 of 136 inputs above 1.1's |
 
-K3's tile filled 60.6% of its core at the floorplan, beyond the starting utilization of 58%
-within 2 points that continuous integration holds, so main has since taken the heaviest
-weight of power in the tile's synthesis that keeps within it (1.5% of area for 1% of power,
-59.8%), and the top's synthesis weighs none, since it gained nothing there (W3). On main the tile takes 6.406 mW at 943 ps (W2, T16, commit 58634d7), over its budget by
-0.016 mW, and a clean build of 674bb40 (K4, W3), whose tile was still at the 1% weight, gives
-the top's own cells 7.866 and 8.154 mW, within their budgets by 0.33 and 0.35 mW. 44 of the tile view's inputs load more than release 1.1's. No sign-off run with
-every check, and no release run, has been made on these layouts, so nothing of release 1.2 is
-signed off, and the figures below remain release 1.1's.
+Release 1.2 is not yet released and nothing of it is signed off. What stands between its
+layouts and the release:
+- The release run at one commit from a clean checkout, and a second DRC draw of the top. S7's
+  top runs were stopped before their DRC ended and S8 left DRC, the top's mutants and its
+  gate-level runs out, so release 1.2's top has no DRC result yet.
+- The tile's power budget, missed at both grades after three attempts (W2: the clock tree and
+  hold repair; synthesis weighing power at the heaviest weight within the starting
+  utilization; scan chains ordered by clock branch, T17, which cost 0.076 mW). It stands in
+  `signoff/pending` at 6.406 and 6.645 mW; the tile's runs say SIGNOFF OPEN on it and on the
+  mutant row.
+- The tile's inputs: 72 of them load more than in release 1.1 (506.5 fF together against
+  486.5 fF); at the workload's toggles that moves 0.002 mW a tile into the top's own cells,
+  which count it (S7 record, "The tile's pins").
+- The hand-off views and the integration notes are still release 1.1's; the views of S8's build
+  are not committed.
 
-## Targets and results
+## Targets and results of release 1.1
 
 Figures of both grades come from the release run V2 at commit efe6b3b (see
 [runs/v2_release_1_1.rst](runs/v2_release_1_1.rst), and the report excerpts in
@@ -157,27 +171,26 @@ Closed:
 - The top's DRC on 1.1's layouts: 0 judged markers in V2's draws and with seeds 3 (D4) and
   4 (D5), 423 of 2,112 windows each.
 - The top's mutants: 26 of 30 and 19 of 20 with the bench of M4 (R2, R3, V1, S1, V2).
-- Release 1.2's groundwork: the power budget in the specification and as goals of the four
-  sign-off configurations, `make check-power` for the top's own cells (seen to fail on release
-  1.1's reports and on a top run that counted its tiles at their Liberty views), the
-  group-phase configurations, the measurement of release 1.1 (W1, `mk/measure.mk`), the pin
-  comparison of the tile's views (`scripts/pin_caps.py`), and the changes that W2 and W3
-  decided, built and measured together in K3 (with the heavier weight of power in synthesis
-  that main has since left).
+- Release 1.2's layouts (commit 392b73f) and their sign-off runs S7 and S8 with the figures
+  recorded in `runs/signoff.csv`: the power budget in the specification and as goals of the
+  four sign-off configurations, `make check-power` for the top's own cells (seen to fail on
+  release 1.1's own reports and on a top run that counted its tiles at their Liberty views),
+  the group-phase configurations, the measurement of release 1.1 (W1, `mk/measure.mk`), the pin
+  comparison of the tile's views (`scripts/pin_caps.py`), the trials W2 and W3, and the repair
+  stage's port buffers. The top's own cells and the block meet their budgets at both grades,
+  and every target of release 1.1 that S7 and S8 measured still holds (the table above).
 - Continuous integration in under 20 minutes: 780 s in a fresh clone of the new schedule.
 
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
-- Release 1.2 is not released. Still to do: a full sign-off run and the release run at one
-  commit, with 1.2's figures recorded first; the top's DRC draw with another seed; the
-  group phase measured on 1.2's layouts; the hand-off views, integration notes and picture
-  from 1.2's layouts. The tile's budget is missed on main by 0.016 mW (W2, T16, listed in
-  signoff/pending; K3's heavier
-  weight of power met it but broke the starting utilization). 44 inputs of the tile's
-  view load more than release 1.1's (W2). The hub branch's delay is fixed at two cells, so in
-  K3 the bus stages are clocked about 34 ps after the tiles' registers (review row C2), and
-  review rows C3 and C9 are open. Scan chains are still stitched by location alone, and the
-  long bus nets have no layer assignment and the bus stages of rows 3 and 4 no placement by
-  column.
+- Release 1.2 is not released (see its section above): the release run, the top's DRC on
+  release 1.2's layouts (twice, the release run's draw and one more seed), the top's mutants
+  and gate-level runs on them, and the hand-off views, integration notes and release record
+  with the configurations' diff against efe6b3b. The tile's power budget is missed by 0.016 and
+  0.015 mW (`kgre_tile*:goals:power_mw` in signoff/pending) and 72 of the tile's inputs load
+  more than release 1.1's. The hub branch's delay is fixed at two cells (review row C2; in S8
+  the top's registers and the tiles' registers meet within the flat timing's slack), review
+  rows C3 and C9 are open, the long bus nets have no layer assignment and the bus stages of
+  rows 3 and 4 no placement by column.
 - `kgre_tile*:mutants`, a `tool:` row: 24 of 30 caught in the draw over all modules (bar 26)
   at both grades. The sign-off command gives each proof 20 s of processor time whatever
   `patience` says (M5: the command lines of a run with `patience = 30` and of one without it
@@ -190,7 +203,10 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
   survivors stood at both grades, and which survivors' proofs left empty logs changed between
   the two grades' runs (9 and 18 at 943 ps; 5, 10 and 25 at 909 ps), while the others stopped
   undecided at the prover's bound of eight timeframes or, for 18 at 909 ps, found its
-  difference. While the row
+  difference. M6 and S7 tried it once more on release 1.2: all 54 proofs still under the same
+  limit, and each survivor's proof ended within a second at that bound of eight timeframes,
+  undecided, but 18's, which found its difference; so the command's bounded proof, not its
+  time limit, leaves 5, 8, 9, 10 and 25. While the row
   stands, the tile's runs say SIGNOFF OPEN, its release runs SIGNOFF FAIL, and the top's
   `levels` check is open, under the release bars failed, at both grades.
 - DRC covers only the drawn windows: the top's three draws of 423 windows (how many they
@@ -205,6 +221,10 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
   top's report and the clock tree figures). Both were seen to fail on bad inputs in scratch
   builds (the read-back at 909 ps with a period of 700 ps).
 - The survivor proofs' wall time is not a hard bound (survivor 9 took 680 s against 600 s).
+- The own clock-tree check's highest slew on a net that it follows from the clock is 163.0 ps
+  at SS in S8, at `rebuffer5447/A`, a repeater on a net that an OR3 drives (release 1.1: 66.0
+  ps). The check sets no limit there and the sign-off's clock check passes; why it follows that
+  net was not looked into.
 - The column bus registers stand far from some of their columns (tiles in rows 3 and 4 are fed
   over 200 to 280 um with up to 13 buffers). Their paths keep over 100 ps at 909 ps, so the
   placement was left as it is.
