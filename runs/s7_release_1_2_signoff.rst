@@ -154,14 +154,14 @@ Group phase
 -----------
 
 The top's power over the group phase alone (``signoff/kgre_top_group.toml`` and
-``kgre_top_1g10_group.toml``, power check only, each into a folder of its own) was measured on
-S7's layouts with S7's tile runs; the repair of S8 adds three buffers at stream inputs and
-changes no other cell. The top's own cells are from ``scripts/power_groups.py``:
+``kgre_top_1g10_group.toml``, power check only, each into a folder of its own) on S8's
+layouts, with S8's tile runs. The top's own cells are from ``scripts/power_groups.py``, whose
+groups add up to each run's figure:
 
 =================================== ========================= =========================
 Group phase                         1.06 GHz (943 ps)         1.10 GHz (909 ps)
 =================================== ========================= =========================
-Window (ns)                         63,949.8 to 73,850.8      the grade's own (9,544 ns)
+Window (ns)                         63,949.8 to 73,850.8      61,652.3 to 71,196.3
 Block                               140.79 mW                 145.56 mW
 Tiles (16 x the tile's own run)     102.50 mW                 106.32 mW
 SRAMs (Liberty view and 2 mW each)  30.26 mW                  30.92 mW
@@ -171,9 +171,10 @@ Release 1.1 (W1): block, own cells  147.95 mW, 10.04 mW       not measured
 
 In the group phase the top's own cells are led by the logic (1.70 mW), the leaf buffers of
 the core clock's register tree (1.43 mW), the rebuffers (1.41 mW), the dispatch registers
-(1.35 mW) and the structure's trunk buffers (0.71 mW) at 943 ps. The first 943 ps run counted
-each tile at 6.645 mW, as S7's top did, and its groups added up 3.82 mW below its figure; it
-was run again once the configuration named the tile's report.
+(1.35 mW) and the structure's trunk buffers (0.71 mW) at 943 ps. A first 943 ps run on S7's
+layouts counted each tile at 6.645 mW, as S7's top did, and its groups added up 3.82 mW below
+its figure; on S7's layouts, with the tile's report named, the same run gave the same 140.79 mW
+as on S8's.
 
 The tile's mutant row
 ---------------------
