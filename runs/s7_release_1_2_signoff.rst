@@ -127,7 +127,9 @@ What the recovery cost
   clock-tree check's highest slew on a net that it follows from the clock, 163.0 ps at SS, is at
   ``rebuffer5447/A``, a repeater on a net that an OR3 drives; it has no limit there, and the
   sign-off's clock check (31.5 ps at the clock pins) passes. Release 1.1's figure was 66.0 ps.
-  Why the check follows that net was not looked into.
+  The check's walk passes through every cell that is not a register or macro, not only the
+  buffers, inverters, clock gates and muxes that its comment names, so it follows a clock into
+  data nets where one reaches a logic input; which one was not looked into.
 - IR drop fell at both levels (the top's worst rail 0.731% against 0.747%).
 - Routing: the top has 3% less wire and 18,972 fewer placed cells, the tile 0.6% more wire.
 - The tile's inputs: 72 pins load more than in release 1.1 (below).

@@ -223,8 +223,10 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - The survivor proofs' wall time is not a hard bound (survivor 9 took 680 s against 600 s).
 - The own clock-tree check's highest slew on a net that it follows from the clock is 163.0 ps
   at SS in S8, at `rebuffer5447/A`, a repeater on a net that an OR3 drives (release 1.1: 66.0
-  ps). The check sets no limit there and the sign-off's clock check passes; why it follows that
-  net was not looked into.
+  ps). The check's walk from the clock sources passes through every cell that is not a register
+  or macro, where its comment says buffers, inverters, clock gates and muxes, so a clock that
+  reaches a logic input leads it into data nets; which clock input that is was not looked
+  into. The figure has no limit and the sign-off's clock check passes.
 - The column bus registers stand far from some of their columns (tiles in rows 3 and 4 are fed
   over 200 to 280 um with up to 13 buffers). Their paths keep over 100 ps at 909 ps, so the
   placement was left as it is.
