@@ -284,8 +284,9 @@ After R1:
        goals again; the own checks at both grades; the group phase
      - Tiles SIGNOFF OPEN (mutants, power goal); tops: every check run passes but ``levels``,
        open on the tile; block 140.21 / 144.96 mW, own cells 7.662 / 7.943 mW, setup +87.8 /
-       +53.8 ps, hold +8.2 ps; 19 own checks pass; group phase 140.79 / 145.56 mW. DRC,
-       mutants and gate-level runs of the top not run
+       +53.8 ps, hold +8.2 ps; 19 own checks pass; group phase 140.79 / 145.56 mW; the top's
+       gate-level runs afterwards, alone: 24 of 24 at both grades. The top's DRC and mutants
+       not run
 
 Benches and mutants:
 

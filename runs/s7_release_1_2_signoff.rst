@@ -112,8 +112,8 @@ Tile sign-off time, 943 / 909 ps (S7)       reported                1,090 / 1,22
 The top's own cells are its figure less its 16 tiles and six SRAMs (``make check-power``,
 which reconciles them with the sign-off's macro power). The insertion and skew figures are the
 own clock-tree checks' (``clock-tree-top``, ``clock-tree-tile``), the read-back's the own check
-``read-views``, at both grades. The top's DRC, mutants and gate-level runs were not run on
-release 1.2's top (below).
+``read-views``, at both grades. The top's DRC and mutants were not run on release 1.2's top,
+and its gate-level runs only after S8 (below).
 
 What the recovery cost
 ----------------------
@@ -195,4 +195,10 @@ Not run
   1.2's top has no DRC result yet; a draw with seed 5 (D6) began beside S7 on S7's top and was
   stopped with it. The release run and a second draw on release 1.2's final top are still to
   be made.
-- The top's gate-level runs and mutants on release 1.2's netlist (S7's were stopped unfinished).
+- The top's mutants (S7's were stopped unfinished). They read only the RTL and the bench, both
+  unchanged since release 1.1, whose runs caught 26 of 30 and 19 of 20.
+
+After the own checks, the top's gate-level runs ran alone at both grades on S8's layouts
+(``signoff run signoff/kgre_top.toml --only gatesim -j 4`` and the same for
+``kgre_top_1g10.toml``, each into a folder of its own, side by side): ``PASS gatesim 24 of 24
+items passed`` at both, in 2,343 and 2,357 s.

@@ -49,8 +49,8 @@ layouts are those of commit 392b73f, whose repair stage on the routed wires also
 the input buffers that the timing repair had taken from three stream ports. Runs S7 and S8
 ([runs/s7_release_1_2_signoff.rst](runs/s7_release_1_2_signoff.rst)) built them afresh with
 eight threads, ran every sign-off check on the tile at both grades, every check on the top at
-both grades but its DRC, gate-level runs and mutants, and the own checks, and recorded the
-figures in `runs/signoff.csv`:
+both grades but its DRC and mutants (its gate-level runs passed in runs of their own), and
+the own checks, and recorded the figures in `runs/signoff.csv`:
 
 | Figure | Budget or bar, 943 / 909 ps | Release 1.1 (V2) | Release 1.2 (S7, S8) |
 |---|---|---|---|
@@ -70,8 +70,9 @@ figures in `runs/signoff.csv`:
 Release 1.2 is not yet released and nothing of it is signed off. What stands between its
 layouts and the release:
 - The release run at one commit from a clean checkout, and a second DRC draw of the top. S7's
-  top runs were stopped before their DRC ended and S8 left DRC, the top's mutants and its
-  gate-level runs out, so release 1.2's top has no DRC result yet.
+  top runs were stopped before their DRC ended and S8 left DRC and the top's mutants out, so
+  release 1.2's top has no DRC result yet. Its gate-level runs passed at both grades after S8
+  (24 of 24 items each).
 - The tile's power budget, missed at both grades after three attempts (W2: the clock tree and
   hold repair; synthesis weighing power at the heaviest weight within the starting
   utilization; scan chains ordered by clock branch, T17, which cost 0.076 mW). It stands in
@@ -184,7 +185,7 @@ Closed:
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - Release 1.2 is not released (see its section above): the release run, the top's DRC on
   release 1.2's layouts (twice, the release run's draw and one more seed), the top's mutants
-  and gate-level runs on them, and the hand-off views, integration notes and release record
+  on them, and the hand-off views, integration notes and release record
   with the configurations' diff against efe6b3b. The tile's power budget is missed by 0.016 and
   0.015 mW (`kgre_tile*:goals:power_mw` in signoff/pending) and 72 of the tile's inputs load
   more than release 1.1's. The hub branch's delay is fixed at two cells (review row C2; in S8
