@@ -262,10 +262,10 @@ After R1:
      - Own cells 9.122 to 7.599 (K1), 7.982 (K3) and 7.866 mW (K4) at 943 ps; every item of
        the timing checks run passes; K3 met every power budget at both grades
    * - C4
-     - fc8da4d (as 3fb397a on 83fd334), 324f2b3, 67fbea4, c5d750d, c8b2c11
+     - fc8da4d (as 3fb397a on 83fd334), 324f2b3, 67fbea4, c5d750d, c8b2c11, 98467e3
      - ``.ci/run`` in fresh clones with an empty home, after the CI schedule's change
-     - 780 s, 458 s, 561 s, 534 s and 437 s (c8b2c11, beside two gate-level sign-off runs), 11 of
-       11 steps pass; runs in between failed the placed top's
+     - 780 s, 458 s, 561 s, 534 s, 437 s (c8b2c11, beside two gate-level sign-off runs) and
+       418 s (98467e3), 11 of 11 steps pass; runs in between failed the placed top's
        floorplan check on scan enables behind clock inverter cells, which the check then
        learned to follow (a2f5de8), and the tile's utilization at synthesis's heavier weight
    * - S7
