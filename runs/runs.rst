@@ -251,10 +251,11 @@ After R1:
        clock tree 0.91 mW, 0.50 of it ungated; flow and sign-off hold within 4.4 ps near the
        margin; group phase 147.95 mW, own cells 10.04 mW
    * - W2
-     - 6bacbb3 to 58634d7
-     - Sixteen tile trials, each to GDS and a power-only run at 943 ps
+     - 6bacbb3 to 58634d7; T17 on 0cc6579 with an uncommitted stitching script
+     - Seventeen tile trials, each to GDS and a power-only run at 943 ps
      - 6.733 to 6.406 mW on main (T16); 6.298 mW with synthesis's heavier weight (T10) broke
-       the starting utilization (60.6%); eight trials rejected with their figures
+       the starting utilization (60.6%); nine trials rejected with their figures, the last T17
+       (scan chains by clock branch, 6.482 mW)
    * - W3
      - 34d5345 to 674bb40
      - Top trials and the candidates K1 to K4, each to GDS and power-only runs; K1, K3 and K4

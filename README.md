@@ -79,8 +79,9 @@ layouts and the release:
   `signoff/pending` at 6.406 and 6.645 mW; the tile's runs say SIGNOFF OPEN on it and on the
   mutant row.
 - The tile's inputs: 72 of them load more than in release 1.1 (506.5 fF together against
-  486.5 fF); at the workload's toggles that moves 0.002 mW a tile into the top's own cells,
-  which count it (S7 record, "The tile's pins").
+  486.5 fF; `kgre_tile_view_input_caps` in `signoff/pending`); at the workload's toggles that
+  moves 0.002 mW a tile into the top's own cells, which count it (S7 record, "The tile's
+  pins").
 - The hand-off views and the integration notes are still release 1.1's; the views of S8's build
   are not committed.
 
@@ -222,6 +223,9 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
   top's report and the clock tree figures). Both were seen to fail on bad inputs in scratch
   builds (the read-back at 909 ps with a period of 700 ps).
 - The survivor proofs' wall time is not a hard bound (survivor 9 took 680 s against 600 s).
+- The port buffers of three stream inputs are put back on the routed wires
+  (`flow/eco_repair.tcl`), not kept from the timing repair after the clock tree that removes
+  them; keeping them there would change the whole top layout, so it waits for a later layout.
 - The own clock-tree check's highest slew on a net that it follows from the clock is 163.0 ps
   at SS in S8, at `rebuffer5447/A`, a repeater on a net that an OR3 drives (release 1.1: 66.0
   ps). The check's walk from the clock sources passes through every cell that is not a register
