@@ -93,10 +93,13 @@ order is free, every outcome listed is correct and a test must accept each of th
        core gets them again through the crossing.
    * - A fabric reset in mid-traffic
      - ``ahb_hreadyout`` is low from the first synchronized reset cycle until two cycles after
-       ``fab_rst_n`` rises. The registers return to their reset values and the error flags
-       are cleared. Work in the core goes on. A configuration transfer in flight completes
-       with its held data, and the reset values follow in the next transfer, so a build that
-       starts during this time uses either the old or the reset values, never a mix.
+       ``fab_rst_n`` rises. A transfer whose data phase is open in the first synchronized
+       reset cycle waits out the reset and completes in the second fab_clk cycle after
+       release: a read returns zero and a write is not applied. The registers return to their
+       reset values and the error flags are cleared. Work in the core goes on. A
+       configuration transfer in flight completes with its held data, and the reset values
+       follow in the next transfer, so a build that starts during this time uses either the
+       old or the reset values, never a mix.
    * - Both resets together
      - Each acts as above. The core uses the register reset values after both have ended.
    * - An AHB-Lite transfer in the first cycle after a fabric reset ends

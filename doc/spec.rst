@@ -165,7 +165,7 @@ ahb_hwrite        1     in     South       Write
 ahb_hsize         3     in     South       Transfer size
 ahb_hwdata        32    in     South       Write data
 ahb_hready        1     in     South       Bus ready
-ahb_hreadyout     1     out    South       Slave ready (registered)
+ahb_hreadyout     1     out    South       Slave ready (flop, low in reset)
 ahb_hrdata        32    out    South       Read data (registered)
 ahb_hresp         1     out    South       Response, always OKAY (0)
 scan_en           1     in     South       Scan enable
@@ -174,9 +174,11 @@ scan_in           17    in     South       Scan chain inputs
 scan_out          17    out    South       Scan chain outputs
 ================= ===== ====== =========== ===================================================
 
-Every output is driven from a flop, except ``chan_tready``, which is its flop ANDed with the
-synchronized core reset so that it is low in the first reset cycle and high in the first
-cycle after it, and ``ahb_hresp``, which is tied low. In the RTL the scan outputs are tied low and the scan
+Every output is driven from a flop except three. ``chan_tready`` and ``ahb_hreadyout`` are
+each a flop ANDed with the synchronized reset of its domain, and both paths are timed within
+the port's budget: ``chan_tready`` is low in the first core reset cycle and high in the first
+cycle after it, and ``ahb_hreadyout`` is low in the first fabric reset cycle and high from the
+second cycle after it. ``ahb_hresp`` is tied low. In the RTL the scan outputs are tied low and the scan
 inputs feed only the tiles' scan inputs, and the chains are stitched after placement. In
 functional mode a scan output has no defined value, since after stitching it follows the last
 flop of its chain.

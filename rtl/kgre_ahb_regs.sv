@@ -193,13 +193,19 @@ module kgre_ahb_regs #(
   end
 
   // Drive the response
+  // The ready flop is cleared in reset and masked by the synchronized reset itself, so that
+  // the port is low in every reset cycle and in the first cycle after release.
+  logic response_ready;
+
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
-      ahb_hreadyout <= 1'b0;
+      response_ready <= 1'b0;
     end else begin
-      ahb_hreadyout <= 1'b1;
+      response_ready <= 1'b1;
     end
   end
+
+  assign ahb_hreadyout = response_ready & ~fab_rst;
 
   assign ahb_hresp = 1'b0;
 
