@@ -175,10 +175,12 @@ Reset               ``core_rst_n`` and ``fab_rst_n``, each into its own reset sy
 =================== =============================================================================
 
 Across them you may not assume a fixed latency or a cycle relation. A register write reaches
-the core after a handshake of about 9 fab_clk cycles, while STATUS.CFG_BUSY is set. A NOISE or
-SCALE write acts at the next build, and which groups near a RATE_CAP write get the new cap is
-free. STATUS, ERROR and RESULT_COUNT reach the fabric a few fab_clk cycles after the event,
-and RESULT_COUNT may lag the result stream by as much.
+the core within 8 fab_clk and 12 core_clk cycles of the end of its data phase (1 and 4 when no
+transfer is in progress), while STATUS.CFG_BUSY is set. A NOISE or SCALE write acts at the next
+build, and which groups near a RATE_CAP write get the new cap is free. ERROR and RESULT_COUNT
+show a core event within 3 fab_clk cycles of the core_clk edge that records it, and STATUS
+within 1 core_clk and 3 fab_clk cycles, so RESULT_COUNT lags the result stream by at most 3
+fab_clk cycles. The specification, section "Configuration crossing", derives these bounds.
 
 Resets
 ------

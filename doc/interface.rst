@@ -29,9 +29,12 @@ Result (out)       One beat a group, in the order in which the groups were accep
 Normal operation
 ----------------
 
-After both resets you load a subband on the channel stream. The build starts in the cycle
-after the ``chan_tlast`` (there are no groups yet) and takes about 66,600 core cycles.
-STATUS.BUILD_BUSY is set during the build and STATUS.GRAM_VALID after it. The group stream
+After both resets you load a subband on the channel stream. With no groups to gather first,
+the build starts two cycles after the edge that accepts the ``chan_tlast``, reads the channel
+store for 66,560 cycles (2,080 pairs of users, eight beam groups a pair, four cycles a group),
+and writes and validates the last pair 14 cycles later, so ``grp_tready`` rises 66,576 core
+cycles after that edge. STATUS.BUILD_BUSY is set during the build and STATUS.GRAM_VALID after
+it. The group stream
 is then ready, and every accepted group returns one result. With ``res_tready`` held high the
 block sustains one group every ``288 / NUM_TILES`` cycles, and the latency of one group from
 its beat to its result is about 300 cycles.
@@ -59,8 +62,8 @@ order is free, every outcome listed is correct and a test must accept each of th
    * - A ``chan_tlast`` on a beat other than the 512th, or a 512th beat without it
      - The subband is discarded, ERROR.CHAN_FRAME is set, the Gram stays as it was and in
        use, and ``chan_tready`` stays high. After a missing ``chan_tlast`` every beat up to
-       and including the next ``chan_tlast`` is discarded. The next beat is beat 0 of a new
-       subband.
+       and including the next ``chan_tlast`` is discarded, and that ``chan_tlast`` sets no
+       flag. The next beat is beat 0 of a new subband.
    * - A write to SCALE or NOISE during a build
      - The build goes on with the values it sampled at its start. The new value is used by
        the next build.
@@ -70,7 +73,8 @@ order is free, every outcome listed is correct and a test must accept each of th
    * - A write to RATE_CAP while groups flow
      - Each group uses the cap that was in the core when its gather started. Groups already
        gathered keep the old cap. Which groups near the write get the new cap depends on the
-       crossing's latency (a few fab_clk cycles), so that order is free.
+       crossing's latency (up to 8 fab_clk and 12 core_clk cycles after the write's data
+       phase), so that order is free.
    * - A write to CTRL.GRP_EN = 0
      - ``grp_tready`` drops once the write reaches the core. Groups already accepted are
        evaluated and returned.
@@ -89,8 +93,9 @@ order is free, every outcome listed is correct and a test must accept each of th
        first synchronized reset cycle and ``grp_tready`` and ``res_tvalid`` from the second,
        and ``chan_tready`` rises in the first cycle after the synchronized reset ends. The Gram is invalid, so ``grp_tready`` stays low until
        you load a subband and its build ends. A channel beat offered in the first cycle
-       after the reset ends is beat 0. The AHB-Lite registers keep their values, and the
-       core gets them again through the crossing.
+       after the reset ends is beat 0. A result beat that moves in the first reset cycle is
+       a valid result. The AHB-Lite registers keep their values, and the core gets them
+       again through the crossing.
    * - A fabric reset in mid-traffic
      - ``ahb_hreadyout`` is low from the first synchronized reset cycle until two cycles after
        ``fab_rst_n`` rises. A transfer whose data phase is open in the first synchronized

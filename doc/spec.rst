@@ -68,8 +68,11 @@ The core never needs to see a fabric reset.
 
 A core reset alone leaves the AHB-Lite registers as they are. When the core leaves reset it
 holds the reset values of the configuration registers until the fabric side, which sees the
-core reset through a synchronized flag, sends the current register values again. The Gram is
-invalid after every core reset, so you must load a subband before groups are accepted.
+core reset through a synchronized flag, sends the current register values again. A build
+whose ``chan_tlast`` is accepted before the registers have been sent again uses their reset
+values, so after a core reset wait for STATUS.CFG_BUSY to clear before you send the
+``chan_tlast``. The Gram is invalid after every core reset, so you must load a subband before
+groups are accepted.
 
 A fabric reset alone returns the AHB-Lite registers to their reset values and clears the
 error flags. The new values reach the core through the configuration transfer, while work
@@ -81,7 +84,9 @@ are low from the first synchronized reset cycle. ``grp_tready`` and ``res_tvalid
 flops and are low from the second, and a group accepted in the first reset cycle is dropped
 with every other group in the block.
 ``chan_tready`` is high again in the first cycle after the core reset is released, and
-``ahb_hreadyout`` one fab_clk cycle after the fabric reset is released.
+``ahb_hreadyout`` one fab_clk cycle after the fabric reset is released. This departs from
+AHB-Lite, which keeps HREADYOUT high in reset, so that no transfer is taken while the slave is
+in reset. A bus whose HREADY follows this slave waits for those cycles.
 
 Speed grades
 ------------
@@ -227,7 +232,8 @@ A subband is complete when exactly 512 beats have been accepted and ``chan_tlast
 512th. The beat count restarts after every ``chan_tlast`` and at every core reset. A
 ``chan_tlast`` on any other beat, or a 512th beat without it, discards the subband and sets
 ``ERROR.CHAN_FRAME``. Beats after a missing ``chan_tlast`` are discarded up to and including
-the next ``chan_tlast``, and the count then restarts. A discarded subband starts no build,
+the next ``chan_tlast``, and the count then restarts. The ``chan_tlast`` that ends a discard
+sets no flag. A discarded subband starts no build,
 leaves the Gram and the Gram-valid flag as they are, and leaves ``chan_tready`` high, so the
 next subband is accepted from beat 0.
 
@@ -411,9 +417,13 @@ Offset   Name         Access Reset        Fields
 0x020    TILES        RO     NUM_TILES    Number of tiles
 ======== ============ ====== ============ ===================================================
 
+Bits outside a register's fields read as zero and ignore writes.
+
 The noise floor of 64 bounds ``R`` and ``|W|`` below ``2^-3``, ``T`` below 23 and ``Q``
-below ``2^-6``, which fixes their formats. The ceiling of 16,384 keeps a diagonal from
-saturating on the noise alone.
+below ``2^-6``, which fixes their formats, while no Gram entry saturates. A saturated Gram can
+be indefinite, and then ``T`` and ``W`` saturate and the sum rate is the model's, not the MMSE
+rate, so choose SCALE to keep every entry from saturating. The ceiling of 16,384 keeps a
+diagonal from saturating on the noise alone.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -435,9 +445,19 @@ The held registers change only between transfers, so every word that the core ca
 been stable for at least two core_clk cycles. A transfer becomes pending after any word
 write to CTRL, SCALE, NOISE, RATE_CAP or ERROR (a write of zero to ERROR included), after a
 fabric reset, and while the core is in reset. A write made during a transfer is carried by
-the next one. A transfer takes about 9 fab_clk cycles at the nominal clocks, and
-STATUS.CFG_BUSY is set while one is pending or in progress, or while the fabric side sees the
-core in reset.
+the next one. STATUS.CFG_BUSY is set while a transfer is pending or in progress, or while the
+fabric side sees the core in reset.
+
+Each phase passes a two-flop synchronizer, which shows a change after at most three edges of
+the receiving clock, and each side answers at its next edge. A transfer therefore takes at most
+7 fab_clk and 8 core_clk cycles from the edge that raises the request to the edge at which the
+fabric side sees the acknowledge low, and the core captures the word within 4 core_clk cycles
+of the request. A write raises the request one fab_clk cycle after the edge that ends its data
+phase if no transfer is in progress, and otherwise after the transfer in progress, which may
+have started at that edge. So a write reaches the core within 1 fab_clk and 4 core_clk cycles
+of the end of its data phase when the handshake is idle and within 8 fab_clk and 12 core_clk
+cycles in any case, and STATUS.CFG_BUSY then clears within 8 fab_clk and 8 core_clk cycles, or
+15 fab_clk and 16 core_clk cycles, unless another write or a reset follows.
 
 A fabric reset returns the registers to their reset values, makes a transfer pending and
 sets every bit of the clear mask. It does not touch the request or the acknowledge, so a
@@ -454,14 +474,18 @@ cycle after a fabric reset.
 
 A NOISE write is clamped as an unsigned 32-bit value, so 0x10000 reads back as 16,384.
 Reads of any size return the whole word, and a read in the data phase of a write returns the
-written value. ``ahb_hreadyout`` is low from the first fabric reset cycle and rises one
+value that the write leaves in the register (for NOISE, the clamped value). ``ahb_hreadyout`` is low from the first fabric reset cycle and rises one
 fab_clk cycle after release, and a transfer whose address phase is in that cycle is
 accepted.
 
 The error flags are kept in the core domain. ERROR shows them through synchronizers, so a
-flag set by an event reads as set a few fab_clk cycles later, and a write of one clears it
-once the transfer reaches the core. An event in the same cycle as its clear sets the flag.
-RESULT_COUNT is kept in the core as a Gray count and crosses through synchronizers.
+flag reads as set in every read whose address phase ends 3 fab_clk cycles or more after the
+core_clk edge that sets it, and a write of one clears it once the transfer reaches the core.
+An event in the same cycle as its clear sets the flag. RESULT_COUNT is kept in the core as a
+Gray count and crosses through synchronizers, so it counts a result 3 fab_clk cycles after the
+core_clk edge at which the result's beat moves, at the latest. STATUS.GRAM_VALID and
+STATUS.BUILD_BUSY pass a core flop before their synchronizers and follow the core within
+1 core_clk and 3 fab_clk cycles.
 
 Floorplan
 ---------
