@@ -1,13 +1,12 @@
-# Evaluator tile, scan shift
+# Evaluator tile, scan shift and capture at the tester's rate
+# scan_en and test_mode are left free, so that shift paths, capture paths and
+# the two controls themselves (scan_en to every scan flop, test_mode to every
+# clock gate) are timed at the tester's rate.
 
 # Core clock at the tester's rate
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
-
-# Shift with every clock gate open
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -26,8 +25,8 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-# Every data input and output
-set tile_inputs [get_ports {core_rst in_valid in_head in_data[*] res_ack scan_in[*]}]
+# Every data input, the scan controls, and every output
+set tile_inputs [get_ports {core_rst in_valid in_head in_data[*] res_ack scan_in[*] scan_en test_mode}]
 set_input_delay {*}$core_outside -max 3500 $tile_inputs
 set_input_delay {*}$core_outside -min 0 $tile_inputs
 set tile_outputs [get_ports {in_credit res_toggle res_tag[*] res_rate[*] res_clamp scan_out[*]}]

@@ -100,8 +100,8 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[16]}]
 # Scan controls are left free here, so that layout buffers scan_en and repairs
 # hold on the shift paths at the functional clock. They change only between
 # shift and capture, several tester cycles apart, so they get no outside budget
-# and two core cycles to cross the die into the tiles; the shift constraints
-# time them at the tester's rate.
+# and two core cycles to cross the die into the tiles. The shift constraints,
+# which leave them free too, time them at the tester's rate with its 3 ns.
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max 0 $scan_controls
 set_input_delay {*}$core_outside -min 0 $scan_controls

@@ -1,4 +1,7 @@
-# Kenema-GRE top, scan shift
+# Kenema-GRE top, scan shift and capture at the tester's rate
+# scan_en and test_mode are left free, so that shift paths, capture paths and
+# the two controls themselves (scan_en to every scan flop, test_mode to every
+# clock gate) are timed at the tester's rate.
 
 # Core clock at the tester's rate
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -9,10 +12,6 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 28 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
-
-# Shift with every clock gate open
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -70,3 +69,20 @@ set_input_delay {*}$fab_outside -min 0 $fab_inputs
 set fab_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp scan_out[16]}]
 set_output_delay {*}$fab_outside -max 3000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
+
+# Scan controls: the tester's 3 ns at the registers of each clock
+# scan_en and test_mode reach the registers and clock gates of both clocks, so
+# each clock's registers are held from that clock's own mean arrival, which the
+# hold checks of each clock use.
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 3000 $scan_controls
+set_input_delay {*}$core_outside -min 0 $scan_controls
+set_input_delay {*}$fab_outside -max 3000 -add_delay $scan_controls
+set_input_delay {*}$fab_outside -min 0 -add_delay $scan_controls
+
+# The tester changes the scan controls in relation to both clocks, so their
+# setup is bounded by the tester's period from the 3 ns outside, in place of
+# the crossing bounds between the clocks above. The crossing's own hold checks
+# stay off, and each clock keeps the hold check from its own arrival.
+set_max_delay 10000 -ignore_clock_latency -from $scan_controls -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from $scan_controls -to [get_clocks fab_clk]

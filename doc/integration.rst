@@ -250,9 +250,15 @@ point above, with a minimum of 0 ps outside in every case.
      - own clock
      - one period of the clock, no hold check
      - as in functional mode
+   * - ``scan_en`` and ``test_mode``
+     - core_clk and fab_clk
+     - none: held low
+     - 3 ns at the registers of each clock
 
 The scan budgets in the functional mode are the core chains' 100 ps, because no scan output is
-read there. ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not read, and ``ahb_hresp`` is tied
+read there. ``scan_en`` reaches every scan flop and ``test_mode`` every clock gate, in both
+clock domains, so in scan mode each clock's registers take the 3 ns from that clock's own
+balance point. ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not read, and ``ahb_hresp`` is tied
 low.
 
 The pins are 0.024 x 0.084 um shapes at the die edge, on the kit's tracks.

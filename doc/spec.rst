@@ -36,9 +36,10 @@ core_clk     943 ps    Everything except the AHB-Lite slave, at SS 0.63 V 100 C
 fab_clk      2.5 ns    AHB-Lite slave and its side of the crossings, asynchronous to core_clk
 ============ ========= ======================================================================
 
-The functional mode ``func`` runs both clocks at speed. The scan shift mode ``shift`` runs
-both clocks at 10 ns with ``scan_en`` and ``test_mode`` high. Setup uncertainty is 28 ps and
-hold uncertainty 8 ps in both modes.
+The functional mode ``func`` runs both clocks at speed with ``scan_en`` and ``test_mode``
+low. The scan mode ``shift`` runs both clocks at 10 ns and leaves ``scan_en`` and
+``test_mode`` free, so that it times the shift paths, the capture paths and both controls at
+the tester's rate. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
 
 Every flop has a synchronous reset. ``core_rst_n`` and ``fab_rst_n`` are active low and may
 change at any time. Each passes a two-stage reset synchronizer of its own clock, so the
