@@ -63,6 +63,13 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n", "u_cdc.core_running"]
 reason = "the two reset ports enter their own reset synchronizers, and the core's running flag enters the fabric's synchronizer of the core reset"
 
+# test_mode in the shift mode, where it is left free so that it is timed
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["shift"]
+reason = "test_mode is set before a scan test and held through it, so it is static at the clock gates of both clocks; the shift constraints bound its setup by the tester's period and hold it from each clock's arrival"
+
 # The tiles' constant sum rate bit
 [[crossing]]
 scheme = "static"
