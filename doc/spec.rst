@@ -24,7 +24,8 @@ Name            Contents
 
 ``NUM_TILES`` is the size parameter of ``kgre_top``. The design is planned at 16, and 12 to
 16 are accepted. At ``NUM_TILES`` tiles the block sustains one group every ``288 /
-NUM_TILES`` cycles.
+NUM_TILES`` cycles while the groups' gathers read within that time (section "Group stream and
+dispatch").
 
 Clocks, modes and resets
 ------------------------
@@ -287,8 +288,15 @@ read, and for equal classes the row of the user with the higher index. The entry
 row ``r`` for column user ``c`` is ``G[r][c]`` in word (``r``, ``c mod 16``), lane ``c / 16``.
 Where that row belongs to ``u_b``, the entry is conjugated, which is exact. Reads of the same
 word are merged, and each bank reads one word a cycle. The model searches every multiset of
-eight classes with at most four users in a class (477,258 of them), and the worst gather
-takes 16 cycles. The limit is 18.
+eight classes with at most four users in a class (477,258 of them), and the busiest bank of
+the worst group reads 16 words. The limit is 18. The read stage also gives at most four
+entries a cycle a capture port, and an entry served beyond them is read again, so a group's
+read time is at least 8 cycles, one for each diagonal, and can exceed its busiest bank's
+words. The read time that ``model/gather_read_time.py`` counts, cycle by cycle as the
+dispatcher reads, is 8 to 14 cycles for the workload's groups and 19 for groups such as users
+8, 56, 39, 60, 40, 59, 25 and 24, the most that its search found (run G2). The reads of
+successive groups do not overlap, so a stream of such groups is gathered at one group every 19
+cycles, slower than the 18 cycles that ``288 / NUM_TILES`` asks at 16 tiles.
 
 A group whose eight indices are not all different is evaluated as given, and sets
 ``ERROR.REPEATED_USER``. The entry of a repeated pair equals the stored diagonal, noise
