@@ -91,7 +91,8 @@ not yet recorded here.
      - Serious
      - The copy rule depends on the classes alone, and the model searches all 477,258 class
        multisets.
-     - Gather search script in CI, which fails above 18 cycles
+     - Gather search script in CI, which fails above 18 cycles of one bank's words; the read
+       time, which the four capture ports lengthen, reaches 19 cycles for some groups (run G2)
    * - R11
      - The first die estimate cannot hold the slot grid.
      - Serious
@@ -174,8 +175,8 @@ The plan for release 1.2, a power recovery at both speed grades with designed cl
 structures, was read against the requirements and release 1.1's layouts by a reviewer who had
 no part in it (rows P1 to P5). The top's core clock structure (doc/spec.rst, Core clock
 structure) was then read in its first version by another reviewer who had no part in it
-(rows C1 to C11). "Planned" means that the release run of release 1.2 covers the row and
-has not yet been made.
+(rows C1 to C11). Run S9 signed off the current layouts, release 1.2's tile with the top built
+again for the fabric-ready mend, and no release run has been made of either.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +197,7 @@ has not yet been made.
        budget is the sum.
      - ``make check-power`` at both grades, which fails on release 1.1's own reports
        (9.122 mW against 8.2, 9.454 mW against 8.5, W1) and passes on release 1.2's in S8
-       (7.662 and 7.943 mW); the release run (planned)
+       (7.662 and 7.943 mW) and on the current top in S9 (7.893 and 8.182 mW)
    * - P2
      - The top's power window is the whole workload run, 85% of it the Gram build while the
        tiles wait, so the repeaters on the gather and result paths count at a fraction of
@@ -205,7 +206,7 @@ has not yet been made.
      - The budget keeps release 1.1's window. Release 1.1 and 1.2 are also measured over the
        group phase alone (configurations ``kgre_top_group`` and ``kgre_top_1g10_group``).
      - W1 (release 1.1: 147.95 mW, own cells 10.04 mW, repeaters first); S8 on release
-       1.2's layouts (140.79 and 145.56 mW, own cells 8.03 and 8.33 mW)
+       1.2's layouts (140.79 and 145.56 mW, own cells 8.03 and 8.33 mW); not run on S9's top
    * - P3
      - The tile's power check leaves out the net that its clock port drives, so a trunk
        driven straight from the port would be saved on paper only.
@@ -223,7 +224,7 @@ has not yet been made.
        branch is shared by a stage and its tile.
      - Run W3: the top's registers 202 ps after the tile clock pins; S8: flat timing passes at
        both grades (+54.1 and +20.1 ps setup, +8.2 ps hold at FF), port-register skew 17.5 ps;
-       the release run (planned)
+       S9: the same setup, +8.9 ps hold at FF, port-register skew 26.3 ps
    * - P5
      - The sign-off's ``record`` check holds figures within 2% of release 1.1's, so a drop
        of 4 to 5% in power fails the release run, and once recorded again nothing shows that
@@ -231,8 +232,8 @@ has not yet been made.
      - Moderate
      - Release 1.2's figures are recorded before the release commit, and the release record
        shows that the four configurations differ from release 1.1's only by the goals.
-     - S7 and S8 recorded release 1.2's figures (runs/signoff.csv); the release record
-       (planned)
+     - S7 and S8 recorded release 1.2's figures and S9 the current layouts' (runs/signoff.csv);
+       no release record
    * - C1
      - The register tree still spans the die, since the bus stages and part of the dispatch
        and collection registers stand in the channels, so the tree builder keeps most of its
@@ -251,14 +252,14 @@ has not yet been made.
        branch at both grades. Setting the delay by script from the tile's view stays open.
      - Run W3 (202 ps between tile pins and registers); S8: the tiles' clock pins at 192.2 to
        210.4 ps and the top's registers at 398.1 ps mean (SS), flat setup and hold pass at SS
-       and FF at both grades; the release run (planned)
+       and FF at both grades; S9: 190.8 to 210.6 ps and 418.7 ps, flat timing passes
    * - C3
      - The tile branch carries wire delay that does not speed up at FF while the hub delay is
        cells, so a balance at SS leaves the tiles late at FF; the north tile of column 3 has
        a branch of its own.
      - Moderate
      - Open. The north tile of column 3 arrives 13 ps after the others at SS (run W3).
-     - S8: hold at FF +8.2 ps in the flat timing at both grades; the release run (planned)
+     - S8: hold at FF +8.2 ps in the flat timing at both grades; S9: +8.9 ps
    * - C4
      - The clock tree stage prices clock wire on M5, so before routing the structure's legs
        look slower than they are and the repair after the tree adds hold buffers.
@@ -276,8 +277,8 @@ has not yet been made.
      - The clock's insertion moves, which changes the SoC's timing at the block's ports.
      - Moderate
      - The insertion per corner goes into the integration notes with release 1.2's views.
-     - ``make read-views`` at both grades in S8 (pass); the integration notes with release
-       1.2's views (planned)
+     - ``make read-views`` at both grades in S8 and S9 (pass); the integration notes with S9's
+       insertion at each corner
    * - C7
      - Positions were typed as constants in the first version.
      - Moderate
@@ -288,8 +289,8 @@ has not yet been made.
      - The fabric clock and scan shift were not covered.
      - Minor
      - The fabric clock stays with the tree builder; shift mode keeps the same tree.
-     - S8: hold in shift mode at FF +8.2 ps at the top, +8.4 ps in the tile; the release run
-       (planned)
+     - S8: hold in shift mode at FF +8.2 ps at the top, +8.4 ps in the tile; S9: +8.3 and
+       +8.4 ps, with scan_en and test_mode timed in the shift mode
    * - C9
      - Electromigration on the nets of the large drivers is not checked.
      - Minor

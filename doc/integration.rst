@@ -9,18 +9,27 @@ on an AHB-Lite fabric clock of 2.5 ns at either grade, and it is scanned at 100 
 ports, formats and registers are in the specification, and what is seen at the ports is in
 the interface description.
 
-This is release 1.1, commit efe6b3b, and it is not signed off: the tile's mutant bar is open
-(see the last section). Release 1.1 is one layout of each level, closed at 909 ps, which both
-grades share; only the constraints differ between them. A figure that depends on the core
-clock's period gives both grades, and every other figure, such as a clock insertion delay,
-holds for both. Release 1.0 (commit 50ced88, 1.06 GHz only) stays buildable, and its own notes
-are in that commit.
+These notes describe the layouts of commit 1bd8e89. The tile's layout is that of release 1.2,
+the power recovery whose budget the specification gives (section "Power budget"), byte for
+byte. The top is release 1.2's design with ``ahb_hreadyout`` driven by its flop ANDed with the
+synchronized fabric reset, so that it is low from the first synchronized fabric reset cycle.
+Its layout was built from synthesis, so no figure of release 1.2's own top applies to it.
+Release 1.2 has had no release run, and nothing of these layouts is signed off (see the last
+section). One layout of each level, closed at 909 ps, serves both grades, and only the
+constraints differ between them. A figure that depends on the core clock's period gives both
+grades, and every other figure, such as a clock insertion delay, holds for both. Releases 1.0
+(commit 50ced88, 1.06 GHz only) and 1.1 (commit efe6b3b) stay buildable, and their own notes
+are in those commits.
 
-Every figure below names the run that made it. Run V2 is the release run of release 1.1 (see
-the run record "V2: the release run of release 1.1"): one ``make signoff`` with the release
-bars from a clean checkout at efe6b3b, which built both levels, ran the sign-off command on
-each at both grades, and ran the own checks, those that depend on the period (the read-back
-of these views among them) at both grades.
+Every figure below names the run that made it. Run S9 (see the run record "S9: sign-off after
+the fabric-ready mend and the scan mode's controls") is one ``make signoff`` without the
+release bars at commit a4171ff, whose flow inputs, and so whose layouts, are those of
+1bd8e89. It ran the sign-off command on each level at both grades, and then the own checks,
+those that depend on the period (the read-back of these views among them) at both grades. Its
+top runs judged the crossings without the static entry for ``test_mode`` that the sign-off
+configuration of 1bd8e89 adds. Run Q2 ran the crossing check alone with that entry, on the
+same layouts at both grades. The tile's figures of S9 agree with those of runs S7 and S8 on
+release 1.2's tile, since the layout is the same.
 
 Views
 -----
@@ -66,8 +75,8 @@ Some figures rest on a model that is not characterized, and are estimates:
   at SS or FF is an estimate. The SRAMs have no layout, so their cells in the GDS are empty
   and must be filled by the memories that you use, which must match their abstract. They
   have no characterized power: sign-off counts the nominal clock energy and leakage of their
-  Liberty view (about 3.0 mW each in the workload) and 2 mW more for each, so power and IR
-  drop are estimates, and high ones.
+  Liberty view (about 3.0 mW each in the workload at 943 ps, run S9) and 2 mW more for each,
+  so power and IR drop are estimates, and high ones.
 - At the top, every tile is its own abstract and timing view. Flat timing, with every tile
   as its routed netlist, checks the top's timing against it (own check ``flat-timing``).
 - The top's own timing view is an abstract of its routed layout. The figures of the read-back
@@ -91,7 +100,7 @@ registers at the ports must see the clock at that time. Balance your tree so tha
 reaches them that long after it reaches the ``core_clk`` pin (and likewise for ``fab_clk``).
 The table gives the insertion delays that the clock tree checks measured. They are the same
 in both modes, and in both grades, whose layout is one (the checks ran at each grade's period
-in V2 and gave the same figures).
+in S9 and gave the same figures).
 
 .. list-table:: Clock insertion delay from the block's clock pin (ps), both grades
    :header-rows: 1
@@ -102,50 +111,50 @@ in V2 and gave the same figures).
      - FF
      - Run
    * - core_clk at the top's registers, mean (the balance point)
-     - 428.7
-     - 319.2
-     - 257.5
-     - V2
+     - 418.7
+     - 307.1
+     - 245.0
+     - S9
    * - core_clk at the top's registers, min to max
-     - 410.9 to 445.6
-     - 308.1 to 332.1
-     - 248.1 to 267.6
-     - V2
+     - 401.6 to 435.1
+     - 293.6 to 323.9
+     - 230.3 to 260.9
+     - S9
    * - core_clk at the top's port registers, mean and skew
-     - 433.6, 27.2
-     - 323.6, 19.8
-     - 261.2, 17.5
-     - V2
+     - 412.4, 26.3
+     - 300.2, 21.6
+     - 237.7, 20.0
+     - S9
    * - core_clk at the tiles' clock pins, min to max
-     - 223.3 to 235.2
-     - 172.2 to 181.5
-     - 142.8 to 151.6
-     - V2
+     - 190.8 to 210.6
+     - 142.8 to 154.3
+     - 116.7 to 122.8
+     - S9
    * - core_clk inside a tile, mean
-     - 195.1
-     - 140.7
-     - 110.7
-     - V2
+     - 197.4
+     - 142.4
+     - 111.5
+     - S9
    * - core_clk at the tiles' registers, mean (flat timing)
-     - 416.7
+     - 393.1
      - not run
-     - 252.9
-     - V2
+     - 231.3
+     - S9
    * - core_clk at the SRAMs, min to max
-     - 419.1 to 426.1
-     - 313.4 to 321.2
-     - 253.9 to 262.6
-     - V2
+     - 406.0 to 421.1
+     - 299.8 to 311.6
+     - 241.3 to 250.7
+     - S9
    * - fab_clk at the fabric registers, mean and skew
-     - 113.7, 2.1
-     - 82.1, 2.7
-     - 64.5, 3.2
-     - V2
+     - 101.2, 6.5
+     - 72.5, 2.6
+     - 56.6, 2.8
+     - S9
    * - core_clk clock tree path of the timing view, min to max at 0 ps slew
-     - 373.9 to 444.0
-     - 282.7 to 331.3
-     - 230.1 to 268.2
-     - V2
+     - 358.6 to 431.4
+     - 265.6 to 321.7
+     - 212.2 to 259.3
+     - S9
 
 The timing views carry the same insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin, which a tree builder can read. Time the block
@@ -159,8 +168,8 @@ minimum length of the core reset below allows for.
 Crossings
 ~~~~~~~~~
 
-Only the crossings in the table pass between the clocks, each through its own two flops or
-under a handshake. Nothing else crosses.
+Only the crossings in the table pass between the clocks, each through its own two flops, under
+a handshake, or held static. Nothing else crosses.
 
 =================== =============================================================================
 Scheme              Signals
@@ -172,7 +181,12 @@ Qualified           Held CTRL.GRP_EN, SCALE, NOISE, RATE_CAP and the error clear
                     while a request is open
 Reset               ``core_rst_n`` and ``fab_rst_n``, each into its own reset synchronizer, and
                     the core's running flag into the fabric's copy of the core reset
+Static              ``test_mode`` in scan mode, which you set before a scan test and hold
+                    through it
 =================== =============================================================================
+
+The sign-off's crossing check passes on these at both grades (run Q2). It takes ``test_mode``
+as static, as the sign-off configuration lists it, and does not verify it.
 
 Across them you may not assume a fixed latency or a cycle relation. A register write reaches
 the core within 8 fab_clk and 12 core_clk cycles of the end of its data phase (1 and 4 when no
@@ -277,19 +291,19 @@ The pins are 0.024 x 0.084 um shapes at the die edge, on the kit's tracks.
      - M4
      - y 128.928 to 185.376, pitch 0.288
      - 197
-     - V2
+     - S9
    * - East
      - Result stream, from ``res_tvalid`` to ``res_tdata[31]``
      - M4
      - y 152.352 to 161.856, pitch 0.288
      - 34
-     - V2
+     - S9
    * - South
      - ``scan_in``, ``scan_en``, ``test_mode``, resets, clocks, AHB-Lite, ``scan_out``
      - M5
      - x 301.92 to 349.92, pitch 0.384 (``core_clk`` at 309.6)
      - 126
-     - V2
+     - S9
 
 The west and east pins sit on the channel between tile rows 2 and 3, and the south pins under
 the middle of the hub.
@@ -300,7 +314,7 @@ Keep-out
 A square of 60 x 60 um at the northeast corner (x from 591.888 to 651.888 um, y from 254.28 to
 314.28 um) is left for the die's process and thermal monitor and its analog supply. The block
 has no shape in it on any layer, in its DEF and on every GDS layer (own check
-``check-layout-top``, V2), and its M9 straps over that column end 1 um below it.
+``check-layout-top``, S9), and its M9 straps over that column end 1 um below it.
 
 The abstract shows the keep-out as free. The router writes an obstruction over the whole
 outline on every layer, so the flow cuts the keep-out, taken from the placement blockage of the
@@ -334,42 +348,59 @@ shared as 0.75% inside a tile and 2.25% at the top.
    :header-rows: 1
 
    * - Figure
-     - Limit
+     - Limit or budget
      - 1.06 GHz grade (943 ps)
      - 1.10 GHz grade (909 ps)
      - Run
    * - Drop inside a tile, worst rail
      - 0.75%
-     - 0.341%
-     - 0.354%
-     - V2
+     - 0.288%
+     - 0.299%
+     - S9
    * - Drop at the top, VDD
      - 2.25%
-     - 0.747% (5.23 mV, at tile 10)
-     - 0.775% (5.43 mV, at tile 10)
-     - V2
+     - 0.852% (5.96 mV, in the hub at the correlation builder)
+     - 0.882% (6.18 mV, at the same place)
+     - S9
    * - Drop at the top, VSS
      - 2.25%
-     - 0.735% (5.15 mV, at tile 0)
-     - 0.763% (5.34 mV, at tile 0)
-     - V2
+     - 0.755% (5.28 mV, at the lower channel driver of the core clock)
+     - 0.781% (5.47 mV, at the same place)
+     - S9
    * - Drop of both levels (own check ``check-ir``)
      - 3%
-     - 1.088%
-     - 1.129%
-     - V2
-   * - Power of the workload, estimate
-     - none
-     - 146.8 mW: tiles 107.7 mW (16 x 6.73), SRAMs 30.0 mW (18.0 from their Liberty
-       view and 6 x 2 stated), the top's own cells 9.1 mW
-     - 151.8 mW: tiles 111.7 mW (16 x 6.98), SRAMs 30.6 mW (18.6 from their Liberty
-       view and 6 x 2 stated), the top's own cells 9.5 mW
-     - V2
+     - 1.140%
+     - 1.181%
+     - S9
+   * - Power of a tile in its own workload run
+     - 6.39 / 6.63 mW
+     - 6.406 mW, over the budget
+     - 6.645 mW, over the budget
+     - S9
+   * - Power of the top's own cells (own check ``check-power``)
+     - 8.2 / 8.5 mW
+     - 7.893 mW
+     - 8.182 mW
+     - S9
+   * - Power of the block in the workload, estimate
+     - 140.5 / 145.2 mW
+     - 140.45 mW: tiles 102.50 mW (16 x 6.406), SRAMs 30.06 mW (18.06 from their Liberty
+       view and 6 x 2 stated), the top's own cells 7.89 mW
+     - 145.21 mW, over the budget: tiles 106.32 mW (16 x 6.645), SRAMs 30.71 mW (18.71 from
+       their Liberty view and 6 x 2 stated), the top's own cells 8.18 mW
+     - S9
 
 Each grade's power check runs the workload at its own period (943 or 909 ps), so the same
 work takes 3.6% less time at 909 ps and the power is 3.4% (top) to 3.7% (tile) higher, while
-the workload's energy stays within 0.3% (tile 1,032 nJ at both grades). The drop follows the
-power. The specification sets no power budget.
+the workload's energy stays within 0.4% (tile 982 nJ at both grades). The drop follows the
+power.
+
+The budgets are the specification's (section "Power budget"), at each grade, and every power
+figure above is the sign-off power check's on the final netlists. The top's own cells meet
+their budget at both grades. A tile misses its budget at both grades, by 0.016 mW at 943 ps
+and 0.015 mW at 909 ps, and the tile's sign-off runs are open on it. The block meets its
+budget at 943 ps, by 0.05 mW. At 909 ps it misses it by 0.01 mW, while its 16 tiles are
+0.24 mW over theirs, and the 1.10 GHz top's sign-off run fails on its power goal.
 
 Scan
 ----
@@ -392,18 +423,18 @@ to its scan output, is in the layout's report ``scan_chains.txt`` of each level.
    * - 2, 5, 11, 12, 15
      - core_clk
      - 5,814 (two tile chains of 2,639 and 536 top flops)
-     - V2
+     - S9
    * - 0, 1, 3, 4, 6 to 10, 13, 14
      - core_clk
      - 5,813 (two tile chains of 2,639 and 535 top flops)
-     - V2
+     - S9
    * - 16
      - fab_clk
      - 198
-     - V2
+     - S9
 
 A pattern was shifted through every chain of the routed netlists, with each tile as its own
-netlist (own check ``scan-sim-top``, V2, pass). In functional mode a scan output follows the
+netlist (own check ``scan-sim-top``, S9, pass). In functional mode a scan output follows the
 last flop of its chain and has no defined value.
 
 Reading the views back
@@ -432,74 +463,71 @@ clock's setup slack moves, by the 34 ps of the period.
      - FF
      - Run
    * - Channel inputs
-     - 163.4 / 129.4 / 132.1
-     - 242.1 / 208.1 / 95.5
-     - 286.4 / 252.4 / 73.1
-     - V2
+     - 146.2 / 112.2 / 99.2
+     - 222.2 / 188.2 / 78.0
+     - 256.1 / 222.1 / 60.5
+     - S9
    * - ``chan_tready``
-     - 182.4 / 148.4 / 214.2
-     - 250.4 / 216.4 / 157.2
-     - 289.4 / 255.4 / 125.1
-     - V2
+     - 210.9 / 176.9 / 157.7
+     - 269.2 / 235.2 / 122.2
+     - 300.9 / 266.9 / 102.8
+     - S9
    * - Group inputs
-     - 193.2 / 159.2 / 139.9
-     - 302.5 / 268.5 / 99.4
-     - 359.9 / 325.9 / 76.2
-     - V2
+     - 219.3 / 185.3 / 143.6
+     - 303.7 / 269.7 / 103.7
+     - 348.4 / 314.4 / 78.2
+     - S9
    * - ``grp_tready``
-     - 185.9 / 151.9 / 313.1
-     - 279.0 / 245.0 / 224.6
-     - 332.3 / 298.3 / 174.8
-     - V2
+     - 249.8 / 215.8 / 243.7
+     - 330.9 / 296.9 / 175.8
+     - 376.1 / 342.1 / 134.6
+     - S9
    * - ``res_tready``
-     - 160.0 / 126.0 / 153.7
-     - 257.2 / 223.2 / 107.5
-     - 306.6 / 272.6 / 80.7
-     - V2
+     - 164.8 / 130.8 / 121.2
+     - 258.8 / 224.8 / 86.8
+     - 307.8 / 273.8 / 67.4
+     - S9
    * - Result outputs
-     - 164.2 / 130.2 / 197.7
-     - 268.1 / 234.1 / 141.3
-     - 323.0 / 289.0 / 109.9
-     - V2
+     - 246.5 / 212.5 / 157.3
+     - 326.0 / 292.0 / 100.2
+     - 372.8 / 338.8 / 67.2
+     - S9
    * - AHB-Lite inputs
-     - 858.0 / 858.0 / 70.7
-     - 1,069.2 / 1,069.2 / 43.3
-     - 1,184.9 / 1,184.9 / 29.7
-     - V2
+     - 816.1 / 816.1 / 60.1
+     - 1,044.5 / 1,044.5 / 38.1
+     - 1,167.8 / 1,167.8 / 26.0
+     - S9
    * - AHB-Lite outputs
-     - 1,280.3 / 1,280.3 / 111.5
-     - 1,347.4 / 1,347.4 / 71.9
-     - 1,384.1 / 1,384.1 / 49.8
-     - V2
+     - 1,265.3 / 1,265.3 / 137.0
+     - 1,330.6 / 1,330.6 / 88.7
+     - 1,366.2 / 1,366.2 / 61.2
+     - S9
    * - Core scan inputs
-     - 285.3 / 251.3 / 287.0
-     - 453.2 / 419.2 / 188.8
-     - 546.4 / 512.4 / 132.4
-     - V2
+     - 367.4 / 333.4 / 202.7
+     - 502.7 / 468.7 / 133.7
+     - 577.1 / 543.1 / 93.9
+     - S9
    * - Core scan outputs
-     - 291.4 / 257.4 / 145.4
-     - 466.3 / 432.3 / 98.2
-     - 566.1 / 532.1 / 71.3
-     - V2
+     - 428.0 / 394.0 / 149.8
+     - 556.3 / 522.3 / 98.6
+     - 625.9 / 591.9 / 69.0
+     - S9
    * - Fabric scan input
-     - 1,335.0 / 1,335.0 / 91.9
-     - 1,383.1 / 1,383.1 / 55.1
-     - 1,408.6 / 1,408.6 / 34.4
-     - V2
+     - 1,349.0 / 1,349.0 / 76.2
+     - 1,389.1 / 1,389.1 / 46.1
+     - 1,411.7 / 1,411.7 / 28.9
+     - S9
    * - Fabric scan output
-     - 1,300.5 / 1,300.5 / 144.2
-     - 1,359.2 / 1,359.2 / 94.2
-     - 1,391.7 / 1,391.7 / 65.9
-     - V2
+     - 1,278.0 / 1,278.0 / 160.1
+     - 1,346.1 / 1,346.1 / 103.4
+     - 1,384.3 / 1,384.3 / 70.9
+     - S9
 
-The read-back of V2 found the following, at both grades:
+The read-back of S9 found the following, at both grades:
 
 - Every view has the 357 pin bits of the wrapper, and every port but the clocks, the resets,
   the scan controls and the four unused AHB-Lite pins reaches a check. Every group meets its
   budget at every corner.
-- The balance point matters. With your registers clocked when the clock reaches ``core_clk``,
-  the read-back of the views of R1 (an early layout of release 1.0) missed hold by up to 286 ps
-  at SS and 178 ps at FF at the stream inputs, and setup by up to 258 ps at the outputs.
 - The abstract has the frozen outline, class BLOCK, 197 pins on the west edge and 34 on the
   east on M4, 126 on the south edge on M5, and 30 VDD and 30 VSS straps on M9, none in the
   keep-out.
@@ -508,14 +536,18 @@ The read-back of V2 found the following, at both grades:
   the rest of the block the obstructions also cover M9 and the Pad layer above the supply
   pins, so your tools will see the straps only at their pin shapes.
 
+The balance point matters. The read-back clocks your registers there, and S9 did not run it
+with them clocked at the ``core_clk`` pin, 418.7 ps (SS) earlier. With registers clocked at
+the pin, the read-back of the views of R1, an early layout of release 1.0, missed hold by up to
+286 ps at SS and 178 ps at FF at the stream inputs, and setup by up to 258 ps at the outputs.
+
 What was not checked
 --------------------
 
-- DRC ran on the windows that the sign-off command draws: 36 of the tile's 84 in V2 (the
-  tile's five draws D1 covered 79 on release 1.0's tile), and on the top 423 of the 2,112
-  windows in each of three draws on these layouts, V2's own, seed 3 (record D4) and seed 4
-  (record D5). How many windows the draws share was not counted. Markers of the rules that
-  stock ASAP7 blocks break too were not judged.
+- DRC ran on the windows that the sign-off command draws, with no judged marker: 36 of the
+  tile's 84 and 423 of the top's 2,112 in S9. Both grades' runs drew the same windows, so each
+  level has one draw, and this top has had no other. Markers of the rules that stock ASAP7
+  blocks break too (10 rules in the tile and 14 at the top) were not judged.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted
   no device.
 - The SRAMs have no layout, no characterized power and a typical timing view only (above).
@@ -523,13 +555,19 @@ What was not checked
   modelled. No electromigration check was made.
 - The workload power comes from a simulation without cell delays, so glitch power is left
   out.
-- The tile's mutant bar is open at both grades: 24 of 30 caught against 26. The sign-off
-  command gives each proof of a surviving mutant 20 s of processor time, whatever its
-  patience setting, and V2 saw the same limit. The project's own checks decide four of the six
-  survivors (5 by enumeration, 8, 10 and 25 proved equivalent in their units), survivor 9 is
-  argued, and survivor 18 is a real difference that only data beats without a header reach,
-  which the specification does not allow a sender. The tile's runs with the release bars
-  therefore say SIGNOFF FAIL, and so do the top's, whose only failing check is ``levels``,
-  which waits on the tile's.
+- The tile's mutant bar is open at both grades. S9's tile runs caught 24 of 30 mutants against
+  26, and 17 of 20 in the control draw, which passes. The sign-off command's bounded proof
+  leaves survivors 5, 8, 9, 10 and 25 undecided. The project's own checks decide four of them
+  (5 by enumeration, 8, 10 and 25 proved equivalent in their units), survivor 9 is argued, and
+  survivor 18 is a real difference that only data beats without a header reach, which the
+  specification does not allow a sender.
+- The tile's power is over its budget at both grades (see "Power"). With the mutant bar, it
+  leaves both of S9's tile runs SIGNOFF OPEN, and every other check of them passes.
+- S9's top runs say SIGNOFF FAIL at both grades. Their crossing check fails on 204 crossings
+  from ``test_mode`` to the clock gates in scan mode, because the runs had no static entry for
+  it, and it passes with the entry (run Q2). Their ``levels`` check is open, because it waits
+  on the tile's runs. At 909 ps the block's power goal fails too (see "Power"). Every other
+  check of the top passes at both grades, the gate-level runs, the mutants (26 of 30 and 19 of
+  20) and DRC among them.
 - The read-back uses the timing views alone. It applies no on-chip variation derate, because
   a derate on a whole arc of the block would also scale its clock insertion.

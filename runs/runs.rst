@@ -288,6 +288,38 @@ After R1:
        +53.8 ps, hold +8.2 ps; 19 own checks pass; group phase 140.79 / 145.56 mW; the top's
        gate-level runs afterwards, alone: 24 of 24 at both grades. The top's DRC and mutants
        not run
+   * - Q1
+     - 47004cf with the scan mode's new constraints (a4171ff)
+     - The build of S9, then ``--only timing`` of the tile and the top at 943 ps, each in a
+       folder of its own; the top twice, the second time after its constraints changed
+     - Tile: every item passes; scan_en 6.13 ns setup (SS) and 27.1 ps hold (FF) in the shift
+       mode. Top, first: ``constrained`` and ``exceptions`` fail (the false paths through the
+       scan controls matched no path, and the scan enable's paths between the clocks had no
+       bound); second, with a bound of the tester's period: every item passes, scan_en and
+       test_mode 5.83 ns setup (SS) and 18.6 ps hold (FF)
+   * - S9
+     - a4171ff (1bd8e89 has the same flow inputs)
+     - ``make signoff`` with ``--record`` in the project's build folder after ``make handoff``
+       had built both levels afresh with eight threads: the fabric-ready mend, the shift mode
+       timing scan_en and test_mode; both tile grades, both top grades, the own checks
+     - Tiles SIGNOFF OPEN (mutants, power goal; the layout byte for byte release 1.2's). Tops
+       SIGNOFF FAIL: crossings at both grades (test_mode, before its static entry), the
+       block's power goal at 909 ps (145.21 against 145.2 mW), levels open; every other check
+       passes, DRC, gate-level runs and mutants (26 of 30, 19 of 20) among them. Top setup
+       +82.4 / +48.4 ps, hold +8.3 ps; block 140.45 / 145.21 mW, own cells 7.893 / 8.182 mW;
+       19 own checks pass
+   * - Q2
+     - 1bd8e89 (S9's layouts)
+     - ``--only crossings`` of both top grades, after the shift mode's static test_mode entry
+     - 9 of 9 items pass at both grades; test_mode and the tiles' sum rate bit 15 listed as
+       static and not verified by the check
+   * - G2
+     - 1bd8e89
+     - The gather's read time: ``model/gather_read_time.py`` on the directed and workload
+       cases and four searches, against the top bench's single-group latencies
+     - Latency into an idle block is 297 cycles plus the read time; the workload reads in 8 to
+       14 cycles, the searches found 19 at most, above the 18 cycles of ``288 / NUM_TILES`` at
+       16 tiles
 
 Benches and mutants:
 
@@ -353,6 +385,14 @@ Benches and mutants:
        and three survivors; all 54 proof commands still run under ``prlimit --cpu=20``; each
        survivor's proof stopped at the prover's bound of eight timeframes within a second, and
        survivor 18's found its difference in frame 5
+   * - B3
+     - 47004cf, and 9b97ad9's RTL with 47004cf's testbench
+     - The top bench's twelve runs in four states (``make sim-top-four-state``) with the locked
+       bench that checks the fabric ports from the first synchronized reset cycle and the
+       crossing checker whose result-count step follows the clock ratio, on the mended RTL and
+       on the RTL before it; ``make reset-x``
+     - Mended RTL: 12 of 12 pass in 11.0 s, reset-x 4 of 4. RTL before: 10 of 12, fab_reset
+       and both_resets fail with "ahb_hreadyout 1 during the fabric reset"
 
 Records
 -------
@@ -368,6 +408,8 @@ Records
    s1_grades_signoff
    v2_release_1_1
    s7_release_1_2_signoff
+   s9_reset_and_scan_mends
+   g2_gather_read_time
    w1_power_of_release_1_1
    w2_tile_power_trials
    w3_top_power_trials
