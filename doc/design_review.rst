@@ -206,7 +206,8 @@ again for the fabric-ready mend, and no release run has been made of either.
      - The budget keeps release 1.1's window. Release 1.1 and 1.2 are also measured over the
        group phase alone (configurations ``kgre_top_group`` and ``kgre_top_1g10_group``).
      - W1 (release 1.1: 147.95 mW, own cells 10.04 mW, repeaters first); S8 on release
-       1.2's layouts (140.79 and 145.56 mW, own cells 8.03 and 8.33 mW); not run on S9's top
+       1.2's layouts (140.79 and 145.56 mW, own cells 8.03 and 8.33 mW); Q3 on S9's top
+       (141.11 and 145.90 mW, own cells 8.30 and 8.60 mW)
    * - P3
      - The tile's power check leaves out the net that its clock port drives, so a trunk
        driven straight from the port would be saved on paper only.

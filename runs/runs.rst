@@ -313,6 +313,11 @@ After R1:
      - ``--only crossings`` of both top grades, after the shift mode's static test_mode entry
      - 9 of 9 items pass at both grades; test_mode and the tiles' sum rate bit 15 listed as
        static and not verified by the check
+   * - Q3
+     - 26158db (S9's layouts)
+     - The group-phase configurations at both grades, ``--only power``, with S9's tile runs
+     - 141.11 / 145.90 mW, own cells 8.30 / 8.60 mW (S8 on release 1.2's top: 140.79 /
+       145.56 mW, 8.03 / 8.33 mW)
    * - G2
      - 1bd8e89
      - The gather's read time: ``model/gather_read_time.py`` on the directed and workload

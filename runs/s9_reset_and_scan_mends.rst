@@ -102,4 +102,10 @@ registers and 8.8 ps more port-register skew, still within 30 ps. The block stay
 budget at 943 ps by 0.05 mW and misses it at 909 ps by 0.01 mW, where release 1.2's top met
 both. No run tried to recover it.
 
-Not run: the group-phase power of this top, a second DRC draw, and a release run.
+Run Q3 measured this top's power over the group phase alone (``kgre_top_group.toml`` and
+``kgre_top_1g10_group.toml``, ``--only power``, each into a folder of its own, with S9's tile
+runs): 141.11 and 145.90 mW, of which the top's own cells take 8.30 and 8.60 mW (the sum of
+the power check's table of instances less the tiles and SRAMs), against 140.79 and 145.56 mW
+and 8.03 and 8.33 mW on release 1.2's top (S8).
+
+Not run: a second DRC draw of this top, and a release run.
