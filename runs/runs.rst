@@ -318,6 +318,10 @@ After R1:
      - The group-phase configurations at both grades, ``--only power``, with S9's tile runs
      - 141.11 / 145.90 mW, own cells 8.30 / 8.60 mW (S8 on release 1.2's top: 140.79 /
        145.56 mW, 8.03 / 8.33 mW)
+   * - C5
+     - 3073026
+     - ``.ci/run`` in a fresh clone with an empty home, beside the group-phase runs of Q3
+     - 11 of 11 steps pass in 386 s
    * - G2
      - 1bd8e89
      - The gather's read time: ``model/gather_read_time.py`` on the directed and workload
