@@ -13,17 +13,6 @@ PORTS = 4
 DIAGONALS = gather.GROUP_SIZE
 
 
-def pair_words(users):
-    """Return (word, bank) for each of the 28 pairs, in the entry order of the bus."""
-    words = []
-    for a, b in gather.pairs():
-        row = gather.read_row(users[a], users[b])
-        column = users[b] if row == users[a] else users[a]
-        column_class = gather.user_class(column)
-        words.append((gather.word_address(row, column_class), gather.word_bank(row, column_class)))
-    return words
-
-
 def read_time(users):
     """Return the cycles in which the read stage of one group is busy.
 
@@ -34,7 +23,8 @@ def read_time(users):
     eighth diagonal is read. Every group starts from the same state, since a
     group ends with nothing pending.
     """
-    words = pair_words(users)
+    words = [(gather.word_address(row, column_class), gather.word_bank(row, column_class))
+             for row, column_class in gather.pair_words(users)]
     pending = set(range(len(words)))
     served_before = []
     cycle = 0

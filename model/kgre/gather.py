@@ -39,14 +39,19 @@ def pairs():
     return [(a, b) for b in range(GROUP_SIZE) for a in range(b + 1, GROUP_SIZE)]
 
 
-def group_words(users, equal_class_row="higher"):
-    # List the distinct bank words that the 28 pairs read
-    words = set()
+def pair_words(users, equal_class_row="higher"):
+    # List the bank word (row, column class) of each pair, in pair order
+    words = []
     for a, b in pairs():
         row = read_row(users[a], users[b], equal_class_row)
         column = users[b] if row == users[a] else users[a]
-        words.add((row, user_class(column)))
+        words.append((row, user_class(column)))
     return words
+
+
+def group_words(users, equal_class_row="higher"):
+    # List the distinct bank words that the 28 pairs read
+    return set(pair_words(users, equal_class_row))
 
 
 def bank_read_counts(users, equal_class_row="higher"):
