@@ -52,5 +52,9 @@ meets the goal (``group_interval_x_tiles``). The specification and the interface
 now give the latency as 297 cycles plus the read time, and the sustained rate for groups that
 read within ``288 / NUM_TILES`` cycles.
 
-Not done: no proof bounds the read time over every group. The 19 cycles are the most that
-the searches found.
+Not done: no proof bounds the read time over every group. A bounded model check of the
+dispatcher RTL from reset, with the group free and its launch required by the cycle that a read
+of 18 or of 19 cycles gives, ran 50 minutes in each case without an answer, and an unbounded
+check of the second ran 100 minutes without one; their harnesses were scratch files and are
+not kept. The 19 cycles are the most that the searches found. The miss stands in
+``signoff/pending`` as ``kgre_gather_read_time``.

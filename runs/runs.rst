@@ -296,7 +296,8 @@ After R1:
        mode. Top, first: ``constrained`` and ``exceptions`` fail (the false paths through the
        scan controls matched no path, and the scan enable's paths between the clocks had no
        bound); second, with a bound of the tester's period: every item passes, scan_en and
-       test_mode 5.83 ns setup (SS) and 18.6 ps hold (FF)
+       test_mode 5.83 ns setup (SS) and 18.6 ps hold (FF). The early sign-off of both placed
+       levels with the new constraints passes
    * - S9
      - a4171ff (1bd8e89 has the same flow inputs)
      - ``make signoff`` with ``--record`` in the project's build folder after ``make handoff``

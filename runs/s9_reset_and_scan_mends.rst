@@ -24,9 +24,15 @@ both grades.
   then takes test_mode as an asynchronous input at the clock gates of both clocks, and it is
   listed as a static crossing of that mode (commit 1bd8e89, run Q2).
 
+A scratch bench of the register block alone, not kept, put a read's data phase and then a
+write's data phase in the first reset cycle: both waited out the reset, the read returned zero
+and the write left SCALE at its reset value, as the interface description now says.
+
 The RTL change reaches only the top, so the top was built again from synthesis. The tile's
 layout, netlist and views are byte for byte those of release 1.2 (commit 392b73f, runs S7 and
-S8): its final DEF has the same MD5 as that of a clean rebuild of 9b97ad9 on this machine.
+S8): its final DEF has the same MD5 as that of a clean rebuild of 9b97ad9 on this machine
+(``make handoff THREADS=8`` in a fresh clone), whose top also came out as S8's (42,042 placed
+cells, 8.2 ps hold in the flow's final report).
 
 Run
 ---
