@@ -163,9 +163,9 @@ Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
   and the bus stages of rows 3 and 4 no placement by column.
 - The gather's read time reaches 19 cycles for some groups, above the 18 cycles of
   `288 / NUM_TILES` at 16 tiles, because four capture ports take at most four entries a cycle
-  (G2). A stream of such groups runs at one group every 19 cycles; the workload's groups read
-  in 8 to 14. The 19 cycles are the most that a search found, and no proof bounds the read
-  time. The design was not changed.
+  (G2 at 1bd8e89, `kgre_gather_read_time` in signoff/pending). A stream of such groups runs at
+  one group every 19 cycles; the workload's groups read in 8 to 14. The 19 cycles are the most
+  that a search found, and no proof bounds the read time. The design was not changed.
 - The crossing check takes `test_mode` in the scan mode as static on the configuration's
   reason and does not verify it. The sign-off notes that `scan_en` and `test_mode` are timed by
   `set_max_delay` alone, since the bound of the tester's period replaces their setup check at
