@@ -150,7 +150,8 @@ Closed:
   mend, and the scan mode timing `scan_en` and `test_mode` at the tester's rate at both levels
   (Q1), with `test_mode` a static crossing of that mode (Q2). Every target of release 1.1 still
   holds at both grades, and the top's own cells meet their budget (the table above).
-- Continuous integration in under 20 minutes: 780 s in a fresh clone of the new schedule.
+- Continuous integration in under 20 minutes: 780 s in a fresh clone of the new schedule
+  (fc8da4d, C4) and 386 s at 3073026 (C5), 11 of 11 steps.
 
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - No release run has been made of release 1.2 or of the current layouts, and the top's DRC has
