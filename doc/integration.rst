@@ -191,10 +191,11 @@ as static, as the sign-off configuration lists it, and does not verify it.
 Across them you may not assume a fixed latency or a cycle relation. A register write reaches
 the core within 8 fab_clk and 12 core_clk cycles of the end of its data phase (1 and 4 when no
 transfer is in progress), while STATUS.CFG_BUSY is set. A NOISE or SCALE write acts at the next
-build, and which groups near a RATE_CAP write get the new cap is free. ERROR and RESULT_COUNT
-show a core event within 3 fab_clk cycles of the core_clk edge that records it, and STATUS
-within 1 core_clk and 3 fab_clk cycles, so RESULT_COUNT lags the result stream by at most 3
-fab_clk cycles. The specification, section "Configuration crossing", derives these bounds.
+build, and which groups near a RATE_CAP write get the new cap is free. ERROR shows a core
+event within 3 fab_clk cycles of the core_clk edge that sets it, and STATUS and RESULT_COUNT
+within 1 core_clk and 3 fab_clk cycles, so RESULT_COUNT lags the result stream by at most 1
+core_clk and 3 fab_clk cycles. The specification, section "Configuration crossing", derives
+these bounds.
 
 Resets
 ------

@@ -491,8 +491,8 @@ The error flags are kept in the core domain. ERROR shows them through synchroniz
 flag reads as set in every read whose address phase ends 3 fab_clk cycles or more after the
 core_clk edge that sets it, and a write of one clears it once the transfer reaches the core.
 An event in the same cycle as its clear sets the flag. RESULT_COUNT is kept in the core as a
-Gray count and crosses through synchronizers, so it counts a result 3 fab_clk cycles after the
-core_clk edge at which the result's beat moves, at the latest. STATUS.GRAM_VALID and
+Gray count and crosses through synchronizers, so it counts a result within 1 core_clk and 3
+fab_clk cycles of the core_clk edge at which the result's beat moves. STATUS.GRAM_VALID and
 STATUS.BUILD_BUSY pass a core flop before their synchronizers and follow the core within
 1 core_clk and 3 fab_clk cycles.
 
