@@ -91,8 +91,9 @@ not yet recorded here.
      - Serious
      - The copy rule depends on the classes alone, and the model searches all 477,258 class
        multisets.
-     - Gather search script in CI, which fails above 18 cycles of one bank's words; the read
-       time, which the four capture ports lengthen, reaches 19 cycles for some groups (run G2)
+     - Gather search script in CI, which fails above 18 cycles of one bank's words or of the
+       read time's bound; the busiest bank takes the capture ports first, so every group reads
+       in at most 18 cycles, and a stream bench measures the interval at 16 and 12 tiles
    * - R11
      - The first die estimate cannot hold the slot grid.
      - Serious

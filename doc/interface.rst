@@ -35,12 +35,11 @@ for 66,560 cycles (2,080 pairs of users, eight beam groups a pair, four cycles a
 writes and validates the last pair 14 cycles later, so ``grp_tready`` rises 66,576 core cycles
 after that edge. STATUS.BUILD_BUSY is set during the build and STATUS.GRAM_VALID after it. The
 group stream is then ready, and every accepted group returns one result. With ``res_tready``
-held high the block sustains one group every ``288 / NUM_TILES`` cycles while the groups'
-gathers read within that time. A group sent into an idle block goes to tile 0, and its result
-beat moves 297 + G core cycles after its group beat (run G2), where G is its gather's read
-time: at least 8 cycles, 8 to 14 for the workload's groups and 19 for the longest read that the
-specification's search found (section "Group stream and dispatch"), so at least 305 cycles, and
-316 for that read. No proof bounds the read time of every group. Only the read time varies. The
+held high the block sustains one group every ``288 / NUM_TILES`` cycles. A group sent into an
+idle block goes to tile 0, and its result beat moves 297 + G core cycles after its group beat,
+where G is its gather's read time: at least 8 cycles, 8 to 13 for the workload's groups, at
+most 17 for eight different users and at most 18 for any group (specification, section "Group
+stream and dispatch"), so 305 to 315 cycles. Only the read time varies. The
 dispatcher sends the group's header to its tile 6 + G cycles after the group beat, and the bus
 stages, the tile's schedule and the result collection take the same cycles for every group.
 

@@ -24,8 +24,7 @@ Name            Contents
 
 ``NUM_TILES`` is the size parameter of ``kgre_top``. The design is planned at 16, and 12 to
 16 are accepted. At ``NUM_TILES`` tiles the block sustains one group every ``288 /
-NUM_TILES`` cycles while the groups' gathers read within that time (section "Group stream and
-dispatch").
+NUM_TILES`` cycles.
 
 Clocks, modes and resets
 ------------------------
@@ -288,15 +287,33 @@ read, and for equal classes the row of the user with the higher index. The entry
 row ``r`` for column user ``c`` is ``G[r][c]`` in word (``r``, ``c mod 16``), lane ``c / 16``.
 Where that row belongs to ``u_b``, the entry is conjugated, which is exact. Reads of the same
 word are merged, and each bank reads one word a cycle. The model searches every multiset of
-eight classes with at most four users in a class (477,258 of them), and the busiest bank of
-the worst group reads 16 words. The limit is 18. The read stage also gives at most four
-entries a cycle a capture port, and an entry served beyond them is read again, so a group's
-read time is at least 8 cycles, one for each diagonal, and can exceed its busiest bank's
-words. The read time that ``model/gather_read_time.py`` counts, cycle by cycle as the
-dispatcher reads, is 8 to 14 cycles for the workload's groups and 19 for groups such as users
-8, 56, 39, 60, 40, 59, 25 and 24, the most that its search found (run G2). The reads of
-successive groups do not overlap, so a stream of such groups is gathered at one group every 19
-cycles, slower than the 18 cycles that ``288 / NUM_TILES`` asks at 16 tiles.
+eight classes with at most four users in a class (477,258 of them), and the worst gather
+takes 16 cycles. The limit is 18.
+
+Four capture ports take the read data into the staging buffer, so at most four served entries
+are captured a cycle. The ports go first to the served entries of the bank that holds the most
+of the group's 28 pairs (the lowest such bank), then to the others in pair order. A bank whose
+entries found no port reads the same word again in the next cycle, in place of a new word, so
+every bank reads a word in every cycle until its entries are captured. The read time of a
+group is the cycles from the start of its reads to the cycle after its last read, and at least
+8, one for each diagonal. The next group's reads start in the cycle in which the last read's
+entries are all captured, so at 16 tiles the read time must not exceed 18 cycles. It is bound
+as follows.
+
+- The busiest bank loses no port to another bank, so it reads each of its words once, or once
+  for every four entries where repeated users put more in one word.
+- Every other bank holds at most 14 of the pairs, so it reads ``W`` words with ``W`` at most
+  14. Each of its reads either captures the last entries of a word or finds all four ports
+  taken. Those full cycles capture four entries each, of which at most its entries less its
+  words are its own and the rest belong to the other banks, so there are at most
+  ``(28 - W) / 4`` of them, rounded down, and its last read comes by cycle
+  ``W + (28 - W) / 4``, at most 17.
+
+The model counts this bound over every class multiset and over every group with repeated users
+whose busiest bank reads 15 words or more. A group of eight different users reads in at most 17
+cycles and any group in at most 18. ``model/gather_read_time.py`` counts the read time of a
+group cycle by cycle as the dispatcher reads: 8 to 13 cycles for the workload's groups, and 16
+for users 8, 56, 39, 60, 40, 59, 25 and 24.
 
 A group whose eight indices are not all different is evaluated as given, and sets
 ``ERROR.REPEATED_USER``. The entry of a repeated pair equals the stored diagonal, noise

@@ -9,38 +9,6 @@ from pathlib import Path
 
 from kgre import gather
 
-PORTS = 4
-DIAGONALS = gather.GROUP_SIZE
-
-
-def read_time(users):
-    """Return the cycles in which the read stage of one group is busy.
-
-    Each cycle every bank reads the word of its lowest pending pair, which serves
-    every pending pair of that word. In the next cycle the four lowest served
-    pairs get a capture port and the others are pending again a cycle later.
-    The stage ends in the cycle in which nothing is pending or returned and the
-    eighth diagonal is read. Every group starts from the same state, since a
-    group ends with nothing pending.
-    """
-    words = [(gather.word_address(row, column_class), gather.word_bank(row, column_class))
-             for row, column_class in gather.pair_words(users)]
-    pending = set(range(len(words)))
-    served_before = []
-    cycle = 0
-    while True:
-        cycle += 1
-        selected = {}
-        for pair in sorted(pending):
-            word, bank = words[pair]
-            selected.setdefault(bank, word)
-        served = {pair for pair in pending if selected[words[pair][1]] == words[pair][0]}
-        returned = set(sorted(served_before)[PORTS:])
-        if not pending and not returned and cycle >= DIAGONALS:
-            return cycle
-        pending = (pending - served) | returned
-        served_before = served
-
 
 def groups_of(path):
     # One 64-bit group beat a line, user k in bits 6k+5:6k
@@ -57,7 +25,7 @@ def climb(seed, restarts, steps):
     best, best_users = 0, None
     for _ in range(restarts):
         users = rng.sample(range(64), gather.GROUP_SIZE)
-        cycles = read_time(users)
+        cycles = gather.read_time(users)
         for _ in range(steps):
             trial = users[:]
             move = rng.random()
@@ -69,7 +37,7 @@ def climb(seed, restarts, steps):
             else:
                 i = rng.randrange(len(trial))
                 trial[i] = (trial[i] + gather.CLASSES * rng.randint(1, 3)) % 64
-            trial_cycles = read_time(trial)
+            trial_cycles = gather.read_time(trial)
             if trial_cycles >= cycles:
                 users, cycles = trial, trial_cycles
         if cycles > best:
@@ -86,9 +54,9 @@ def main():
     args = parser.parse_args()
 
     if args.users:
-        print(f"users {args.users}: read time {read_time(args.users)} cycles")
+        print(f"users {args.users}: read time {gather.read_time(args.users)} cycles")
     for path in args.groups:
-        counts = Counter(read_time(users) for users in groups_of(path))
+        counts = Counter(gather.read_time(users) for users in groups_of(path))
         spread = ", ".join(f"{cycles}: {counts[cycles]}" for cycles in sorted(counts))
         print(f"{path}: {sum(counts.values())} groups, read time histogram {spread}")
     if args.search:

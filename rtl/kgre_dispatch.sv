@@ -101,6 +101,8 @@ module kgre_dispatch #(
   logic [3:0][7:0]       select_address;
   logic [3:0]            read_hit;
   logic [PAIRS-1:0]      served;
+  logic [3:0]            read_again;
+  logic [PAIRS-1:0]      served_new;
   logic                  diag_left;
   logic [2:0]            diag_index;
 
@@ -111,6 +113,9 @@ module kgre_dispatch #(
   logic                        rank_clock;
   logic [PAIRS-1:0][1:0]       rank_pair_bank;
   logic [PAIRS-1:0][1:0]       rank_pair_lane;
+  logic [3:0][4:0]             bank_pair_count;
+  logic [1:0]                  busiest_bank;
+  logic [PAIRS-1:0]            busiest_pairs;
   logic [PAIRS-1:0]            served_read;
   logic [PORTS-1:0][PAIRS-1:0] port_first;
   logic [PAIRS-1:0]            taken;
@@ -421,9 +426,25 @@ module kgre_dispatch #(
     assign read_hit[b] = |candidate[b];
   end
 
-  // Serve every pending pair that needs the word being read, and take back those that found no port
+  // Serve every pending pair that needs the word being read
   for (genvar p = 0; p < PAIRS; p++) begin : g_serve
     assign served[p] = pending[p] & (read_pair_address[p] == select_address[read_pair_bank[p]]);
+  end
+
+  // Read a word again in the cycle after some of its pairs found no capture port
+  // Its bank serves no new pair in that cycle. Every bank thus reads a word in every cycle
+  // until its pairs are captured, which bounds the gather's read time.
+  for (genvar b = 0; b < 4; b++) begin : g_again
+    always_comb begin
+      read_again[b] = 1'b0;
+      for (int p = 0; p < PAIRS; p++) begin
+        read_again[b] = read_again[b] | (excess[p] & (rank_pair_bank[p] == b));
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_serve_new
+    assign served_new[p] = served[p] & ~read_again[read_pair_bank[p]];
   end
 
   always_ff @(posedge core_clk) begin
@@ -432,7 +453,7 @@ module kgre_dispatch #(
     end else if (start) begin
       pending <= '1;
     end else begin
-      pending <= (pending & ~served) | excess;
+      pending <= pending & ~served_new;
     end
   end
 
@@ -449,9 +470,13 @@ module kgre_dispatch #(
       done_read <= 1'b0;
       start_delay1 <= 1'b0;
     end else begin
-      read_enable <= read_hit;
-      read_address <= select_address;
-      served_read <= served;
+      read_enable <= read_hit | read_again;
+      for (int b = 0; b < 4; b++) begin
+        if (!read_again[b]) begin
+          read_address[b] <= select_address[b];
+        end
+      end
+      served_read <= served_new | excess;
       diag_valid_read <= reading & diag_left;
       diag_index_read <= diag_index;
       diag_read_user <= read_users[diag_index];
@@ -486,16 +511,46 @@ module kgre_dispatch #(
     end
   end
 
-  // Give the four lowest served pairs a capture port each
+  // Find the bank that holds the most pairs
   always_comb begin
-    logic [PAIRS-1:0] left;
-    left = served_read;
-    for (int k = 0; k < PORTS; k++) begin
-      port_first[k] = left & (~left + 1'b1);
-      left = left & ~port_first[k];
+    for (int b = 0; b < 4; b++) begin
+      bank_pair_count[b] = '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        bank_pair_count[b] = bank_pair_count[b] + 5'(read_pair_bank[p] == b);
+      end
     end
-    excess = left;
-    taken = served_read & ~left;
+    busiest_bank = 2'd0;
+    for (int b = 1; b < 4; b++) begin
+      if (bank_pair_count[b] > bank_pair_count[busiest_bank]) begin
+        busiest_bank = 2'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge rank_clock) begin
+    if (core_rst) begin
+      busiest_pairs <= '0;
+    end else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        busiest_pairs[p] <= read_pair_bank[p] == busiest_bank;
+      end
+    end
+  end
+
+  // Give four served pairs a capture port each, those of the busiest bank first
+  // Any other bank holds at most 14 of the 28 pairs, and the busiest one loses no read to
+  // another bank's pairs, which bounds the read time.
+  always_comb begin
+    logic [2*PAIRS-1:0] left;
+    logic [2*PAIRS-1:0] pick;
+    left = {served_read & ~busiest_pairs, served_read & busiest_pairs};
+    for (int k = 0; k < PORTS; k++) begin
+      pick = left & (~left + 1'b1);
+      port_first[k] = pick[PAIRS-1:0] | pick[2*PAIRS-1:PAIRS];
+      left = left & ~pick;
+    end
+    excess = left[PAIRS-1:0] | left[2*PAIRS-1:PAIRS];
+    taken = served_read & ~excess;
   end
 
   always_comb begin

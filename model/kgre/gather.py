@@ -65,6 +65,46 @@ def gather_cycles(users, equal_class_row="higher"):
     return max(bank_read_counts(users, equal_class_row))
 
 
+def read_time(users, ports=4):
+    """Return the cycles in which the dispatcher's read stage is busy with one group.
+
+    Each cycle every bank reads the word of its lowest pending pair, which serves
+    every pending pair of that word. In the next cycle the capture ports go to the
+    served pairs of the bank that holds the most pairs (the lowest such bank), then
+    to the others, each in pair order. A bank whose pairs found no port reads the
+    same word again in that cycle in place of a new one. The stage ends in the
+    cycle in which nothing is pending or left without a port and the eighth
+    diagonal is read. Every group starts from the same state, since a group ends
+    with nothing pending.
+    """
+    words = pair_words(users)
+    banks = [word_bank(row, column_class) for row, column_class in words]
+    same_word = [sum(1 << other for other, word in enumerate(words) if word == words[pair])
+                 for pair in range(len(words))]
+    bank_pairs = [sum(1 << pair for pair, bank in enumerate(banks) if bank == b) for b in range(BANKS)]
+    busiest = max(range(BANKS), key=lambda b: (banks.count(b), -b))
+    pending = (1 << len(words)) - 1
+    served_before = 0
+    cycle = 0
+    while True:
+        cycle += 1
+        order = [pair for pair in range(len(words)) if served_before >> pair & 1]
+        order.sort(key=lambda pair: banks[pair] != busiest)
+        left = sum(1 << pair for pair in order[ports:])
+        if not pending and not left and cycle >= GROUP_SIZE:
+            return cycle
+        served = 0
+        for b in range(BANKS):
+            if left & bank_pairs[b]:
+                continue
+            waiting = pending & bank_pairs[b]
+            if waiting:
+                lowest = (waiting & -waiting).bit_length() - 1
+                served |= pending & same_word[lowest]
+        pending &= ~served
+        served_before = served | left
+
+
 def is_repeated(users):
     return len(set(users)) != len(users)
 
