@@ -61,3 +61,23 @@ SCAN_SIMULATOR = poppy sim -f {files} --top {top} --timescale 1ns/1ps -nospecify
 # Four-state reset check: Poppy runs one reset bench on the RTL from X
 # $(call reset_x_sim,BENCH,FILE_LIST) is the command; the run's plusargs follow it.
 reset_x_sim = poppy sim -f $(2) --top $(1) --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4
+
+# Sustained group stream: Poppy runs the stream bench once for each tile count,
+# at four threads, and the target fails unless every run ends in BENCH PASS
+STREAM_TILES ?= 16 12
+STREAM_OUT = $(BUILD)/stream
+.PHONY: sim-top-stream
+sim-top-stream:
+	@mkdir -p $(STREAM_OUT)
+	@cd $(PROJECT) && { printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv; \
+	  python3 -c 'import json; print("\n".join(json.load(open("designs/kgre_top.json"))["files"]))'; \
+	  echo tb/kgre_top_stream_tb.sv; } > $(STREAM_OUT)/files.f
+	@cd $(PROJECT) && failed=0; runs=0; for tiles in $(STREAM_TILES); do \
+	  log=$(STREAM_OUT)/tiles_$$tiles.log; start=$$(date +%s); runs=$$((runs + 1)); \
+	  echo "stream bench at $$tiles tiles: running"; \
+	  poppy sim -f $(STREAM_OUT)/files.f --top kgre_top_stream_tb --timescale 1ns/1ps --seed 1 \
+	    --threads 4 --build-threads 4 -G NUM_TILES=$$tiles +period_ns=0.943 > $$log 2>&1; code=$$?; \
+	  grep -E '^(ERROR|FIGURE|groups |last )' $$log | head -30; \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=PASS; else verdict="FAIL (exit $$code)"; failed=1; fi; \
+	  echo "stream bench at $$tiles tiles: $$verdict in $$(( $$(date +%s) - start )) s, log $$log"; \
+	done; [ $$runs -gt 0 ] || { echo "stream bench: no tile count given"; failed=1; }; exit $$failed
