@@ -119,6 +119,10 @@ def assert_no_saturation(case):
 
 # Cases
 
+STREAM_USERS = [8, 56, 39, 60, 40, 59, 25, 24]
+STREAM_GROUPS = 480
+
+
 def directed():
     rng = random.Random(101)
     channel = beam_channel(rng, 15, 28000)
@@ -147,6 +151,20 @@ def workload():
     case = evaluate(Case("workload", channel, 15, 256, DEFAULT_CAP, random_groups(rng, 640)))
     assert_no_saturation(case)
     case.note = "Sustained workload of 640 random groups of distinct users at the register reset values."
+    return case
+
+
+def stream():
+    rng = random.Random(1212)
+    channel = beam_channel(rng, 15, 28000)
+    groups = [(list(STREAM_USERS), tag) for tag in rng.sample(range(1 << 16), STREAM_GROUPS)]
+    case = evaluate(Case("stream", channel, 15, 256, 0x7FFF, groups))
+    assert_no_saturation(case)
+    assert not any(r.clamp or 0x7FFF in r.trace.rates for r in case.results)
+    case.note = (f"{STREAM_GROUPS} groups of users {STREAM_USERS}, each with its own tag, for the sustained group "
+                 f"stream. Their gather reads longer than that of any workload group. SCALE and NOISE are at their "
+                 f"reset values and the rate cap is 0x7FFF, so every group sums to {case.results[0].sum_rate} "
+                 f"without a capped layer.")
     return case
 
 
@@ -384,6 +402,7 @@ CASES = [
     lambda: random_subband("random_a", 202, 13, 1000, 0x0800, 4.0),
     lambda: random_subband("random_b", 303, 17, 96, 0x0E00, 6.0),
     workload,
+    stream,
     saturation,
     collinear,
     repeated,

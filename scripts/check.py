@@ -33,6 +33,7 @@ STEPS = [
     Step("tile_bench", "signoff run signoff/kgre_tile.toml --only lock,design,bench,mutants,coverage"
                        " --out build/check/signoff_tile -j 4", 4),
     Step("four_state", "make --no-print-directory sim-tile-four-state sim-top-four-state reset-x", 4),
+    Step("stream_bench", "make --no-print-directory sim-top-stream", 4),
 
     # Quick model steps, one after another
     Step("model_tests", "python3 model/test_model.py", 1),
