@@ -9,11 +9,14 @@ on an AHB-Lite fabric clock of 2.5 ns at either grade, and it is scanned at 100 
 ports, formats and registers are in the specification, and what is seen at the ports is in
 the interface description.
 
-These notes describe the layouts of commit 1bd8e89. The tile's layout is that of release 1.2,
+These notes describe the layouts of commit 9091f01. The tile's layout is that of release 1.2,
 the power recovery whose budget the specification gives (section "Power budget"), byte for
-byte. The top is release 1.2's design with ``ahb_hreadyout`` driven by its flop ANDed with the
-synchronized fabric reset, so that it is low from the first synchronized fabric reset cycle.
-Its layout was built from synthesis, so no figure of release 1.2's own top applies to it.
+byte. The top is release 1.2's design with two changes. ``ahb_hreadyout`` is driven by its flop
+ANDed with the synchronized fabric reset, so that it is low from the first synchronized fabric
+reset cycle. In the dispatcher, a bank whose entries found no capture port reads its word again
+in the next cycle, and the capture ports go first to the bank that holds the most of the
+group's pairs (specification, section "Group stream and dispatch"). The top's layout was built
+from synthesis, so no figure of release 1.2's own top, or of the top of run S9, applies to it.
 Release 1.2 has had no release run, and nothing of these layouts is signed off (see the last
 section). One layout of each level, closed at 909 ps, serves both grades, and only the
 constraints differ between them. A figure that depends on the core clock's period gives both
@@ -21,15 +24,12 @@ grades, and every other figure, such as a clock insertion delay, holds for both.
 (commit 50ced88, 1.06 GHz only) and 1.1 (commit efe6b3b) stay buildable, and their own notes
 are in those commits.
 
-Every figure below names the run that made it. Run S9 (see the run record "S9: sign-off after
-the fabric-ready mend and the scan mode's controls") is one ``make signoff`` without the
-release bars at commit a4171ff, whose flow inputs, and so whose layouts, are those of
-1bd8e89. It ran the sign-off command on each level at both grades, and then the own checks,
-those that depend on the period (the read-back of these views among them) at both grades. Its
-top runs judged the crossings without the static entry for ``test_mode`` that the sign-off
-configuration of 1bd8e89 adds. Run Q2 ran the crossing check alone with that entry, on the
-same layouts at both grades. The tile's figures of S9 agree with those of runs S7 and S8 on
-release 1.2's tile, since the layout is the same.
+Every figure below names the run that made it. Run S10 (see the run record "S10: the gather's
+read time bounded, and a new top") is one ``make signoff`` without the release bars at commit
+9091f01, which built both levels' layouts from that commit. It ran the sign-off command on
+each level at both grades, and then the own checks, those that depend on the period (the
+read-back of these views among them) at both grades. The tile's figures of S10 agree with
+those of runs S7, S8 and S9 on release 1.2's tile, since the layout is the same.
 
 Views
 -----
@@ -75,7 +75,7 @@ Some figures rest on a model that is not characterized, and are estimates:
   at SS or FF is an estimate. The SRAMs have no layout, so their cells in the GDS are empty
   and must be filled by the memories that you use, which must match their abstract. They
   have no characterized power: sign-off counts the nominal clock energy and leakage of their
-  Liberty view (about 3.0 mW each in the workload at 943 ps, run S9) and 2 mW more for each,
+  Liberty view (about 3.0 mW each in the workload at 943 ps, run S10) and 2 mW more for each,
   so power and IR drop are estimates, and high ones.
 - At the top, every tile is its own abstract and timing view. Flat timing, with every tile
   as its routed netlist, checks the top's timing against it (own check ``flat-timing``).
@@ -100,7 +100,7 @@ registers at the ports must see the clock at that time. Balance your tree so tha
 reaches them that long after it reaches the ``core_clk`` pin (and likewise for ``fab_clk``).
 The table gives the insertion delays that the clock tree checks measured. They are the same
 in both modes, and in both grades, whose layout is one (the checks ran at each grade's period
-in S9 and gave the same figures).
+in S10 and gave the same figures).
 
 .. list-table:: Clock insertion delay from the block's clock pin (ps), both grades
    :header-rows: 1
@@ -111,50 +111,50 @@ in S9 and gave the same figures).
      - FF
      - Run
    * - core_clk at the top's registers, mean (the balance point)
-     - 418.7
-     - 307.1
-     - 245.0
-     - S9
+     - 407.7
+     - 298.2
+     - 237.4
+     - S10
    * - core_clk at the top's registers, min to max
-     - 401.6 to 435.1
-     - 293.6 to 323.9
-     - 230.3 to 260.9
-     - S9
+     - 389.4 to 429.6
+     - 288.4 to 316.8
+     - 229.0 to 255.9
+     - S10
    * - core_clk at the top's port registers, mean and skew
-     - 412.4, 26.3
-     - 300.2, 21.6
-     - 237.7, 20.0
-     - S9
+     - 405.8, 30.2
+     - 298.6, 27.1
+     - 238.8, 26.0
+     - S10
    * - core_clk at the tiles' clock pins, min to max
-     - 190.8 to 210.6
-     - 142.8 to 154.3
-     - 116.7 to 122.8
-     - S9
+     - 190.3 to 213.4
+     - 142.2 to 156.2
+     - 116.1 to 124.3
+     - S10
    * - core_clk inside a tile, mean
      - 197.4
      - 142.4
      - 111.5
-     - S9
+     - S10
    * - core_clk at the tiles' registers, mean (flat timing)
-     - 393.1
+     - 393.9
      - not run
-     - 231.3
-     - S9
+     - 231.8
+     - S10
    * - core_clk at the SRAMs, min to max
-     - 406.0 to 421.1
-     - 299.8 to 311.6
-     - 241.3 to 250.7
-     - S9
+     - 398.9 to 408.4
+     - 293.7 to 301.6
+     - 235.7 to 242.9
+     - S10
    * - fab_clk at the fabric registers, mean and skew
-     - 101.2, 6.5
-     - 72.5, 2.6
-     - 56.6, 2.8
-     - S9
+     - 97.8, 5.7
+     - 70.0, 2.0
+     - 54.8, 2.5
+     - S10
    * - core_clk clock tree path of the timing view, min to max at 0 ps slew
-     - 358.6 to 431.4
-     - 265.6 to 321.7
-     - 212.2 to 259.3
-     - S9
+     - 358.3 to 427.4
+     - 265.1 to 314.8
+     - 211.7 to 254.0
+     - S10
 
 The timing views carry the same insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin, which a tree builder can read. Time the block
@@ -185,7 +185,7 @@ Static              ``test_mode`` in scan mode, which you set before a scan test
                     through it
 =================== =============================================================================
 
-The sign-off's crossing check passes on these at both grades (run Q2). It takes ``test_mode``
+The sign-off's crossing check passes on these at both grades (run S10). It takes ``test_mode``
 as static, as the sign-off configuration lists it, and does not verify it.
 
 Across them you may not assume a fixed latency or a cycle relation. A register write reaches
@@ -292,19 +292,19 @@ The pins are 0.024 x 0.084 um shapes at the die edge, on the kit's tracks.
      - M4
      - y 128.928 to 185.376, pitch 0.288
      - 197
-     - S9
+     - S10
    * - East
      - Result stream, from ``res_tvalid`` to ``res_tdata[31]``
      - M4
      - y 152.352 to 161.856, pitch 0.288
      - 34
-     - S9
+     - S10
    * - South
      - ``scan_in``, ``scan_en``, ``test_mode``, resets, clocks, AHB-Lite, ``scan_out``
      - M5
      - x 301.92 to 349.92, pitch 0.384 (``core_clk`` at 309.6)
      - 126
-     - S9
+     - S10
 
 The west and east pins sit on the channel between tile rows 2 and 3, and the south pins under
 the middle of the hub.
@@ -315,7 +315,7 @@ Keep-out
 A square of 60 x 60 um at the northeast corner (x from 591.888 to 651.888 um, y from 254.28 to
 314.28 um) is left for the die's process and thermal monitor and its analog supply. The block
 has no shape in it on any layer, in its DEF and on every GDS layer (own check
-``check-layout-top``, S9), and its M9 straps over that column end 1 um below it.
+``check-layout-top``, S10), and its M9 straps over that column end 1 um below it.
 
 The abstract shows the keep-out as free. The router writes an obstruction over the whole
 outline on every layer, so the flow cuts the keep-out, taken from the placement blockage of the
@@ -357,39 +357,39 @@ shared as 0.75% inside a tile and 2.25% at the top.
      - 0.75%
      - 0.288%
      - 0.299%
-     - S9
+     - S10
    * - Drop at the top, VDD
      - 2.25%
-     - 0.852% (5.96 mV, in the hub at the correlation builder)
-     - 0.882% (6.18 mV, at the same place)
-     - S9
+     - 0.748% (5.24 mV, in the hub at a buffer of the core clock's register tree)
+     - 0.775% (5.42 mV, at the same place)
+     - S10
    * - Drop at the top, VSS
      - 2.25%
-     - 0.755% (5.28 mV, at the lower channel driver of the core clock)
-     - 0.781% (5.47 mV, at the same place)
-     - S9
+     - 0.733% (5.13 mV, at the same buffer)
+     - 0.759% (5.31 mV, at the same place)
+     - S10
    * - Drop of both levels (own check ``check-ir``)
      - 3%
-     - 1.140%
-     - 1.181%
-     - S9
+     - 1.036%
+     - 1.073%
+     - S10
    * - Power of a tile in its own workload run
      - 6.39 / 6.63 mW
      - 6.406 mW, over the budget
      - 6.645 mW, over the budget
-     - S9
+     - S10
    * - Power of the top's own cells (own check ``check-power``)
      - 8.2 / 8.5 mW
-     - 7.893 mW
-     - 8.182 mW
-     - S9
+     - 7.840 mW
+     - 8.127 mW
+     - S10
    * - Power of the block in the workload, estimate
      - 140.5 / 145.2 mW
-     - 140.45 mW: tiles 102.50 mW (16 x 6.406), SRAMs 30.06 mW (18.06 from their Liberty
-       view and 6 x 2 stated), the top's own cells 7.89 mW
-     - 145.21 mW, over the budget: tiles 106.32 mW (16 x 6.645), SRAMs 30.71 mW (18.71 from
-       their Liberty view and 6 x 2 stated), the top's own cells 8.18 mW
-     - S9
+     - 140.39 mW: tiles 102.50 mW (16 x 6.406), SRAMs 30.05 mW (18.05 from their Liberty
+       view and 6 x 2 stated), the top's own cells 7.84 mW
+     - 145.14 mW: tiles 106.32 mW (16 x 6.645), SRAMs 30.69 mW (18.69 from their Liberty
+       view and 6 x 2 stated), the top's own cells 8.13 mW
+     - S10
 
 Each grade's power check runs the workload at its own period (943 or 909 ps), so the same
 work takes 3.6% less time at 909 ps and the power is 3.4% (top) to 3.7% (tile) higher, while
@@ -400,8 +400,8 @@ The budgets are the specification's (section "Power budget"), at each grade, and
 figure above is the sign-off power check's on the final netlists. The top's own cells meet
 their budget at both grades. A tile misses its budget at both grades, by 0.016 mW at 943 ps
 and 0.015 mW at 909 ps, and the tile's sign-off runs are open on it. The block meets its
-budget at 943 ps, by 0.05 mW. At 909 ps it misses it by 0.01 mW, while its 16 tiles are
-0.24 mW over theirs, and the 1.10 GHz top's sign-off run fails on its power goal.
+budget at both grades, by 0.11 mW at 943 ps and 0.06 mW at 909 ps, although its 16 tiles are
+0.26 and 0.24 mW over theirs.
 
 Scan
 ----
@@ -421,21 +421,21 @@ to its scan output, is in the layout's report ``scan_chains.txt`` of each level.
      - Clock
      - Flops
      - Run
-   * - 2, 5, 11, 12, 15
+   * - 0 to 10, 12 to 15
      - core_clk
-     - 5,814 (two tile chains of 2,639 and 536 top flops)
-     - S9
-   * - 0, 1, 3, 4, 6 to 10, 13, 14
+     - 5,815 (two tile chains of 2,639 and 537 top flops)
+     - S10
+   * - 11
      - core_clk
-     - 5,813 (two tile chains of 2,639 and 535 top flops)
-     - S9
+     - 5,816 (two tile chains of 2,639 and 538 top flops)
+     - S10
    * - 16
      - fab_clk
      - 198
-     - S9
+     - S10
 
 A pattern was shifted through every chain of the routed netlists, with each tile as its own
-netlist (own check ``scan-sim-top``, S9, pass). In functional mode a scan output follows the
+netlist (own check ``scan-sim-top``, S10, pass). In functional mode a scan output follows the
 last flop of its chain and has no defined value.
 
 Reading the views back
@@ -464,67 +464,67 @@ clock's setup slack moves, by the 34 ps of the period.
      - FF
      - Run
    * - Channel inputs
-     - 146.2 / 112.2 / 99.2
-     - 222.2 / 188.2 / 78.0
-     - 256.1 / 222.1 / 60.5
-     - S9
+     - 117.3 / 83.3 / 110.1
+     - 229.9 / 195.9 / 77.9
+     - 267.1 / 233.1 / 56.9
+     - S10
    * - ``chan_tready``
-     - 210.9 / 176.9 / 157.7
-     - 269.2 / 235.2 / 122.2
-     - 300.9 / 266.9 / 102.8
-     - S9
+     - 188.0 / 154.0 / 199.1
+     - 252.7 / 218.7 / 146.8
+     - 288.4 / 254.4 / 117.3
+     - S10
    * - Group inputs
-     - 219.3 / 185.3 / 143.6
-     - 303.7 / 269.7 / 103.7
-     - 348.4 / 314.4 / 78.2
-     - S9
+     - 175.6 / 141.6 / 132.3
+     - 279.7 / 245.7 / 90.7
+     - 335.7 / 301.7 / 66.5
+     - S10
    * - ``grp_tready``
-     - 249.8 / 215.8 / 243.7
-     - 330.9 / 296.9 / 175.8
-     - 376.1 / 342.1 / 134.6
-     - S9
+     - 201.1 / 167.1 / 299.5
+     - 283.0 / 249.0 / 221.6
+     - 331.1 / 297.1 / 176.4
+     - S10
    * - ``res_tready``
-     - 164.8 / 130.8 / 121.2
-     - 258.8 / 224.8 / 86.8
-     - 307.8 / 273.8 / 67.4
-     - S9
+     - 185.3 / 151.3 / 114.2
+     - 270.9 / 236.9 / 80.7
+     - 314.2 / 280.2 / 62.8
+     - S10
    * - Result outputs
-     - 246.5 / 212.5 / 157.3
-     - 326.0 / 292.0 / 100.2
-     - 372.8 / 338.8 / 67.2
-     - S9
+     - 226.8 / 192.8 / 153.0
+     - 308.9 / 274.9 / 106.8
+     - 354.7 / 320.7 / 78.4
+     - S10
    * - AHB-Lite inputs
-     - 816.1 / 816.1 / 60.1
-     - 1,044.5 / 1,044.5 / 38.1
-     - 1,167.8 / 1,167.8 / 26.0
-     - S9
+     - 823.1 / 823.1 / 62.6
+     - 1,049.5 / 1,049.5 / 39.7
+     - 1,170.1 / 1,170.1 / 25.4
+     - S10
    * - AHB-Lite outputs
-     - 1,265.3 / 1,265.3 / 137.0
-     - 1,330.6 / 1,330.6 / 88.7
-     - 1,366.2 / 1,366.2 / 61.2
-     - S9
+     - 1,217.5 / 1,217.5 / 130.2
+     - 1,305.9 / 1,305.9 / 84.0
+     - 1,354.5 / 1,354.5 / 57.6
+     - S10
    * - Core scan inputs
-     - 367.4 / 333.4 / 202.7
-     - 502.7 / 468.7 / 133.7
-     - 577.1 / 543.1 / 93.9
-     - S9
+     - 348.2 / 314.2 / 190.3
+     - 498.1 / 464.1 / 124.2
+     - 564.7 / 530.7 / 86.2
+     - S10
    * - Core scan outputs
-     - 428.0 / 394.0 / 149.8
-     - 556.3 / 522.3 / 98.6
-     - 625.9 / 591.9 / 69.0
-     - S9
+     - 413.0 / 379.0 / 130.2
+     - 542.5 / 508.5 / 86.1
+     - 611.4 / 577.4 / 60.3
+     - S10
    * - Fabric scan input
-     - 1,349.0 / 1,349.0 / 76.2
-     - 1,389.1 / 1,389.1 / 46.1
-     - 1,411.7 / 1,411.7 / 28.9
-     - S9
+     - 1,336.1 / 1,336.1 / 86.9
+     - 1,382.2 / 1,382.2 / 53.5
+     - 1,406.3 / 1,406.3 / 34.2
+     - S10
    * - Fabric scan output
-     - 1,278.0 / 1,278.0 / 160.1
-     - 1,346.1 / 1,346.1 / 103.4
-     - 1,384.3 / 1,384.3 / 70.9
-     - S9
+     - 1,280.9 / 1,280.9 / 154.5
+     - 1,347.9 / 1,347.9 / 100.7
+     - 1,385.1 / 1,385.1 / 69.4
+     - S10
 
-The read-back of S9 found the following, at both grades:
+The read-back of S10 found the following, at both grades:
 
 - Every view has the 357 pin bits of the wrapper, and every port but the clocks, the resets,
   the scan controls and the four unused AHB-Lite pins reaches a check. Every group meets its
@@ -537,8 +537,8 @@ The read-back of S9 found the following, at both grades:
   the rest of the block the obstructions also cover M9 and the Pad layer above the supply
   pins, so your tools will see the straps only at their pin shapes.
 
-The balance point matters. The read-back clocks your registers there, and S9 did not run it
-with them clocked at the ``core_clk`` pin, 418.7 ps (SS) earlier. With registers clocked at
+The balance point matters. The read-back clocks your registers there, and S10 did not run it
+with them clocked at the ``core_clk`` pin, 407.7 ps (SS) earlier. With registers clocked at
 the pin, the read-back of the views of R1, an early layout of release 1.0, missed hold by up to
 286 ps at SS and 178 ps at FF at the stream inputs, and setup by up to 258 ps at the outputs.
 
@@ -546,7 +546,7 @@ What was not checked
 --------------------
 
 - DRC ran on the windows that the sign-off command draws, with no judged marker: 36 of the
-  tile's 84 and 423 of the top's 2,112 in S9. Both grades' runs drew the same windows, so each
+  tile's 84 and 423 of the top's 2,112 in S10. Both grades' runs drew the same windows, so each
   level has one draw, and this top has had no other. Markers of the rules that stock ASAP7
   blocks break too (10 rules in the tile and 14 at the top) were not judged.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted
@@ -556,19 +556,19 @@ What was not checked
   modelled. No electromigration check was made.
 - The workload power comes from a simulation without cell delays, so glitch power is left
   out.
-- The tile's mutant bar is open at both grades. S9's tile runs caught 24 of 30 mutants against
+- The tile's mutant bar is open at both grades. S10's tile runs caught 24 of 30 mutants against
   26, and 17 of 20 in the control draw, which passes. The sign-off command's bounded proof
   leaves survivors 5, 8, 9, 10 and 25 undecided. The project's own checks decide four of them
   (5 by enumeration, 8, 10 and 25 proved equivalent in their units), survivor 9 is argued, and
   survivor 18 is a real difference that only data beats without a header reach, which the
   specification does not allow a sender.
 - The tile's power is over its budget at both grades (see "Power"). With the mutant bar, it
-  leaves both of S9's tile runs SIGNOFF OPEN, and every other check of them passes.
-- S9's top runs say SIGNOFF FAIL at both grades. Their crossing check fails on 204 crossings
-  from ``test_mode`` to the clock gates in scan mode, because the runs had no static entry for
-  it, and it passes with the entry (run Q2). Their ``levels`` check is open, because it waits
-  on the tile's runs. At 909 ps the block's power goal fails too (see "Power"). Every other
-  check of the top passes at both grades, the gate-level runs, the mutants (26 of 30 and 19 of
-  20) and DRC among them.
+  leaves both of S10's tile runs SIGNOFF OPEN, and every other check of them passes.
+- S10's top run at 943 ps says SIGNOFF OPEN, because its ``levels`` check waits on the tile's
+  runs. The run at 909 ps has the same open check and says SIGNOFF FAIL on its goals check,
+  which found the block's power goal at 909 ps still listed as missed while the power met it
+  (145.14 against 145.2 mW). That entry has since been removed from the list of misses. Every
+  other check of the top passes at both grades, the crossings, the gate-level runs, the
+  mutants (26 of 30 and 19 of 20) and DRC among them.
 - The read-back uses the timing views alone. It applies no on-chip variation derate, because
   a derate on a whole arc of the block would also scale its clock insertion.

@@ -297,7 +297,7 @@ entries found no port reads the same word again in the next cycle, in place of a
 every bank reads a word in every cycle until its entries are captured. The read time of a
 group is the cycles from the start of its reads to the cycle after its last read, and at least
 8, one for each diagonal. The next group's reads start in the cycle in which the last read's
-entries are all captured, so at 16 tiles the read time must not exceed 18 cycles. It is bound
+entries all find a port, so at 16 tiles the read time must not exceed 18 cycles. It is bound
 as follows.
 
 - The busiest bank loses no port to another bank, so it reads each of its words once, or once
