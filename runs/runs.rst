@@ -330,6 +330,36 @@ After R1:
      - Latency into an idle block is 297 cycles plus the read time; the workload reads in 8 to
        14 cycles, the searches found 19 at most, above the 18 cycles of ``288 / NUM_TILES`` at
        16 tiles
+   * - G3
+     - 4c3be54, 9091f01
+     - The read-again mend: the gather search's read-time bound, a scratch unit bench of the
+       dispatcher against the model on 3,901 groups, the top bench in four states, and the
+       stream bench at 16 and 12 tiles on the RTL before and after the mend
+     - Bound 17 cycles for eight different users and 18 for any group (fails with
+       ``--read-limit 17``); 3,901 of 3,901 read times equal; 12 of 12 top runs pass;
+       stream 19.000 cycles at 16 tiles before (FAIL), 16.000 after, 21.104 at 12 tiles
+   * - Q4
+     - 9091f01 (S10's layouts)
+     - ``--only power`` of both top grades on the new top, with S9's tile runs
+     - Block 140.386 / 145.139 mW, own cells 7.840 / 8.127 mW
+   * - S10
+     - 9091f01
+     - ``make signoff`` with ``--record`` after ``make handoff`` had built the top afresh (the
+       tile byte for byte S9's): both tile grades, both top grades, the own checks
+     - Tiles SIGNOFF OPEN (mutants, power goal). Top 943 ps SIGNOFF OPEN (levels only); top
+       909 ps SIGNOFF FAIL on its goals check only because the pending power row no longer
+       failed (145.14 mW meets 145.2). Top setup +51.9 / +17.9 ps, hold +9.2 ps; block 140.39 /
+       145.14 mW, own cells 7.840 / 8.127 mW; mutants 26 of 30, 19 of 20; DRC 0 judged on 423
+       windows; 19 own checks pass
+   * - Q5
+     - 9091f01 (S10's layouts), the pending power row removed
+     - ``--only design,size,bench,slack,power,goals`` of the 909 ps top
+     - Goals: 5 of 6 items pass, ``power_mw`` 145.14 (at most 145.2) among them; the die area
+       item has no figure without the layout checks left out (error, not a pass)
+   * - C6
+     - 9091f01
+     - ``.ci/run`` in a fresh clone with an empty home, beside Q5
+     - 12 of 12 steps pass in 380 s, the stream bench among them
 
 Benches and mutants:
 
@@ -418,6 +448,7 @@ Records
    s1_grades_signoff
    v2_release_1_1
    s7_release_1_2_signoff
+   s10_gather_mend
    s9_reset_and_scan_mends
    g2_gather_read_time
    w1_power_of_release_1_1
