@@ -356,6 +356,11 @@ After R1:
      - ``--only design,size,bench,slack,power,goals`` of the 909 ps top
      - Goals: 5 of 6 items pass, ``power_mw`` 145.14 (at most 145.2) among them; the die area
        item has no figure without the layout checks left out (error, not a pass)
+   * - D6
+     - 9091f01 (S10's layouts)
+     - A second DRC draw of the top: ``--only drc --seed 5 -j 14`` into a folder of its own
+     - PASS, 3 of 3 items, 0 judged markers on 423 windows (237,368 markers in the 14 stock
+       rules, not judged), 1,876 s; with S10's draw at least 648 distinct windows, 173 in both
    * - C6
      - 9091f01
      - ``.ci/run`` in a fresh clone with an empty home, beside Q5

@@ -163,4 +163,10 @@ Repair stage's port buffers                     0 added           0 added       
 The tile's figures are S9's: setup +63.3 and +29.3 ps, hold +8.4 ps, power 6.406 and 6.645 mW,
 IR drop 0.288 and 0.299%.
 
-Not run: a second DRC draw of this top, and a release run.
+Run D6 drew the top's DRC windows again with ``--seed 5`` (``--only drc -j 14``, 1,876 s):
+3 of 3 items pass, with 0 judged markers on 423 windows. A scratch count, which names each window
+by the centre of its clipped shapes under 60 um, rounded to 3 um, finds at least 648 distinct
+windows in the two draws together, 173 of them in both; it may merge neighbouring windows, so
+the figure is a lower bound.
+
+Not run: a release run.

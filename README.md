@@ -167,8 +167,9 @@ Closed:
   steps with the stream bench).
 
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
-- No release run has been made of release 1.2 or of the current layouts, and the top's DRC has
-  one draw (S10's two grade runs drew the same 423 windows). S10's run at 909 ps says SIGNOFF
+- No release run has been made of release 1.2 or of the current layouts. The current top's
+  DRC has two draws of 423 windows each, S10's (both grade runs drew the same windows) and D6
+  with another seed, at least 648 distinct windows together, with 0 judged markers in both. S10's run at 909 ps says SIGNOFF
   FAIL on its goals check only because the block's power row in signoff/pending no longer
   failed. Run Q5 ran that run's goals again with the row removed, and the power goal passed
 (145.14 mW), but not the layout checks that give the die area, so no whole run stands after the
@@ -208,8 +209,8 @@ removal. The tile's power budget is missed by 0.016 and
   time limit, leaves 5, 8, 9, 10 and 25. S9 and S10 found the same survivors at both grades. While the row
   stands, the tile's runs say SIGNOFF OPEN, its release runs SIGNOFF FAIL, and the top's
   `levels` check is open, under the release bars failed, at both grades.
-- DRC covers only the drawn windows: the current top's 423 of 2,112 and the tile's 36 of 84
-  in S10. Markers of the rules that stock ASAP7 blocks break too are not judged.
+- DRC covers only the drawn windows: the current top's 423 of 2,112 in each of S10 and D6, and
+  the tile's 36 of 84 in S10. Markers of the rules that stock ASAP7 blocks break too are not judged.
 - The top bench takes about 530 to 700 s in the simulator that sign-off uses (V2: 696 s and
   586 s) against the 40 s aim (B1: the 1,918 gated clocks of 16 idle tiles are evaluated at every clock edge during
   the Gram builds, and no change to the clock-gate wrapper reaches the sign-off command's own
