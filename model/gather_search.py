@@ -124,8 +124,7 @@ def pair_counts(counts, equal_class_row):
 def busiest_reads(users):
     # Count the reads of the busiest bank, whose words take the ports first
     words = gather.pair_words(users)
-    banks = [gather.word_bank(row, column_class) for row, column_class in words]
-    busiest = max(range(gather.BANKS), key=lambda b: (banks.count(b), -b))
+    busiest = gather.busiest_bank(users)
     sizes = [words.count(word) for word in set(words) if gather.word_bank(*word) == busiest]
     return sum(-(-size // PORTS) for size in sizes)
 

@@ -65,6 +65,12 @@ def gather_cycles(users, equal_class_row="higher"):
     return max(bank_read_counts(users, equal_class_row))
 
 
+def busiest_bank(users):
+    # The bank that serves the most pairs, the lowest of several
+    banks = [word_bank(row, column_class) for row, column_class in pair_words(users)]
+    return max(range(BANKS), key=lambda b: (banks.count(b), -b))
+
+
 def read_time(users, ports=4):
     """Return the cycles in which the dispatcher's read stage is busy with one group.
 
@@ -82,7 +88,7 @@ def read_time(users, ports=4):
     same_word = [sum(1 << other for other, word in enumerate(words) if word == words[pair])
                  for pair in range(len(words))]
     bank_pairs = [sum(1 << pair for pair, bank in enumerate(banks) if bank == b) for b in range(BANKS)]
-    busiest = max(range(BANKS), key=lambda b: (banks.count(b), -b))
+    busiest = busiest_bank(users)
     pending = (1 << len(words)) - 1
     served_before = 0
     cycle = 0
