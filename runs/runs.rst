@@ -335,13 +335,16 @@ After R1:
      - The read-again mend: the gather search's read-time bound, a scratch unit bench of the
        dispatcher against the model on 3,901 groups, the top bench in four states, and the
        stream bench at 16 and 12 tiles on the RTL before and after the mend
-     - Bound 17 cycles for eight different users and 18 for any group (fails with
-       ``--read-limit 17``); 3,901 of 3,901 read times equal; 12 of 12 top runs pass;
+     - A first version with the re-read alone read one order of a heavy multiset in 19
+       cycles (all 1,995,840 orders of the 49 heaviest multisets counted), so the busiest bank
+       was given the ports first. Bound 17 cycles for eight different users and 18 for any
+       group (fails with ``--read-limit 17``); 3,901 of 3,901 read times equal; 12 of 12 top runs pass;
        stream 19.000 cycles at 16 tiles before (FAIL), 16.000 after, 21.104 at 12 tiles
    * - Q4
      - 9091f01 (S10's layouts)
      - ``--only power`` of both top grades on the new top, with S9's tile runs
-     - Block 140.386 / 145.139 mW, own cells 7.840 / 8.127 mW
+     - Block 140.386 / 145.139 mW, own cells 7.840 / 8.127 mW; a first attempt without a tile
+       report in the build folder failed its power check at once (no tile figure to count)
    * - S10
      - 9091f01
      - ``make signoff`` with ``--record`` after ``make handoff`` had built the top afresh (the
@@ -350,7 +353,8 @@ After R1:
        909 ps SIGNOFF FAIL on its goals check only because the pending power row no longer
        failed (145.14 mW meets 145.2). Top setup +51.9 / +17.9 ps, hold +9.2 ps; block 140.39 /
        145.14 mW, own cells 7.840 / 8.127 mW; mutants 26 of 30, 19 of 20; DRC 0 judged on 423
-       windows; 19 own checks pass
+       windows; 19 own checks pass. A start a minute earlier stopped at once, since the tile
+       runs' folders held Q4's file
    * - Q5
      - 9091f01 (S10's layouts), the pending power row removed
      - ``--only design,size,bench,slack,power,goals`` of the 909 ps top

@@ -85,7 +85,7 @@ clock energy and leakage of its Liberty view and 2 mW more.
 | Keep-out | nothing on any layer | no shape in the DEF or on any GDS layer; free in the abstract | one layout | the same |
 | Coverage, lines and branches | 90% | 100% at both levels (seven unreachable lines excluded with reasons) | the same | 100% |
 | Mutants | 26 of 30 and 14 of 20 | tile 24 of 30 (open, `tool:` row) and 17 of 20; top 26 of 30 and 19 of 20 | the same | the same |
-| DRC, LVS, routing | clean | DRC 0 judged markers on the tile's 36 of 84 and the top's 423 of 2,112 windows (markers of 10 and 14 stock rules not judged); LVS and routing pass | one layout | the same, top in three draws |
+| DRC, LVS, routing | clean | DRC 0 judged markers on the tile's 36 of 84 and the top's 423 of 2,112 windows, the top's again in D6 with seed 5 (markers of 10 and 14 stock rules not judged); LVS and routing pass | one layout | the same, top in three draws |
 | Scan shift, every chain | passes | 2 tile chains of 2,639 flops; 16 top chains of 5,815 or 5,816 flops and one of 198 | one layout | the same |
 | Outline | about 2:1, frozen | die 651.888 x 314.28 um (2.07:1), tile 114.912 x 64.26 um | frozen | frozen |
 
@@ -120,8 +120,8 @@ Closed:
   and fails above `288 / NUM_TILES`: 16.000 cycles at 16 tiles and 21.104 at 12, where the
   dispatcher before the mend gave 19.000 at 16 tiles and failed.
 - The whole RTL at full size (16 tiles), frozen as of 8c4a0c6 but for the fabric-ready mend
-  of 47004cf and the dispatcher's read-again mend of 4c3be54, bit-exact against the model in both testbenches, with 100% line and branch
-  coverage at both levels. `ahb_hreadyout` is low from the first synchronized fabric reset
+  of 47004cf and the dispatcher's read-again mend of 4c3be54, bit-exact against the model in
+  both testbenches, with 100% line and branch coverage at both levels. `ahb_hreadyout` is low from the first synchronized fabric reset
   cycle, and the locked top bench checks it there (B3).
 - Scan stitching by location, clock trees, routing, a scripted repair on the routed wires,
   fill and GDS at both levels, with the tiles' GDS merged into the top's, and the hand-off
@@ -169,11 +169,11 @@ Closed:
 Open (the tile's mutant item stands in [signoff/pending](signoff/pending)):
 - No release run has been made of release 1.2 or of the current layouts. The current top's
   DRC has two draws of 423 windows each, S10's (both grade runs drew the same windows) and D6
-  with another seed, at least 648 distinct windows together, with 0 judged markers in both. S10's run at 909 ps says SIGNOFF
-  FAIL on its goals check only because the block's power row in signoff/pending no longer
-  failed. Run Q5 ran that run's goals again with the row removed, and the power goal passed
-(145.14 mW), but not the layout checks that give the die area, so no whole run stands after the
-removal. The tile's power budget is missed by 0.016 and
+  with another seed, at least 648 distinct windows together, with 0 judged markers in both.
+  S10's run at 909 ps says SIGNOFF FAIL on its goals check only because the block's power row
+  in signoff/pending no longer failed. Run Q5 ran that run's goals again with the row removed,
+  and the power goal passed (145.14 mW), but not the layout checks that give the die area, so
+  no whole run stands after the removal. The tile's power budget is missed by 0.016 and
   0.015 mW (`kgre_tile*:goals:power_mw` in signoff/pending), so the tiles take 0.24 mW above
   their share of the block's budget at 909 ps, and the block's margin of 0.06 mW there rests on
   this top's layout. 72 of the tile's inputs load more than release 1.1's. The hub branch's
